@@ -1,0 +1,121 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ===========================================================================
+
+=======================================
+Gibbons-KCF tracker: design review
+=======================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by readers who had no part in
+it, working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix that the specification now holds and the test or
+run that covers it. No requirement was eased. Bench runs are named by their
+plusargs (see the testbench description).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's macro models write the OR of new and old data and start
+       unknown, so an initialising frame leaves unknown bits in every
+       template word and no response can be bit-exact.
+     - high
+     - The project models each of the four macros itself, with the LEF's
+       pins, plain overwrite, unknown contents at power-up and an unknown
+       output after a cycle with the enable low, and names these models for
+       every simulation and for sign-off.
+     - The memory model test (write 1, write 2, read 2) and every bit-exact
+       bench run.
+   * - 2
+     - A stall that is only the registered inverse of tready deadlocks with a
+       receiver that waits for TVALID, and an idle receiver freezes the
+       input and costs latency.
+     - high
+     - The stall is set only when tready is low and the output skid buffer
+       holds a beat after the edge.
+     - ``test=wait_valid``; ``test=workload`` latency figures.
+   * - 3
+     - With tready 1, 0, 1 a read issued in the stalled cycle returns while
+       the capture register is frozen, and the model drives an unknown
+       value when the pipeline moves on.
+     - high
+     - Each SRAM wrapper has ``ce_q`` and a hold register that loads the
+       macro output whenever ``ce_q`` is 1, both on the free clock; the
+       output selects the hold register when ``ce_q`` is 0.
+     - ``test=single_stalls``, bit-exact.
+   * - 4
+     - A second stall register at the template wall freezes the west side one
+       cycle late, so three beats reach the two-beat output skid buffer.
+     - high
+     - One stall register; the stall crosses the wall inside its one
+       buffered tree and is never registered again.
+     - ``test=single_stalls``; the stall-tree report of the layout.
+   * - 5
+     - Training on the detection window moves the template's reference point
+       by the learning factor times the motion in every frame, and the error
+       reaches half the window in about 13 s of steady motion.
+     - medium
+     - A frame is a detection window, its response and a training window cut
+       at the new position.
+     - The model's tracking run over many frames; ``test=workload``.
+   * - 6
+     - The first update after power-up reads and decodes 8,192 undefined
+       template words and counts thousands of false errors.
+     - medium
+     - An initialising frame writes the template and the dual coefficients
+       without reading them, with checks and counters off; channel 0 of
+       every accumulation writes without reading.
+     - ``test=workload`` from random memory contents, zero error counts.
+   * - 7
+     - A core reset during a response with tready low withdraws TVALID with
+       no TLAST, and the receiver joins the next response to the open one.
+     - medium
+     - rst_n resets both stream interfaces (integration notes), and
+       ``m_axis_tuser`` marks the first beat of every response.
+     - ``test=reset_in_response``.
+   * - 8
+     - Four banks and an 8 um channel need 89.3 um against 85 um planned,
+       side-by-side 84 um memories do not fit a 20 um band, and about 280
+       nets cross the wall on M6.
+     - medium
+     - A 90 um wall, stacked 84 um memories in a core of at least 168.3 um,
+       crossing nets registered on both sides of the wall.
+     - The floorplan check of the flow and the placed design's congestion.
+   * - 9
+     - A detection window sent before initialisation has no defined
+       outcome; holding tready low blocks the initialising window, and a
+       silent discard leaves the fetcher waiting for a peak record.
+     - high
+     - The window is taken in full and answered by one record beat with
+       ``VALID`` clear; the next training window initialises. Validity is
+       decided when the window is complete and any earlier update kernel
+       has ended.
+     - ``test=refused``.
+   * - 10
+     - The two clock pins may arrive with skew from the SoC's divider and
+       routing; a path between the clocks repaired to zero hold slack fails
+       in silicon with 40 ps of skew.
+     - medium
+     - The integration notes allow at most 20 ps between the pins, and the
+       constraints add it to the uncertainty of every path between the
+       clocks in both directions.
+     - Sign-off timing of the paths between the clocks (layout runs).
+   * - 11
+     - A parameter write during an update kernel mixes old and new settings
+       across the 1,024 dual coefficients, and an AXI4-Lite reset alone can
+       load reset values mid-frame.
+     - medium
+     - The core copies the parameters once a frame at the decision point and
+       holds the copy to the end of the frame's update kernel, through an
+       AXI4-Lite reset too.
+     - ``test=resets`` (AXI4-Lite reset in mid-frame, bit-exact);
+       ``test=registers``.

@@ -1,0 +1,236 @@
+.. ===========================================================================
+.. interface.rst : Gibbons-KCF ports, registers and resets
+.. ===========================================================================
+
+==================================
+Gibbons-KCF tracker: interface
+==================================
+
+1 Ports
+=======
+
+The block has the ports below, grouped by edge. Every port is synchronous
+to the clock given. The south edge has no pins.
+
+===============  ================  ===  =====  ============  ===================================================
+Edge             Port              Dir  Width  Clock         Use
+===============  ================  ===  =====  ============  ===================================================
+North            clk               in   1                    core clock, 842 ps
+North            rst_n             in   1      clk           core reset, synchronous, active low
+North            s_axil_aclk       in   1                    register clock, clk divided by two
+North            s_axil_aresetn    in   1      s_axil_aclk   register reset, synchronous, active low
+North            s_axil_aw*        in   12+3   s_axil_aclk   write address (awvalid, awaddr, awprot), awready out
+North            s_axil_w*         in   32+4   s_axil_aclk   write data (wvalid, wdata, wstrb), wready out
+North            s_axil_b*         out  2      s_axil_aclk   write response (bvalid, bresp), bready in
+North            s_axil_ar*        in   12+3   s_axil_aclk   read address (arvalid, araddr, arprot), arready out
+North            s_axil_r*         out  32+2   s_axil_aclk   read data (rvalid, rdata, rresp), rready in
+North            irq               out  1      s_axil_aclk   level interrupt, active high
+North            scan_en           in   1                    scan shift enable
+North            scan_in           in   17                   scan chain inputs (16 on clk, bit 16 on s_axil_aclk)
+North            scan_out          out  17                   scan chain outputs
+West             s_axis_tvalid     in   1      clk           patch stream valid
+West             s_axis_tready     out  1      clk           patch stream ready, a register output
+West             s_axis_tdata      in   144    clk           one column of a stripe, six 24-bit RGB pixels
+West             s_axis_tlast      in   1      clk           last beat of a stripe
+West             s_axis_tuser      in   2      clk           bit 0 first beat of a window, bit 1 training window
+East             m_axis_tvalid     out  1      clk           response valid
+East             m_axis_tready     in   1      clk           response ready, registered at the port
+East             m_axis_tdata      out  64     clk           four 16-bit response values, or the peak record
+East             m_axis_tlast      out  1      clk           peak record, the last beat of a response
+East             m_axis_tuser      out  1      clk           first beat of a response
+===============  ================  ===  =====  ============  ===================================================
+
+``awprot`` and ``arprot`` are accepted and ignored. ``bresp`` and ``rresp``
+are always OKAY.
+
+2 Patch stream (west)
+=====================
+
+A window is 32 stripes of 130 beats (4,160 beats). Beat ``b`` of stripe
+``s`` carries pixel column ``b - 1`` of rows ``4s - 1`` to ``4s + 4``;
+pixel ``k`` is ``tdata[24k+23:24k]``, with red, green and blue from the low
+byte up. ``tuser[0]`` is 1 on the first beat of a window and ``tuser[1]``
+is 1 on every beat of a training window (it is read on the first beat).
+``tlast`` is 1 on beat 129 of every stripe.
+
+``s_axis_tready`` is a register output behind a two-beat skid buffer. The
+block takes at most one beat every two cycles on average, and a window only
+when its feature memories are free. A fetcher may present beats at any
+rate.
+
+A beat with ``tuser[0]`` set always starts a new window. If it interrupts a
+window, the partial window is dropped and ``STATUS.FRAMING`` is set. A
+``tlast`` on any beat other than beat 129 of a stripe also sets
+``STATUS.FRAMING``; the block counts beats and does not realign on
+``tlast``.
+
+3 Response stream (east)
+========================
+
+A response to a detection window is 257 beats. Beats 0 to 255 carry the
+response in raster order: beat ``n`` holds the values at ``y = n / 8``,
+``x = 4 (n mod 8) + l`` for ``l`` = 0 to 3, value ``l`` in
+``tdata[16l+15:16l]`` (signed). Beat 256 is the peak record, with
+``tlast`` set. ``tuser`` is set on beat 0 only. A refused detection window
+is answered by a single beat, the record with ``VALID`` clear, with both
+``tuser`` and ``tlast`` set.
+
+The peak record holds the fields below.
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+15:0       VALUE       peak response value, signed
+20:16      X           peak position x, a cyclic lag (x - 32 for x >= 16)
+28:24      Y           peak position y, a cyclic lag
+32         VALID       1 for a computed response, 0 for a refused window
+33         INIT_FRAME  the previous training window initialised the template
+47:40      ECC         template words corrected during this frame (saturating)
+63:48      FRAME       detection windows answered since the core reset, modulo 2^16
+=========  ==========  ======================================================
+
+All other bits are 0.
+
+``m_axis_tready`` is registered at the port. The stall register is set when
+tready is low and the two-beat output skid buffer holds a beat after the
+edge; it freezes the datapath from the next cycle. A receiver may wait for
+``m_axis_tvalid`` before it raises tready, and a receiver that holds tready
+low while no beat is pending stalls nothing.
+
+4 Registers
+===========
+
+The registers are listed below. Addresses are byte addresses of 32-bit
+words; an address is decoded from ``awaddr[11:2]`` and ``araddr[11:2]``.
+Unmapped addresses read 0 and ignore writes. Bytes whose ``wstrb`` bit is 0
+keep their value.
+
+=======  ==================  ========  ==========  ===================================================================
+Address  Name                Access    Reset       Fields
+=======  ==================  ========  ==========  ===================================================================
+0x000    ID                  RO        0x4B434601  block identifier
+0x004    CTRL                RW        0           [0] INIT, [1] IRQ_EN
+0x008    STATUS              RO, W1C   0           [0] TEMPLATE_VALID, [1] BUSY, [2] DONE, [3] REFUSED,
+                                                   [4] UNCORRECTABLE, [5] FRAMING
+0x010    LEARN_RATE          RW        0x051F      [15:0] learning factor ETA, value / 65536
+0x014    LAMBDA              RW        0x0010      [15:0] regularization
+0x018    KERNEL_WIDTH        RW        0x0100      [15:0] kernel width KW
+0x020    PEAK_LO             RO        0           bits 31:0 of the last peak record
+0x024    PEAK_HI             RO        0           bits 63:32 of the last peak record
+0x028    FRAME_COUNT         RO        0           detection windows answered since the core reset
+0x030    ECC_CORRECTED       RO, WC    0           corrected template words, saturating at 2^32 - 1
+0x034    ECC_UNCORRECTABLE   RO, WC    0           uncorrectable template words, saturating
+0x038    REFUSED_COUNT       RO, WC    0           refused detection windows, saturating
+0x03C    ECC_INJECT          RW        0           [0] ARM, [1] DOUBLE, [13:8] POS (0 to 38)
+=======  ==================  ========  ==========  ===================================================================
+
+RO bits ignore writes. W1C bits clear where a 1 is written. WC registers
+clear on any write. The reset values of LEARN_RATE, LAMBDA and KERNEL_WIDTH
+are the constants ``ETA_RESET``, ``LAMBDA_RESET`` and ``KW_RESET`` of the
+design package.
+
+- ``CTRL.INIT`` written 1 requests that the next training window initialise
+  the template. It reads 1 until the core takes the request at that
+  window's decision point, and then reads 0. Writing 0 does not withdraw a
+  request.
+- ``STATUS.TEMPLATE_VALID`` is 1 once a training window has initialised the
+  template, until the next core reset. ``STATUS.BUSY`` is 1 while a window
+  is entering or a frame is being computed or sent.
+- ``STATUS.DONE`` is set when a peak record has left the block,
+  ``REFUSED`` when a detection window was refused, ``UNCORRECTABLE`` when a
+  template word had a double error and ``FRAMING`` on a framing error.
+- ``ECC_INJECT.ARM`` written 1 flips bit ``POS`` of the first template word
+  written afterwards, and bit ``(POS + 1) mod 39`` too if ``DOUBLE`` is 1.
+  That word is bank 0, channel 0, tile (0, 0) of the next training window.
+  ``ARM`` reads 1 until it has been used.
+
+``irq`` is ``IRQ_EN`` and (``DONE`` or ``REFUSED`` or ``UNCORRECTABLE`` or
+``FRAMING``), a level, cleared by clearing the status bits.
+
+5 Register access timing
+========================
+
+The AXI4-Lite slave takes one write and one read at a time. A write needs
+both its address and its data, in either order or together; the response
+follows in order. A read returns its data in order. The exact cycle
+behaviour of the ready signals is given in section 5.1.
+
+5.1 Channel behaviour
+---------------------
+
+The write address and write data channels are accepted independently, each
+into its own holding register, while no write response is pending;
+``bvalid`` is raised in the cycle after both are held, and the register is
+written in that cycle. ``arready`` is high while no read data is pending;
+``rvalid`` is raised in the cycle after the address is taken. All five
+channels are on ``s_axil_aclk``.
+
+5.2 Requests that meet
+----------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource in one cycle.
+
+====================================================  ============================================================
+Requests                                              Outcome
+====================================================  ============================================================
+read and write of one register                        the read returns the value before the write
+W1C of a STATUS bit and the event that sets it        the bit stays set
+write to a WC counter and an increment                the counter holds that cycle's increment
+CTRL.INIT written 1 while a request is pending        one request, taken once
+ECC_INJECT written while armed                        fields replaced, still armed
+INIT request and a training window in progress        taken at the next decision point only
+parameter write during a frame                        takes effect from the next frame
+a window arriving while the feature memories are busy waits with tready low, no beat lost
+====================================================  ============================================================
+
+6 Resets
+========
+
+Both resets are synchronous and active low. Their effects are given below.
+
+=====================  ======================  =================================================================
+Reset                  Minimum length          Effect
+=====================  ======================  =================================================================
+rst_n alone            4 clk cycles            clears the core, both skid buffers and the stall register;
+                       (2 s_axil_aclk cycles)  marks the template invalid; s_axis_tready and m_axis_tvalid are
+                                               low while it is asserted; FRAME_COUNT, the counters and the
+                                               last peak record clear; the AXI4-Lite registers keep their values
+s_axil_aresetn alone   2 s_axil_aclk cycles    the AXI4-Lite registers take their reset values and no channel
+                       (4 clk cycles)          is ready or valid while it is asserted; a frame in progress
+                                               finishes with the core's copy of the parameters
+both                   the longer of the two   both effects, in any order or overlap
+=====================  ======================  =================================================================
+
+No port accepts a transfer while the logic behind it is in reset. An access
+or a beat in the first cycle after a reset ends is accepted normally.
+
+Because ``rst_n`` also resets the stream interfaces, the fetcher and the
+receiver must be reset with it. A response that a core reset cuts short is
+not completed; ``m_axis_tuser`` marks the first beat of the next one, so a
+receiver can drop the cut packet.
+
+7 Transfers between the clocks
+==============================
+
+``s_axil_aclk`` is ``clk`` divided by two, and its rising edges coincide
+with every other rising edge of ``clk``. Paths between the clocks are timed
+and need no synchronizer. A one-cycle ``clk`` pulse would be missed by a
+``s_axil_aclk`` register, so events and requests cross as toggles:
+
+- core to register side: DONE (with the peak record), REFUSED,
+  UNCORRECTABLE and FRAMING;
+- register side to core: the INIT request, the ECC injection and the
+  counter clears.
+
+The sender flips its toggle and holds the data until the receiver's
+acknowledge toggle equals it. Values that change only at known times (the
+parameters, the peak record, the counters) are read across directly.
+
+After a one-sided reset the toggles are restored so that no false event
+appears. While ``rst_n`` is low, the register side loads its copy of every
+core toggle from the core's reset value, and a pending INIT request or ECC
+injection is dropped (``CTRL.INIT`` and ``ECC_INJECT.ARM`` read 0). While
+``s_axil_aresetn`` is low, the core loads its copy of every register-side
+toggle likewise, and an event that the register side has not yet taken is
+dropped.

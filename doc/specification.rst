@@ -1,0 +1,528 @@
+.. ===========================================================================
+.. specification.rst : Gibbons-KCF block specification
+.. ===========================================================================
+
+=====================================
+Gibbons-KCF tracker: specification
+=====================================
+
+1 Design
+========
+
+Gibbons-KCF is the kernelized correlation filter tracker of a drone camera
+SoC. It is hardened as one flat ASAP7 macro, level and top module ``kcf``,
+with a core clock of 1.188 GHz (842 ps) and an AXI4-Lite clock of 594 MHz
+divided from it. For each frame the block takes a detection window of
+128 x 128 RGB pixels, forms an eight-channel 32 x 32 feature map, correlates
+it in the frequency domain with a stored template through a Gaussian kernel,
+and returns the 32 x 32 response with its peak. It then updates the template
+and the dual coefficients from a training window, which the fetcher cuts at
+the new position once the peak record has left.
+
+The block has four edges. The west edge takes the patch stream, the east
+edge returns the response, the north edge carries the register interface,
+the interrupt, the clocks, the resets and the scan pins, and the south edge
+has no pins. The ports, the registers, the resets and every outcome that a
+user can see are specified in the interface specification (Gibbons-KCF
+interface, all sections). The integration notes (Gibbons-KCF integration
+notes) give what the SoC must provide.
+
+The number of FFT lanes is the parameter ``LANES``. The block is built with
+``LANES`` = 2; the choice is recorded with the first synthesis in the run
+records.
+
+2 Units
+=======
+
+The block contains the units listed in the following table. Every memory,
+clock gate and synchronizer sits behind a wrapper (``kcf_sram``,
+``kcf_clock_gate``); the block has no synchronizer because its two clocks
+are synchronous.
+
+=================  =====================================================  ==========================
+Unit               Function                                               Rate
+=================  =====================================================  ==========================
+kcf_input          input skid buffer (two beats)                          one beat per cycle
+kcf_feature        gradients, orientation bins, colour names, cell        one beat per two cycles
+                   sums, normalization, Hann window, feature writes
+kcf_lane           32-point radix-2 single-path delay feedback FFT        one complex sample per cycle
+kcf_twiddle        twiddle table, registered and broadcast to the lanes
+kcf_turn           corner-turn addressing of the two turn banks           two samples per cycle each way
+kcf_spectral       cross-spectrum and auto-spectrum accumulation,         two bins per cycle
+                   template interpolation, SECDED
+kcf_kernel         Gaussian kernel, regularized reciprocal, dual          two bins per cycle
+                   coefficients, product with the kernel spectrum
+kcf_peak           response buffer, maximum search, raster read-out,      one beat per two cycles
+                   peak record
+kcf_output         output skid buffer (two beats), tready register,       one beat per cycle
+                   root of the stall tree
+kcf_control        frame sequencer, pass engine, lane input selection
+kcf_csr            AXI4-Lite registers, interrupt, counters, toggles      s_axil_aclk
+=================  =====================================================  ==========================
+
+3 Number formats
+================
+
+The formats of the quantities that pass between units are given below.
+
+=======================  ===============================================
+Quantity                 Format
+=======================  ===============================================
+pixel                    8-bit unsigned per colour
+feature                  8-bit unsigned
+twiddle                  16-bit signed, Q1.15
+spectrum                 16-bit signed real and imaginary parts
+accumulation             32-bit signed real and imaginary parts
+norm                     48-bit unsigned
+kernel value             16-bit unsigned
+dual coefficient         16-bit signed, real
+response                 16-bit signed
+template word            16-bit real and imaginary parts, 7 check bits
+=======================  ===============================================
+
+The dual coefficients are real because the label is a centred Gaussian and
+the training kernel is an autocorrelation, so both have real spectra.
+
+4 Arithmetic conventions
+========================
+
+Every right shift of a signed or unsigned integer rounds half to even unless
+it is marked as a floor. ``rne(v, n)`` is the shift of ``v`` by ``n`` bits
+with that rounding, and ``rne(v, 0)`` is ``v``. A negative ``n`` is a left
+shift. ``sat16`` and ``sat32`` clamp to the signed range of that width,
+``usat8`` and ``usat16`` to the unsigned range. Products are formed exactly
+and rounded once, at the shift that follows them.
+
+The scaling constants of the following table fix the schedule. The RTL holds
+them in ``kcf_pkg`` and the reference model under the same names.
+
+==============  ==========  ==================================================
+Name            Value       Use
+==============  ==========  ==================================================
+FEAT_SHIFT      7           feature to lane input, ``re = z * 2^7``
+FWD_MASK        11111b      stages that halve, every forward pass
+INV1_MASK       00001b      stages that halve, first inverse pass
+INV2_MASK       00001b      stages that halve, second inverse pass
+PROD_SHIFT      4           spectral products before accumulation
+ACC_SHIFT       12          accumulator to lane input
+NORM_SHIFT      14          norms to correlation units
+ALPHA_FRAC      12          fraction bits of the dual coefficients
+==============  ==========  ==================================================
+
+``NORM_SHIFT`` equals ``ACC_SHIFT`` plus the number of halving stages of the
+two inverse passes, so that the norms and the correlation share one scale.
+
+5 Window format and features
+============================
+
+5.1 Stripes
+-----------
+
+A window is sent as 32 stripes of 130 beats, 4,160 beats in all. Beat ``b``
+of stripe ``s`` carries pixel column ``x = b - 1`` (columns -1 to 128) of
+the six pixel rows ``4s - 1`` to ``4s + 4``. Pixel ``k`` of a beat (row
+``4s - 1 + k``) occupies ``s_axis_tdata[24k+23:24k]`` with red in the low
+byte, green in the middle byte and blue in the high byte. The fetcher
+supplies the halo pixels (column -1, column 128, and the rows above and
+below the window). A stripe therefore gives one row of 32 cells of 4 x 4
+pixels.
+
+5.2 Gradients and bins
+----------------------
+
+The intensity of a pixel is ``I = R + 2G + B``. For each of the four inner
+pixels of a column (rows ``4s`` to ``4s + 3``) the central differences are
+``gx = I(x+1) - I(x-1)`` along the row and ``gy = I(row+1) - I(row-1)``
+along the column, and the magnitude is ``m = floor((|gx| + |gy|) / 8)``.
+
+The orientation is unsigned over 0 to 180 degrees in six bins of 30
+degrees. When ``gy < 0``, or ``gy = 0`` and ``gx < 0``, both differences
+are negated. With ``ax = |gx|`` and ``ay = gy`` the two tests are
+``t1 = 1024 ay < 591 ax`` (below 30 degrees) and ``t2 = 1024 ay < 1774 ax``
+(below 60 degrees). A pixel with ``gx >= 0`` falls in bin 0 if ``t1``, else
+bin 1 if ``t2``, else bin 2. A pixel with ``gx < 0`` falls in bin 5 if
+``t1``, else bin 4 if ``t2``, else bin 3.
+
+5.3 Colour names
+----------------
+
+The top two bits of each colour (``r = R >> 6``, ``g = G >> 6``,
+``b = B >> 6``) index a 64-entry table at ``16r + 4g + b``. The table holds
+two components, ``CN0 = 17 max(0, 3r - g - b)`` and
+``CN1 = 17 max(0, 3b - r - g)``.
+
+5.4 Cells, normalization and window
+-----------------------------------
+
+Cell ``x`` (0 to 31) of a stripe covers pixel columns ``4x`` to ``4x + 3``.
+Its sums are ``S0`` to ``S5`` (the magnitudes of the pixels in each bin),
+``C0`` and ``C1`` (the colour-name components) and ``E = S0 + ... + S5``.
+
+The orientation channels are normalized by the cell's energy through a
+32-entry reciprocal table. With ``e = E + 32``, ``s = floor(log2 e) - 5``
+and ``mant = floor(e / 2^s)`` (32 to 63), the table holds
+``RECIP_CELL[j] = round(2^14 / (32 + j))`` and the feature is
+``f_b = usat8(floor(S_b * RECIP_CELL[mant - 32] / 2^(6 + s)))``. The colour
+channels are ``f6 = floor(C0 / 16)`` and ``f7 = floor(C1 / 16)``.
+
+The Hann window is ``HANN[i] = min(255, round(128 (1 - cos(2 pi (i + 0.5)
+/ 32))))`` and the windowed feature of channel ``c`` at cell ``(x, y)`` is
+``z = floor(f_c * HANN[x] * HANN[y] / 2^16)``.
+
+6 Transform lanes
+=================
+
+6.1 One 32-point transform
+--------------------------
+
+Each lane computes a 32-point radix-2 decimation-in-frequency transform
+with natural-order input and bit-reversed output in five stages
+``s = 0 .. 4`` of half span ``L = 16 >> s``. Bit ``s`` of the pass's scale
+mask is ``h``. For each pair ``a = x[j + n]``, ``b = x[j + n + L]`` with
+twiddle index ``k = n * 2^s``:
+
+- the sum is ``sat16(rne(a + b, h))``;
+- the difference ``d = a - b`` is kept at 17 bits;
+- for ``k = 0`` the lower output is ``sat16(rne(d, h))``;
+- for ``k = 8`` the difference is turned by a quarter, ``(d.im, -d.re)``
+  forward and ``(-d.im, d.re)`` inverse, then ``sat16(rne(., h))``;
+- for every other ``k`` it is ``sat16(rne(d * W, 15 + h))`` with the exact
+  complex product and ``W = (C_k, -S_k)`` forward or ``(C_k, S_k)``
+  inverse.
+
+The twiddle table holds ``C_k = round(32768 cos(2 pi k / 32))`` and
+``S_k = round(32768 sin(2 pi k / 32))`` for ``k = 1 .. 15``. After the last
+stage, output number ``i`` of a block is frequency (or position)
+``bitrev5(i)``.
+
+6.2 Two-dimensional transforms
+------------------------------
+
+A 32 x 32 array ``A[i][j]`` is transformed along ``i`` for every ``j``
+(pass 1), then along ``j`` for every ``i`` (pass 2). In a pass the lanes
+work in step on line pairs: in line pair ``q`` lane 0 takes line ``q`` and
+lane 1 line ``q + 16``, 32 samples each. Because output numbers ``2m`` and
+``2m + 1`` are indices ``r = bitrev5(2m)`` and ``r + 16``, one whole memory
+tile (section 7.1) is complete every two cycles.
+
+7 Memory organisation
+=====================
+
+7.1 Tiles
+---------
+
+Every 32 x 32 array in a memory is kept in tiles. Word ``(a, b)`` at address
+``16a + b`` (``a``, ``b`` = 0 to 15) holds the elements ``(a, b)``,
+``(a + 16, b)``, ``(a, b + 16)`` and ``(a + 16, b + 16)``, in that order
+from the least significant end. Pass 1 reads word ``(t mod 16, q)`` at
+sample ``t`` of line pair ``q`` and pass 2 reads word ``(p, t mod 16)``, so
+that both lanes find their samples in one word. A pass-1 output tile is
+``(r, q)`` and a pass-2 output tile is ``(p, r)``.
+
+7.2 Macros
+----------
+
+The ten macros and their contents are listed below. All are single-port.
+
+=====================  =================  =================================================
+Instances              Macro              Contents
+=====================  =================  =================================================
+u_template_bank[0:3]   fakeram7_2048x39   template spectra, bank ``n`` holds element ``n``
+                                          of each tile at ``256c + 16a + b`` (channel ``c``)
+u_feature_ram[0:1]     fakeram_256x128    feature map rows 0 to 15 and 16 to 31, two cells
+                                          of eight features a word
+u_turn_ram[0:1]        fakeram_256x128    corner turn and kernel maps, tiles of four
+                                          32-bit complex elements (real part low)
+u_accum_ram            fakeram7_256x256   cross-spectrum or auto-spectrum, tiles of four
+                                          64-bit complex elements
+u_dual_ram             fakeram_256x64     dual coefficients, tiles of four 16-bit values
+=====================  =================  =================================================
+
+Feature row ``y`` lies in ``u_feature_ram[y / 16]`` at address
+``16 (y mod 16) + x / 2``; bits ``[64h + 8c + 7 : 64h + 8c]`` hold channel
+``c`` of cell ``2 (x / 2) + h``.
+
+Each wrapper registers the previous cycle's enable (``ce_q``) and has a
+hold register that loads the macro output whenever ``ce_q`` is 1; the
+wrapper's output selects the hold register when ``ce_q`` is 0. Both flops
+run on the free clock. The macro's own simulation model, which the project
+supplies for each of the four macros, overwrites plainly, starts with
+unknown contents and drives an unknown output after a cycle with its enable
+low.
+
+8 Frame computation
+===================
+
+8.1 Detection
+-------------
+
+The eight feature channels of the detection window are transformed
+forward (``re = z * 2^7``, ``im = 0``, ``FWD_MASK`` on both passes). For
+every bin ``k`` the spectral unit forms
+
+``P[k] = sum_c rne(Z_c[k] conj(T_c[k]), PROD_SHIFT)``
+
+with ``sat32`` after every addition, and the norms
+``NZ = sum_c sum_k rne(|Z_c[k]|^2, PROD_SHIFT)`` and ``NT`` alike for the
+template. Channel 0 writes the accumulator without reading it.
+
+The kernel unit then runs three single-channel transforms. The first
+inverts ``sat16(rne(P, ACC_SHIFT))`` (``INV1_MASK``, then ``INV2_MASK``)
+into the correlation ``c`` (real part). With ``N' = rne(N, NORM_SHIFT)``
+the distance is ``d = NT' + NZ' - 2c``, limited to 0 and 2^20 - 1, and the
+kernel value is ``kv = EXP_TABLE[min(floor(d * KW / 2^16), 255)]`` with
+``EXP_TABLE[i] = round(65535 exp(-i / 16))``. The second transform is
+forward, of ``re = floor(kv / 2)``, and gives ``K``. The product
+``Q = sat16(rne(K * ALPHA, ALPHA_FRAC))`` is inverted by the third
+transform, and its real part is the 16-bit response.
+
+8.2 Training
+------------
+
+The eight channels of the training window are transformed forward in the
+same way. The spectral unit accumulates
+``P[k] = sum_c rne(|X_c[k]|^2, PROD_SHIFT)`` and ``NX``, and interpolates
+the template in place:
+``T = sat16(T + rne((X - T) * ETA, 16))`` for the real and imaginary parts,
+or ``T = X`` on an initialising frame. The kernel unit inverts ``P`` as in
+detection, with ``d = 2 NX' - 2c``, transforms the kernel forward to
+``K``, and forms the new dual coefficients. With ``v = max(1, K.re +
+LAMBDA)``, ``e = floor(log2 v)`` and ``mant = floor(64 v / 2^e)`` (64 to
+127),
+
+``anew = sat16(rne(LABEL[k] * RECIP_TABLE[mant - 64], 15 + e - ALPHA_FRAC))``
+
+with ``RECIP_TABLE[j] = round(2^21 / (64 + j))``,
+``LABEL = rne(GAUSS[kx] * GAUSS[ky], 15)`` and
+``GAUSS[f] = round(32767 exp(-2 pi^2 sigma^2 (f' / 32)^2))``,
+``f' = min(f, 32 - f)``, ``sigma = 2`` cells. The stored coefficients
+become ``ALPHA = sat16(ALPHA + rne((anew - ALPHA) * ETA, 16))``, or
+``anew`` on an initialising frame.
+
+8.3 Peak
+--------
+
+The peak is the largest response value; of equal values the one with the
+smallest raster index ``32y + x`` wins. The response position is the cyclic
+lag, so the target moved by ``x`` cells (``x - 32`` for ``x >= 16``) and
+likewise in ``y``, 4 pixels a cell.
+
+9 SECDED
+========
+
+A template word stores ``d = {im, re}`` in bits 31 to 0, six Hamming check
+bits in bits 37 to 32 and the overall parity of all 38 bits in bit 38.
+In the 38-bit Hamming codeword, check bit ``i`` stands at position ``2^i``
+and the data bits fill the other positions 3, 5, 6, 7, 9 and so on in
+increasing order; check bit ``i`` is the XOR of the data bits whose position
+has bit ``i`` set.
+
+The decoder forms the syndrome and the overall parity. A non-zero syndrome
+with odd parity is a single error and is corrected (an error in a check bit
+leaves the data as read). A non-zero syndrome with even parity is a double
+error: the data is used as read and the uncorrectable counter counts it.
+A zero syndrome with odd parity is an error in bit 38 and counts as
+corrected. Every template word read in a detection or training pass is
+decoded; an initialising frame reads none.
+
+10 Frame sequence
+=================
+
+10.1 Frames
+-----------
+
+A frame is a detection window, its response, and a training window. An
+initialising frame is a training window alone. ``s_axis_tuser[0]`` marks
+the first beat of a window and ``s_axis_tuser[1]`` a training window.
+
+10.2 Validity and refused windows
+---------------------------------
+
+The template is invalid after a core reset. A training window initialises
+the template and the dual coefficients when the template is invalid or when
+``CTRL.INIT`` was written 1 since the last training window; otherwise it
+updates them.
+
+A detection window is always taken in full. Its decision point is the
+later of two events: the window is complete, and any earlier update kernel
+has ended. If the template is invalid at the decision point the window is
+refused. No transform runs, the response is a single beat with both
+``m_axis_tuser`` and ``m_axis_tlast`` set and the record's ``VALID`` bit
+clear, ``STATUS.REFUSED`` is set and ``REFUSED_COUNT`` counts. A fetcher
+that waits for the peak record therefore always gets one, and the training
+window that it sends next initialises the template.
+
+10.3 Parameters
+---------------
+
+The core copies ``LEARN_RATE``, ``LAMBDA``, ``KERNEL_WIDTH`` and the
+``INIT`` request once a frame, at the decision point of its detection
+window (or, for an initialising frame, when its training window is
+complete). The copy holds until that frame's update kernel has ended, also
+through a reset of the AXI4-Lite side alone. Register writes during a frame
+therefore take effect from the next frame, and all 1,024 dual coefficients
+of a frame use one setting.
+
+11 Schedule
+===========
+
+11.1 Passes
+-----------
+
+Forward passes of channel ``c`` are F1(c), from the feature memories into
+``u_turn_ram[c mod 2]``, and F2(c), from there into the spectral unit. They
+run back to back in the order F1(0) F1(1) F2(0) F1(2) F2(1) ... F1(7) F2(6)
+F2(7), so that every F2 reads a bank written two passes before. The kernel
+passes K1 to K6 follow on detection (K1 accumulator to turn 0, inverse; K2
+turn 0 to turn 1 through the kernel, inverse; K3 forward; K4 forward, with
+the product by the dual coefficients; K5 and K6 inverse, K6 into the peak
+unit) and K1 to K4 on training (K4 into the dual coefficients). Each kernel
+pass waits until the one before it has been written. A pass is 512 cycles
+and starts when the lanes' common phase counter is 0.
+
+The feature memories are free once F1(7) has read them, so the next window
+can stream in during F2(7) and the kernel passes.
+
+11.2 Cycle budget
+-----------------
+
+The following table gives the planned phases of a frame with the fetcher
+answering at once. Measured figures are in the run records.
+
+=================================================  ============
+Phase                                              Cycles
+=================================================  ============
+detection window (4,160 beats, one per 2 cycles)   8,320
+detect transform, 16 passes                        8,250
+detect kernel, six dependent passes                3,400
+response and peak record                           600
+training window                                    8,320
+update transform, 16 passes                        8,250
+update kernel (overlaps the next window)           2,300
+frame, limit 44,000                                about 38,000
+last detection beat to peak record, limit 14,000   about 12,300
+=================================================  ============
+
+12 Stall
+========
+
+``m_axis_tready`` is sampled at the east port by the stall register, which
+is set when tready is low and the output skid buffer holds a beat after the
+edge. Every pipeline register of the block is behind a clock gate whose
+enable is its local enable and not the stall, or reset, so a synchronous
+reset still reaches a frozen register. Every SRAM enable is the local
+enable and not the stall and not ``scan_en``. The stall therefore freezes
+the whole datapath one cycle after tready falls, and two beats of output
+skid suffice. It is one register with one buffered tree from the east edge,
+never registered again, with no timing exception.
+
+The input and output skid buffers, the stall register, the SRAM wrappers'
+``ce_q`` and hold registers and the AXI4-Lite side are not frozen. A
+receiver that waits for TVALID never deadlocks the block, and an idle
+receiver holds nothing up.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The die is a 2:1 rectangle, long side east-west, at 54% starting
+utilization (cells, taps and macros over the core, with scan flops). The
+core must be at least one row (0.27 um) taller than the 166.6 um template
+banks, which stand upright across its full height.
+
+13.2 Regions
+------------
+
+The regions follow the data from west to east, as the table shows.
+
+==================  ==============  ==========================================================
+Region              x (um)          Contents
+==================  ==============  ==========================================================
+West band           0 to 40         input registers, skid buffer, feature unit
+Feature memories    40 to 57        u_feature_ram[0:1] stacked, pins east
+Lanes               57 to 140       lane 0 north, lane 1 south, twiddle table and sequencer
+Corner turn         140 to 157      u_turn_ram[0:1] stacked, pins west
+Spectral, kernel    157 to 236      spectral, kernel and peak units, u_accum_ram and
+                                    u_dual_ram on the south edge, kcf_csr below the north pins
+Template wall       236 to 326      four fakeram7_2048x39 in two back-to-back pairs
+East band           326 to 338      output skid buffer, east port registers, stall register
+==================  ==============  ==========================================================
+
+Two 84 um memories stack at one x span when the core is at least 168.3 um
+tall, because their pins lie on a vertical edge and the stack needs no
+channel. In a shorter core they stand side by side and the lanes region
+gives up the width. The template banks stand as two back-to-back pairs with
+their pin edges facing the spectral region, one shared 8 um channel and the
+east band, so the wall is 90 um wide. Every macro sits flush with a core
+edge, is placed R0, MY, MX or R180, and has its pin edge (M4) facing a logic
+channel at least 8 um wide. The banks block M1 to M4, and M5 and M7 run
+north-south, so east-west wires over the wall use M6: the response data
+(registered on both sides), the address, data and enables of three banks
+(about 280 nets, registered in the channel and the east band), and the
+stall, which crosses as part of its one tree.
+
+The AXI4-Lite, interrupt, clock, reset and scan pins lie on the middle third
+of the north edge.
+
+14 Clock, scan and power
+========================
+
+Each clock has one tree from its north pin. The SRAM clock pins hang on the
+register tree. The skew of ``clk`` is at most 80 ps over all its sinks,
+macro clock pins included, and the ``s_axil_aclk`` tree is balanced to
+``clk`` at the registers that exchange data. Clock wires run on M5 to M7
+with a non-default rule. Clock gates are ICG cells with their test enable on
+``scan_en``. Full scan uses muxed-D flops in 17 chains (16 on ``clk``,
+chain 16 on ``s_axil_aclk``), stitched by placement, with ``scan_en`` on a
+buffer tree. The cells are LVT with at most 32% SLVT.
+
+The grid has M1 and M2 rails and M8 and M9 straps, with the block's supply
+pins on M9, and a macro grid joins the macros' supply pins on M4. No signal
+is routed above M7. The static IR drop is at most 2% per rail with 4 mW for
+each fakeram7_2048x39, 6 mW for the fakeram7_256x256, 4 mW for each
+fakeram_256x128 and 2.5 mW for the fakeram_256x64, fed where the SoC grid
+joins the M9 pins.
+
+15 Timing
+=========
+
+The budgets are referred to the mean clock arrival at the port registers,
+at SS 0.63 V 100 C for setup and FF for hold, with 5% derates on cells and
+nets (10% on the SRAM macros, whose timing view is typical only), 25 ps
+setup and 8 ps hold uncertainty.
+
+===================  ======  ============  =============  ===================
+Ports                Mode    Input delay   Output delay   Clock
+===================  ======  ============  =============  ===================
+s_axis_*             func    337 ps        421 ps         clk
+m_axis_tready        func    421 ps                       clk
+m_axis_*             func                  421 ps         clk
+s_axil_*, irq        func    758 ps        758 ps         s_axil_aclk
+rst_n, scan_en       func    421 ps                       clk
+s_axil_aresetn       func    421 ps                       s_axil_aclk
+scan_*               shift   2.0 ns        2.0 ns         5.0 ns clocks
+===================  ======  ============  =============  ===================
+
+Minimum delays are zero. The pin-to-pin skew between ``clk`` and
+``s_axil_aclk`` that the integration notes allow (20 ps) is added to the
+setup and hold uncertainty of every path between the two clocks, in both
+directions. The complex multipliers of the lanes take two register stages
+for each 16 x 16 product and a third for the complex sum. SRAM read data
+meets a register after the wrapper's hold multiplexer only, because the
+macros' clock-to-output is 240 ps with the 10% derate. The stall, the
+twiddles and the template words run from a register to registers.
+
+16 Sizes and margins
+====================
+
+The macros take 22,660 um2 (four 20.33 x 166.6 um banks, four
+16.72 x 84 um memories, one 33.25 x 84 um and one 16.72 x 42 um). At the
+planned 50,000 cells, about 8,200 um2 with scan flops, the core at 54% is
+``(22,660 + 8,200) / 0.54 = 57,150 um2``, which as a 2:1 rectangle is
+about 338 x 169 um. That is 2.4 um taller than the template banks and
+0.7 um taller than two stacked 84 um memories, so both fit. If the measured
+cell area gives a shorter core, the banks set the height and the shortfall
+of utilization is recorded. The template wall is ``4 x 20.33 + 8 = 89.3 um``
+and is given 90 um.
