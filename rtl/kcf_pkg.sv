@@ -11,6 +11,10 @@ package kcf_pkg;
   localparam int STRIPE_BEATS = 130;
   localparam int STRIPES      = 32;
 
+  // FFT lane
+  localparam int LANE_LATENCY = 51;
+  localparam int TW_BUS_WIDTH = 64;
+
   // Scaling schedule
   localparam int          FEAT_SHIFT  = 7;
   localparam logic [4:0]  FWD_MASK    = 5'b11111;
