@@ -1,0 +1,35 @@
+// ============================================================================
+// kcf_secded_encode.sv : SECDED check bits of a template word
+// ============================================================================
+
+module kcf_secded_encode (
+  input  logic [31:0] data,
+  output logic [38:0] codeword
+);
+
+  // Hamming position of each data bit, skipping the powers of two
+  localparam logic [5:0] POSITION [32] = '{
+     6'd3,  6'd5,  6'd6,  6'd7,  6'd9, 6'd10, 6'd11, 6'd12,
+    6'd13, 6'd14, 6'd15, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21,
+    6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29,
+    6'd30, 6'd31, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38
+  };
+
+  logic [5:0] check;
+
+  // Check bits
+  always_comb begin
+    check = '0;
+    for (int k = 0; k < 32; k++) begin
+      for (int i = 0; i < 6; i++) begin
+        if (POSITION[k][i]) begin
+          check[i] = check[i] ^ data[k];
+        end
+      end
+    end
+  end
+
+  // Overall parity on top
+  assign codeword = {^{check, data}, check, data};
+
+endmodule
