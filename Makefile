@@ -30,7 +30,7 @@ vectors:
 check-vectors:
 	rm -rf build/vectors && mkdir -p build/vectors
 	$(PYTHON) model/gen_cases.py --out build/vectors/cases
-	diff -r -q --exclude unit build/vectors/cases tests/cases
+	diff -r -q --exclude unit --exclude README.rst build/vectors/cases tests/cases
 
 test-model:
 	$(PYTHON) model/test_model.py

@@ -114,7 +114,7 @@ Address  Name                Access    Reset       Fields
                                                    [4] UNCORRECTABLE, [5] FRAMING
 0x010    LEARN_RATE          RW        0x051F      [15:0] learning factor ETA, value / 65536
 0x014    LAMBDA              RW        0x0010      [15:0] regularization
-0x018    KERNEL_WIDTH        RW        0x0100      [15:0] kernel width KW
+0x018    KERNEL_WIDTH        RW        0x0800      [15:0] kernel width KW
 0x020    PEAK_LO             RO        0           bits 31:0 of the last peak record
 0x024    PEAK_HI             RO        0           bits 63:32 of the last peak record
 0x028    FRAME_COUNT         RO        0           detection windows answered since the core reset

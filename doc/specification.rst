@@ -101,16 +101,21 @@ Name            Value       Use
 ==============  ==========  ==================================================
 FEAT_SHIFT      7           feature to lane input, ``re = z * 2^7``
 FWD_MASK        11111b      stages that halve, every forward pass
-INV1_MASK       00001b      stages that halve, first inverse pass
-INV2_MASK       00001b      stages that halve, second inverse pass
+INV1_MASK       01111b      stages that halve, first inverse pass
+INV2_MASK       00011b      stages that halve, second inverse pass
 PROD_SHIFT      4           spectral products before accumulation
-ACC_SHIFT       12          accumulator to lane input
-NORM_SHIFT      14          norms to correlation units
-ALPHA_FRAC      12          fraction bits of the dual coefficients
+ACC_SHIFT       6           accumulator to lane input
+NORM_SHIFT      12          norms to correlation units
+ALPHA_FRAC      5           fraction bits of the dual coefficients
 ==============  ==========  ==================================================
 
 ``NORM_SHIFT`` equals ``ACC_SHIFT`` plus the number of halving stages of the
 two inverse passes, so that the norms and the correlation share one scale.
+The inverse masks divide by 16 in the first pass and by 4 in the second,
+because the label spectrum summed over all bins would otherwise saturate the
+response. ``ALPHA_FRAC`` leaves room for dual coefficients of up to about
+1,000 in real terms, and ``ACC_SHIFT`` keeps the accumulator's largest bins
+within a quarter of the 16-bit range.
 
 5 Window format and features
 ============================
