@@ -1,0 +1,34 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis, layout and proofs
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+TOOL_THREADS   ?= 4
+
+SYNTH_RUN       = FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl
+SYNTH_REF       = gatesyn ref
+LAYOUT_EXE      = /usr/local/bin/laypnr
+LAYOUT_RUN      = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -no_init -exit
+VIEW_RUN        = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -exit
+EQUIV_RUN       = tools/equiv.sh
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+# The flow reads the synthesized netlist, so its own synthesis step is never
+# run. Naming its outputs as old keeps make from calling it.
+LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(LAYOUT_EXE) \
+    NUM_CORES=$(TOOL_THREADS) \
+    KCF_ROOT=$(CURDIR) \
+    KCF_SYNTH_DIR=$(SYNTH_DIR) \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
+    -o $(FLOW_RESULTS)/1_2_yosys.v \
+    -o $(FLOW_RESULTS)/1_2_yosys.sdc
