@@ -9,7 +9,7 @@ design  = "design.json"
 related_clocks = [["clk", "s_axil_aclk"]]
 
 [files]
-synth = "build/synth/kcf.v"
+synth = "build/flow/synth/kcf.v"
 def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 

@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk : layout flow settings for kcf on ASAP7
+# ============================================================================
+
+export DESIGN_NAME     = kcf
+export DESIGN_NICKNAME = kcf
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(KCF_SYNTH_DIR)/kcf.v
+export SDC_FILE            = $(KCF_ROOT)/constraints/kcf_func.sdc
+export KCF_SDC_FILE        = $(KCF_ROOT)/constraints/kcf_func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT first, so flops, taps, ties and hold buffers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+KCF_MACROS = fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram_256x64
+
+export ADDITIONAL_LEFS = $(foreach m,$(KCF_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(KCF_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export KCF_UTILIZATION     = 54
+export KCF_CORE_MARGIN     = 1.08
+export PRE_FLOORPLAN_TCL   = $(KCF_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(KCF_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS      = $(KCF_ROOT)/flow/pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PLACE_PINS_ARGS     = -exclude bottom:*
+
+export MACRO_PLACEMENT_TCL = $(KCF_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(KCF_ROOT)/flow/taps.tcl
+export PDN_TCL             = $(KCF_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(KCF_ROOT)/flow/check_flow.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KCF_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(KCF_ROOT)/flow/check_flow.tcl
+export DETAIL_PLACEMENT_ARGS         = -max_displacement {500 100}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

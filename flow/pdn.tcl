@@ -1,0 +1,44 @@
+# ============================================================================
+# pdn.tcl : power grid, rails to M9 pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry the straps and the block's supply pins. The M2 rails run
+# east to west like M8, so thin M5 straps join them, as in the kit's own grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+
+# The cut pitch keeps the V6 and V8 arrays within the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+# The SRAM supply pins are M4 bars across each macro. The core grid's M5
+# straps pass over the macros and take them up.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+
+add_pdn_connect -grid sram -layers {M4 M5}
