@@ -136,7 +136,7 @@ design package.
 - ``STATUS.TEMPLATE_VALID`` is 1 once a training window has initialised the
   template, until the next core reset. ``STATUS.BUSY`` is 1 while a window
   is entering or a frame is being computed or sent.
-- ``STATUS.DONE`` is set when a peak record has left the block,
+- ``STATUS.DONE`` is set when a peak record enters the output buffer,
   ``REFUSED`` when a detection window was refused, ``UNCORRECTABLE`` when a
   template word had a double error and ``FRAMING`` on a framing error.
 - ``ECC_INJECT.ARM`` written 1 flips bit ``POS`` of the first template word
@@ -152,18 +152,38 @@ design package.
 
 The AXI4-Lite slave takes one write and one read at a time. A write needs
 both its address and its data, in either order or together; the response
-follows in order. A read returns its data in order. The exact cycle
-behaviour of the ready signals is given in section 5.1.
+follows in order. A read returns its data in order. The cycle behaviour of
+the channels is given in section 5.1.
 
 5.1 Channel behaviour
 ---------------------
 
-The write address and write data channels are accepted independently, each
-into its own holding register, while no write response is pending;
-``bvalid`` is raised in the cycle after both are held, and the register is
-written in that cycle. ``arready`` is high while no read data is pending;
-``rvalid`` is raised in the cycle after the address is taken. All five
-channels are on ``s_axil_aclk``.
+Edges below are rising edges of ``s_axil_aclk``. A handshake at edge ``E``
+means that valid and ready are both high in the cycle that ends at ``E``.
+
+- ``awready`` is high while no write address is held and ``bvalid`` is low,
+  ``wready`` while no write data is held and ``bvalid`` is low, and
+  ``arready`` while ``rvalid`` is low. None waits for its valid.
+- The write address and write data are taken independently, in either order
+  or at one edge. The write is performed at the edge after the later of the
+  two handshakes, and ``bvalid`` is high from that edge until the response
+  handshake. The fastest write sequence is both handshakes at ``E``, the
+  response at ``E + 2`` and the next write at ``E + 3``.
+- A read samples the register at its address handshake ``E``; ``rvalid`` is
+  high from ``E`` until the data handshake, and ``rdata`` holds until the next
+  read. The fastest sequence is an address at ``E``, data at ``E + 1`` and the
+  next address at ``E + 2``.
+- Reads and writes are independent of each other. The address bits 1 and 0,
+  ``awprot`` and ``arprot`` are ignored.
+- ``s_axil_aresetn`` masks all five ready and valid outputs directly, so they
+  are low in every cycle in which it is low.
+
+Events of the core reach the registers at the first ``s_axil_aclk`` edge
+after the ``clk`` cycle in which they occur, and ``irq`` follows the status
+bits one ``s_axil_aclk`` cycle later. The counters add an event's increment
+at the ``clk`` edge after it. ``STATUS.DONE`` and ``FRAME_COUNT`` count a
+peak record when it enters the output skid buffer, which can be up to two
+beats before it leaves the port while the receiver holds tready low.
 
 5.2 Requests that meet
 ----------------------
@@ -174,9 +194,10 @@ resource in one cycle.
 ====================================================  ============================================================
 Requests                                              Outcome
 ====================================================  ============================================================
-read and write of one register                        the read returns the value before the write
+read and write of one register                        a read taken at or before the edge that performs the write
+                                                      returns the old value
 W1C of a STATUS bit and the event that sets it        the bit stays set
-write to a WC counter and an increment                the counter holds that cycle's increment
+write to a WC counter and an increment                the counter holds the increment of the clearing cycle
 CTRL.INIT written 1 while a request is pending        one request, taken once
 ECC_INJECT written while armed                        fields replaced, still armed
 INIT request and a training window in progress        taken at the next decision point only
@@ -198,12 +219,17 @@ rst_n alone            4 clk cycles            clears the core, both skid buffer
                                                last peak record clear; the AXI4-Lite registers keep their values
 s_axil_aresetn alone   2 s_axil_aclk cycles    the AXI4-Lite registers take their reset values and no channel
                        (4 clk cycles)          is ready or valid while it is asserted; a frame in progress
-                                               finishes with the core's copy of the parameters
+                                               finishes with the core's copy of the parameters;
+                                               the counters are kept
 both                   the longer of the two   both effects, in any order or overlap
 =====================  ======================  =================================================================
 
 No port accepts a transfer while the logic behind it is in reset. An access
 or a beat in the first cycle after a reset ends is accepted normally.
+``s_axis_tready`` and the AXI4-Lite ready signals are register outputs, so
+they fall at the first edge that samples the reset low. A transfer that
+completes at that edge is void; the peer, reset by the same signal, drops it
+too.
 
 Because ``rst_n`` also resets the stream interfaces, the fetcher and the
 receiver must be reset with it. A response that a core reset cuts short is

@@ -505,8 +505,8 @@ s_axis_*             func    337 ps        421 ps         clk
 m_axis_tready        func    421 ps                       clk
 m_axis_*             func                  421 ps         clk
 s_axil_*, irq        func    758 ps        758 ps         s_axil_aclk
-rst_n, scan_en       func    421 ps                       clk
-s_axil_aresetn       func    421 ps                       s_axil_aclk
+rst_n, scan_in       func    421 ps        421 ps         clk (chain 16:
+                                                        s_axil_aclk)
 scan_*               shift   2.0 ns        2.0 ns         5.0 ns clocks
 ===================  ======  ============  =============  ===================
 
