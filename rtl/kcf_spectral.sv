@@ -454,7 +454,8 @@ module kcf_spectral
   logic        write_half;
   logic [2:0]  write_channel;
   logic [7:0]  write_tile;
-  logic [31:0] write_data [2];
+  logic [38:0] init_code [2];
+  logic [38:0] update_code [2];
   logic [38:0] write_code [2];
   logic        inject_now;
   logic [38:0] inject_mask;
@@ -467,7 +468,7 @@ module kcf_spectral
       write_channel = channel_q[4];
       write_tile    = tile_q[4];
       for (int l = 0; l < 2; l++) begin
-        write_data[l] = {x_im_q[4][l], x_re_q[4][l]};
+        write_code[l] = init_code[l];
       end
     end else begin
       write_valid   = valid_q[9];
@@ -475,15 +476,23 @@ module kcf_spectral
       write_channel = channel_q[9];
       write_tile    = tile_q[9];
       for (int l = 0; l < 2; l++) begin
-        write_data[l] = {next_im_q[l], next_re_q[l]};
+        write_code[l] = update_code[l];
       end
     end
   end
 
+  // Both sources are encoded from their registers and the frame mode selects
+  // after the encoders, because the mode register's fan-out in front of the
+  // parity trees missed the clock by 91 ps after placement.
   for (genvar l = 0; l < 2; l++) begin : g_encode
-    kcf_secded_encode u_encode (
-      .data     (write_data[l]),
-      .codeword (write_code[l])
+    kcf_secded_encode u_encode_init (
+      .data     ({x_im_q[4][l], x_re_q[4][l]}),
+      .codeword (init_code[l])
+    );
+
+    kcf_secded_encode u_encode_update (
+      .data     ({next_im_q[l], next_re_q[l]}),
+      .codeword (update_code[l])
     );
   end
 
