@@ -226,10 +226,11 @@ both                   the longer of the two   both effects, in any order or ove
 
 No port accepts a transfer while the logic behind it is in reset. An access
 or a beat in the first cycle after a reset ends is accepted normally.
-``s_axis_tready`` and the AXI4-Lite ready signals are register outputs, so
-they fall at the first edge that samples the reset low. A transfer that
-completes at that edge is void; the peer, reset by the same signal, drops it
-too.
+``s_axis_tready`` and ``m_axis_tvalid`` are register outputs, so they fall
+at the first edge that samples ``rst_n`` low. A transfer that completes at
+that edge is void, and the stream peer, reset by the same signal, drops it
+too. The AXI4-Lite ready and valid outputs are masked by ``s_axil_aresetn``
+directly and are low in every cycle of that reset.
 
 Because ``rst_n`` also resets the stream interfaces, the fetcher and the
 receiver must be reset with it. A response that a core reset cuts short is
