@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. README.rst : layout and sign-off runs of the kcf block
+.. ===========================================================================
+
+==========
+Run table
+==========
+
+Every run that decided something is listed below, failed ones too. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
+hold, with 5% derates and the specification's uncertainty. Before the clock
+tree, clocks are ideal and hold is only indicative. "n/r" means that the
+stage was not reached by that run.
+
+=====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
+Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  DRC  Cell area     Record
+                                                           (ps)                     (um2)
+=====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
+1      02053e7   detailed placement  -91.0      -182.1     -15.4     n/r       n/r  12,641        `01_first_placement.rst`_
+2      b94871c   detailed placement  -6.4       -16.0      -15.4     n/r       n/r  12,686        `02_template_select.rst`_
+=====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
+
+.. _01_first_placement.rst: 01_first_placement.rst
+.. _02_template_select.rst: 02_template_select.rst
