@@ -8,10 +8,29 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/kcf.toml
 JOBS    ?= 4
 
-.PHONY: all ci vectors check-vectors test-model unit bench mutants early \
-        check-floorplan signoff slack clean
+.PHONY: all ci vectors check-vectors test-model bench bench-mutants early \
+        signoff slack clean
 
 all: ci
+
+# ----------------------------------------------------------------------------
+# Continuous integration: every step runs, the summary line counts them
+# ----------------------------------------------------------------------------
+
+CI_STEPS = test-model check-vectors bench-mutants place equiv early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Tool commands, flow stages
 -include tools/tools.mk
@@ -42,8 +61,12 @@ test-model:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
+bench-mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench-mutants -j $(JOBS)
+
+# Constraints and taps of the placed design
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/kcf_placed.def --out build/signoff/early -j $(JOBS)
 
 slack:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
