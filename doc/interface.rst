@@ -191,19 +191,19 @@ beats before it leaves the port while the receiver holds tready low.
 The table gives the outcome wherever two requests can meet on one address or
 resource in one cycle.
 
-====================================================  ============================================================
-Requests                                              Outcome
-====================================================  ============================================================
-read and write of one register                        a read taken at or before the edge that performs the write
-                                                      returns the old value
-W1C of a STATUS bit and the event that sets it        the bit stays set
-write to a WC counter and an increment                the counter holds the increment of the clearing cycle
-CTRL.INIT written 1 while a request is pending        one request, taken once
-ECC_INJECT written while armed                        fields replaced, still armed
-INIT request and a training window in progress        taken at the next decision point only
-parameter write during a frame                        takes effect from the next frame
-a window arriving while the feature memories are busy waits with tready low, no beat lost
-====================================================  ============================================================
+========================================================  ============================================================
+Requests                                                  Outcome
+========================================================  ============================================================
+read and write of one register                            a read taken at or before the edge that performs the write
+                                                          returns the old value
+W1C of a STATUS bit and the event that sets it            the bit stays set
+write to a WC counter and an increment                    the counter holds the increment of the clearing cycle
+CTRL.INIT written 1 while a request is pending            one request, taken once
+ECC_INJECT written while armed                            fields replaced, still armed
+INIT request and a training window in progress            taken at the next decision point only
+parameter write during a frame                            takes effect from the next frame
+a window arriving while the feature memories are busy     waits with tready low, no beat lost
+========================================================  ============================================================
 
 6 Resets
 ========

@@ -505,12 +505,12 @@ s_axis_*             func    337 ps        421 ps         clk
 m_axis_tready        func    421 ps                       clk
 m_axis_*             func                  421 ps         clk
 s_axil_*, irq        func    758 ps        758 ps         s_axil_aclk
-rst_n, scan_in       func    421 ps        421 ps         clk (chain 16:
-                                                        s_axil_aclk)
+rst_n, scan_in       func    421 ps        421 ps         clk
 scan_*               shift   2.0 ns        2.0 ns         5.0 ns clocks
 ===================  ======  ============  =============  ===================
 
-Minimum delays are zero. The pin-to-pin skew between ``clk`` and
+Minimum delays are zero. Scan chain 16 and its ports belong to
+``s_axil_aclk``. The pin-to-pin skew between ``clk`` and
 ``s_axil_aclk`` that the integration notes allow (20 ps) is added to the
 setup and hold uncertainty of every path between the two clocks, in both
 directions. The complex multipliers of the lanes take two register stages

@@ -18,7 +18,11 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 1      02053e7   detailed placement  -91.0      -182.1     -15.4     n/r       n/r  12,641        `01_first_placement.rst`_
 2      b94871c   detailed placement  -6.4       -16.0      -15.4     n/r       n/r  12,686        `02_template_select.rst`_
+3      b94871c   detailed placement  +54.4      0          +45.9     n/r       n/r  12,686        `03_clock_pin_skew.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
+
+Run 3 times only the paths between the two clocks.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_template_select.rst: 02_template_select.rst
+.. _03_clock_pin_skew.rst: 03_clock_pin_skew.rst
