@@ -72,10 +72,20 @@ module kcf_output (
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_q <= (count == 2'd2) ? spare_q : beat_in;
+      head_q[63:0] <= (count == 2'd2) ? spare_q[63:0] : beat_in[63:0];
     end
     if (push && (count != 2'd0)) begin
       spare_q <= beat_in;
+    end
+  end
+
+  // TLAST and TUSER are reset so that no control output of the east port is
+  // unknown after reset, although they mean nothing while TVALID is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q[65:64] <= 2'b00;
+    end else if (head_load) begin
+      head_q[65:64] <= (count == 2'd2) ? spare_q[65:64] : beat_in[65:64];
     end
   end
 
