@@ -35,6 +35,7 @@ ci:
 # Tool commands, flow stages
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. checks.rst : own sign-off checks on the routed layout
+.. ===========================================================================
+
+===================================
+Own sign-off checks: routed layout
+===================================
+
+1 Checks
+========
+
+Six checks cover the targets that the sign-off command does not measure.
+``make own-checks`` runs them all on ``build/flow/final`` (DEF, netlist and
+SPEF) and writes its logs to ``build/checks``. Each check exits non-zero on
+a miss, and also when an input, a report line or a simulation summary is
+missing. The checks and their limits are listed below.
+
+==================  ==================================================  ==========================
+Target              Measured                                            Limit
+==================  ==================================================  ==========================
+check-outline       die shape, core height, starting utilization        2:1 with the long side
+                                                                        east-west, core 166.6 um
+                                                                        and one row, 54% within
+                                                                        1 point
+check-slvt          SLVT cells over all standard cells of the netlist   32%
+check-scan-shift    shift through the 17 chains traced in the netlist   no mismatch
+check-netlist-x     control outputs after both resets, from X           none unknown
+check-stall-SS/FF   stall network setup and hold slack, transition      slack >= 0, Liberty limit
+check-skew-SS/FF    spread of clk arrival over all its sinks            80 ps
+==================  ==================================================  ==========================
+
+The stall network is the buffered tree from ``u_output.stall_q`` and the
+enable logic behind it, up to the registers, clock gates and SRAM enables
+that it freezes. Its slack is that of every path launched at the stall
+register, and its transition is read at every pin of the network. The timer
+applies no limit to the SRAM input pins, so the default of the SRAM views
+(227 ps) is applied there. The check also fails if any clock gate or SRAM
+``ce_in`` lies outside the network.
+
+Skew is the spread of the late rising arrival over every register and SRAM
+clock pin of ``clk``, with the clock gates counted as part of the tree.
+
+The scan shift runs both clocks at 5 ns in phase with ``scan_en`` high. Each
+chain gets its own LFSR sequence of three chain lengths, and every bit out is
+compared after the first chain length, so at least twice the chain length
+is compared on each chain. Chain lengths and inversions come from a trace of
+the netlist from each ``scan_in`` through buffers, inverters and SI pins.
+The cell models are written from the Liberty functions with registered flop
+outputs, which keeps the result independent of the depth of the clock tree.
+
+The four-state simulation uses the kit's cell models with timing off. Both
+resets are held low together for their minimum length (4 ``clk`` and
+2 ``s_axil_aclk`` cycles). The ten control outputs are then sampled at every
+falling edge of ``clk`` over 32 idle cycles, a read of ID, a write and read
+back of LAMBDA, and 32 more idle cycles. ``scan_out`` is not judged with
+``scan_en`` low, because it shows the last flop of each chain, which can be
+a data register that no reset clears. Its unknown samples are counted only.
+
+2 Results on the routed layout
+==============================
+
+The figures below come from one ``make own-checks`` on the routed layout
+that the flow last wrote. Each log is in ``build/checks``.
+
+======================  ========================================================  =======  ==================
+Check                   Figure                                                    Verdict  Log
+======================  ========================================================  =======  ==================
+outline                 die 366.660 x 183.330 um, core 364.500 x 181.170 um,      pass     own-checks.log
+                        starting utilization 53.95%
+SLVT                    11.0% (10,526 of 95,267 cells)                            pass     own-checks.log
+scan shift              17 chains (15 of 1,064, one of 1,056, one of 202),        pass     scan_shift/sim.log
+                        37,046 bits, 0 mismatches
+control outputs         m_axis_tlast and m_axis_tuser unknown in 77 of 77         fail     netlist_x/sim.log
+                        samples
+stall setup, SS         +190.6 ps                                                 pass     stall_SS.log
+stall hold, SS          +69.1 ps                                                  pass     stall_SS.log
+stall transition, SS    123.7 ps, least margin 158.1 ps                           pass     stall_SS.log
+stall setup, FF         +484.7 ps                                                 pass     stall_FF.log
+stall hold, FF          +18.5 ps                                                  pass     stall_FF.log
+stall transition, FF    94.8 ps, least margin 187.5 ps                            pass     stall_FF.log
+skew of clk, SS         53.8 ps over 17,026 sinks                                 pass     skew_SS.log
+skew of clk, FF         30.9 ps over 17,026 sinks                                 pass     skew_FF.log
+======================  ========================================================  =======  ==================
+
+The stall network has 589 nets and 371 endpoints, and it reaches all 13
+clock gates and all 10 SRAM enables. Its least transition margin is at an
+SRAM ``ce_in`` against the 227 ps limit of the SRAM views, and its worst
+hold slack at FF is into ``u_turn_ram[1]`` ``ce_in``. The latest clock
+arrival is at the clock pin of ``u_template_bank[0]`` at both corners.
+
+3 Unknown stream outputs after reset
+====================================
+
+The four-state run fails on two outputs, as the log shows.
+
+.. code-block:: text
+
+   netlist x: 77 samples of 10 control outputs after reset, 154 unknown, scan_out unknown in 77
+   netlist x: m_axis_tlast unknown in 77 of 77 samples
+   netlist x: m_axis_tuser unknown in 77 of 77 samples
+
+``m_axis_tlast`` and ``m_axis_tuser`` are bits 64 and 65 of the head entry
+of the output skid buffer (``head_q`` in ``kcf_output``), which has no
+reset, so they stay unknown until the first beat is loaded. The other eight
+outputs are known in every sample. Resetting those two bits of ``head_q``
+to 0 with ``rst_n`` would clear the miss at the cost of two reset gates.
+The RTL has not been changed, so the check stays failed.
+
+4 Faults seen
+=============
+
+Each check was run once on a bad input and failed, as the table shows.
+
+================  ==============================================================  ==============================================
+Check             Bad input                                                       Result
+================  ==============================================================  ==============================================
+outline           DIEAREA height changed to 190 um                                not 2:1
+outline           floorplan record with 17,000 um2 of cells                       60.48% misses 54%
+outline           bank LEF with a height of 181 um                                core under bank and one row
+SLVT              every cell of the netlist renamed to SLVT                       100.0% over 32%
+scan shift        test enable of one lane clock gate tied low                     8,005 mismatches
+scan shift        scan enable of one flop tied low                                1,082 mismatches
+scan shift        SI nets of two flops in chains 3 and 5 swapped                  uneven chains in the trace, and 2,290
+                                                                                  mismatches with the good trace
+control outputs   driver of ``s_axil_arready`` disconnected                       arready unknown, no read handshake
+stall             clock period cut to 400 ps                                      setup slack -226.0 ps
+stall             hold uncertainty raised to 100 ps, FF                           hold slack -28.0 ps
+stall             ``set_max_transition 50`` added to the constraints              transitions over the limit
+stall             SPEF path that does not exist                                   error, parasitics not readable
+skew              placed design without a clock tree                              17,056 ps over 80 ps
+skew              trial tree built without skew repair                            99.8 ps over 80 ps
+================  ==============================================================  ==============================================
+
+The faults were made on the placed design, with ideal clocks for the stall
+runs, except the undriven ``s_axil_arready`` and the transition limit, which
+were made on the routed layout. The bad inputs are not kept in the
+repository.
+
+5 Not checked
+=============
+
+The SS and FF timing both read the single nominal extraction, so the
+stall and skew figures do not carry the RC corners that sign-off uses.
+The SRAM views are typical only, so slack and transition at the SRAM pins
+are estimates. The scan shift runs at zero delay, so shift timing is left
+to the shift mode of sign-off. The four-state run covers only functional
+mode and one register access, with no stream traffic.

@@ -1,0 +1,110 @@
+# ============================================================================
+# checks.mk : the project's own checks on the final layout
+# ============================================================================
+
+ifndef NETLIST_SIM
+include tools/checks.mk
+endif
+
+PYTHON ?= python3
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+CHECK_DIR        ?= build/checks
+FINAL_DIR        ?= build/flow/final
+CHECK_DEF        ?= $(FINAL_DIR)/kcf.def
+CHECK_NETLIST    ?= $(FINAL_DIR)/kcf.v
+CHECK_SPEF       ?= $(FINAL_DIR)/kcf.spef
+CHECK_SPEF_SS    ?= $(CHECK_SPEF)
+CHECK_SPEF_FF    ?= $(CHECK_SPEF)
+CHECK_CLOCKS     ?= propagated
+CHECK_SDC        ?= constraints/kcf_func.sdc
+FLOORPLAN_RECORD ?= $(FLOW_REPORTS)/kcf_floorplan.txt
+
+CHECK_KIT_DIR     = $(FLOW_HOME)/platforms/asap7
+SRAM_MODELS      = rtl/models/fakeram7_2048x39.sv rtl/models/fakeram7_256x256.sv \
+                   rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
+CELL_LIBERTY     = $(foreach vt,LVT SLVT,$(wildcard $(CHECK_KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+KIT_MODELS       = $(wildcard $(CHECK_KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(CHECK_DEF) KCF_SDC=$(CHECK_SDC) \
+             KCF_CLOCKS=$(CHECK_CLOCKS)
+
+.PHONY: own-checks check-outline check-slvt check-scan-shift check-netlist-x \
+        check-stall check-skew
+
+# Run with -k to see every miss in one pass. The corners run one at a time to
+# keep within the thread budget of the machine.
+own-checks: check-outline check-slvt check-scan-shift check-netlist-x check-stall check-skew
+
+.NOTPARALLEL: own-checks check-stall check-skew
+
+# ----------------------------------------------------------------------------
+# Outline and cells
+# ----------------------------------------------------------------------------
+
+check-outline:
+	$(PYTHON) scripts/check_outline.py $(CHECK_DEF) $(FLOORPLAN_RECORD) \
+	    $(CHECK_KIT_DIR)/lef/fakeram7_2048x39.lef
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(CHECK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+
+# Zero-delay models with registered outputs, so that no clock tree depth can
+# let one flop see the new value of the flop before it.
+$(CHECK_DIR)/liberty_cells.v: tests/netlist/cell_models.py $(CELL_LIBERTY)
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/netlist/cell_models.py $@ $(CELL_LIBERTY)
+
+# The kit models only the RVT cells, so its file is renamed for each flavour.
+$(CHECK_DIR)/kit_cells.v: $(KIT_MODELS)
+	test -n "$(KIT_MODELS)"
+	mkdir -p $(CHECK_DIR)
+	for flavour in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS); \
+	done > $@
+
+check-scan-shift: $(CHECK_DIR)/liberty_cells.v
+	mkdir -p $(CHECK_DIR)/scan_shift
+	$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift/chains.svh
+	$(SCAN_SHIFT_SIM) > $(CHECK_DIR)/scan_shift/sim.log 2>&1 || (tail -20 $(CHECK_DIR)/scan_shift/sim.log; exit 1)
+	grep -E "^scan shift: 17 chains, .* 0 mismatches$$" $(CHECK_DIR)/scan_shift/sim.log
+
+check-netlist-x: $(CHECK_DIR)/kit_cells.v
+	mkdir -p $(CHECK_DIR)/netlist_x
+	$(NETLIST_X_SIM) > $(CHECK_DIR)/netlist_x/sim.log 2>&1 || (tail -20 $(CHECK_DIR)/netlist_x/sim.log; exit 1)
+	grep -E "^netlist x: .*, 0 unknown," $(CHECK_DIR)/netlist_x/sim.log
+
+# ----------------------------------------------------------------------------
+# Layout timing, SS and FF
+# ----------------------------------------------------------------------------
+
+# CHECK_SPEF_SS and CHECK_SPEF_FF take an extraction for each corner where
+# there is one. CHECK_SPEF=placement with CHECK_CLOCKS=ideal times a placed
+# design on estimated wires.
+
+check-stall: check-stall-SS check-stall-FF
+
+check-skew: check-skew-SS check-skew-FF
+
+check-stall-%:
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) KCF_CORNER=$* KCF_PARASITICS=$(CHECK_SPEF_$*) $(LAYOUT_CHECK) \
+	    scripts/check_stall.tcl > $(CHECK_DIR)/stall_$*.log 2>&1; \
+	status=$$?; \
+	grep -E "^kcf (stall|check)|^Error" $(CHECK_DIR)/stall_$*.log; \
+	exit $$status
+
+check-skew-%:
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) KCF_CORNER=$* KCF_PARASITICS=$(CHECK_SPEF_$*) $(LAYOUT_CHECK) \
+	    scripts/check_skew.tcl > $(CHECK_DIR)/skew_$*.log 2>&1; \
+	status=$$?; \
+	grep -E "^kcf (skew|check)|^Error" $(CHECK_DIR)/skew_$*.log; \
+	exit $$status
