@@ -440,19 +440,23 @@ banks, which stand upright across its full height.
 13.2 Regions
 ------------
 
-The regions follow the data from west to east, as the table shows.
+The regions follow the data from west to east. The table gives them in core
+coordinates as the floorplan script places them in the core of 364.5 x
+181.2 um (section 16).
 
 ==================  ==============  ==========================================================
 Region              x (um)          Contents
 ==================  ==============  ==========================================================
 West band           0 to 40         input registers, skid buffer, feature unit
-Feature memories    40 to 57        u_feature_ram[0:1] stacked, pins east
-Lanes               57 to 140       lane 0 north, lane 1 south, twiddle table and sequencer
-Corner turn         140 to 157      u_turn_ram[0:1] stacked, pins west
-Spectral, kernel    157 to 236      spectral, kernel and peak units, u_accum_ram and
-                                    u_dual_ram on the south edge, kcf_csr below the north pins
-Template wall       236 to 326      four fakeram7_2048x39 in two back-to-back pairs
-East band           326 to 338      output skid buffer, east port registers, stall register
+Feature memories    40 to 56.7      u_feature_ram[0:1] stacked, pins east
+Lanes               56.7 to 140     lane 0 north, lane 1 south, twiddle table and sequencer
+Corner turn         140 to 156.7    u_turn_ram[0:1] stacked, pins west
+Spectral, kernel    156.7 to 262.5  spectral, kernel and peak units, u_accum_ram (170 to 203.3)
+                                    and u_dual_ram (203.3 to 220) on the south edge, kcf_csr
+                                    below the north pins
+Template wall       262.5 to 352.5  four fakeram7_2048x39 in two back-to-back pairs around an
+                                    8.7 um channel
+East band           352.5 to 364.5  output skid buffer, east port registers, stall register
 ==================  ==============  ==========================================================
 
 Two 84 um memories stack at one x span when the core is at least 168.3 um
@@ -523,11 +527,16 @@ twiddles and the template words run from a register to registers.
 ====================
 
 The macros take 22,660 um2 (four 20.33 x 166.6 um banks, four
-16.72 x 84 um memories, one 33.25 x 84 um and one 16.72 x 42 um). At the
-planned 50,000 cells, about 8,200 um2 with scan flops, the core at 54% is
-``(22,660 + 8,200) / 0.54 = 57,150 um2``, which as a 2:1 rectangle is
-about 338 x 169 um. That is 2.4 um taller than the template banks and
-0.7 um taller than two stacked 84 um memories, so both fit. If the measured
-cell area gives a shorter core, the banks set the height and the shortfall
-of utilization is recorded. The template wall is ``4 x 20.33 + 8 = 89.3 um``
-and is given 90 um.
+16.72 x 84 um memories, one 33.25 x 84 um and one 16.72 x 42 um). The plan
+assumed 50,000 cells, about 8,200 um2 with scan flops, which at 54% gives a
+core of ``(22,660 + 8,200) / 0.54 = 57,150 um2``, about 338 x 169 um.
+
+The synthesized design has 77,130 cells (run 2 of the run records), because
+each lane needs about 12,500 cells and the spectral and kernel units about
+29,500. The placed cell area with scan flops is 12,686 um2 and the taps
+277 um2, so 54% gives a core of about 66,000 um2. The floorplan script
+solves the 2:1 outline for it: a die of 366.66 x 183.33 um (67,220 um2)
+with a core of 364.50 x 181.17 um at 53.9%. The core is 14.6 um taller than
+the template banks and 13.2 um taller than two stacked 84 um memories, so
+both fit, and the gap between a stacked pair holds a hard placement
+blockage. The template wall is ``4 x 20.33 + 8.7 = 90.0 um``.
