@@ -63,7 +63,8 @@
       "+test=axil_after_reset",
       "+test=secded",
       "+test=refused",
-      "+test=registers"
+      "+test=registers",
+      "+test=params"
     ]
   },
   "spec": "doc/specification.rst",

@@ -238,6 +238,20 @@ module kcf_tb;
   case_write_t  case_writes    [$];
   case_write_t  case_expects   [$];
 
+  // A timed action follows window "window": after "count" of its beats, or
+  // "count" cycles after its last beat.
+  typedef struct {
+    int          window;
+    bit          after_last;
+    int          count;
+    string       action;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+  } timed_action_t;
+
+  timed_action_t case_timed [$];
+
   task automatic read_window(input string path, input int window);
     int           fd;
     int           beat;
@@ -290,9 +304,11 @@ module kcf_tb;
     string       kind;
     string       beats_file;
     string       response_file;
+    string       when;
     int          index;
     int          fd;
     case_write_t item;
+    timed_action_t timed;
     directory = {"tests/cases/", name};
     fd = $fopen({directory, "/manifest.txt"}, "r");
     if (fd == 0) begin
@@ -304,6 +320,7 @@ module kcf_tb;
     case_registers.delete();
     case_writes.delete();
     case_expects.delete();
+    case_timed.delete();
     while ($fgets(line, fd) != 0) begin
       keyword = "";
       void'($sscanf(line, "%s", keyword));
@@ -320,6 +337,12 @@ module kcf_tb;
         "expect": begin
           void'($sscanf(line, "%s %h %h", keyword, item.address, item.value));
           case_expects.push_back(item);
+        end
+        "timed": begin
+          void'($sscanf(line, "%s %d %s %d %s %h %h %h", keyword, timed.window, when, timed.count, timed.action,
+                        timed.address, timed.value, timed.mask));
+          timed.after_last = (when == "after");
+          case_timed.push_back(timed);
         end
         "window": begin
           void'($sscanf(line, "%s %d %s %s %s", keyword, index, kind, beats_file, response_file));
@@ -366,6 +389,8 @@ module kcf_tb;
   bit          fetch_flush  = 1'b0;
   int          gap_percent  = 0;
   int          windows_sent = 0;
+  int          fetch_window = -1;
+  int          fetch_beat   = 0;
   int          sent_window      [$];
   longint      sent_first_cycle [$];
   longint      sent_last_cycle  [$];
@@ -391,9 +416,11 @@ module kcf_tb;
       if (responses_done < fetch_queue[0].after_responses) begin
         continue;
       end
-      item       = fetch_queue.pop_front();
-      fetch_busy = 1'b1;
-      beat       = 0;
+      item         = fetch_queue.pop_front();
+      fetch_busy   = 1'b1;
+      fetch_window = item.window;
+      fetch_beat   = 0;
+      beat         = 0;
       core_drive();
       while (beat < WINDOW_BEATS && !fetch_flush) begin
         if (gap_percent != 0 && $urandom_range(99) < gap_percent) begin
@@ -424,6 +451,7 @@ module kcf_tb;
           first_cycle = cycle;
         end
         beat++;
+        fetch_beat = beat;
         if (item.window < 0 && beat == item.framing_beats) begin
           break;
         end
@@ -616,6 +644,8 @@ module kcf_tb;
   localparam int AXIL_TIMEOUT = 64;
 
   longint w_taken_cycle  = -1;
+  longint b_seen_cycle   = -1;
+  logic   irq_at_b       = 1'b0;
 
   // Order 0 presents AW and W together, 1 sends AW first and 2 sends W first,
   // each delay aclk cycles ahead of the other.
@@ -688,6 +718,8 @@ module kcf_tb;
         return;
       end
       if (s_axil_bvalid) begin
+        b_seen_cycle = cycle;
+        irq_at_b     = irq;
         break;
       end
       waited++;
@@ -1289,13 +1321,15 @@ module kcf_tb;
     string       name;
     bit          done_before;
     bit          done_now;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
     load_case("refused");
     refused_record = response_beat[window_response[0]][0];
     load_case("workload");
     refused_response = response_count;
     response_beat[refused_response][0] = refused_record;
     response_length[refused_response]  = 1;
-    watchdog_cycles = 260000;
+    watchdog_cycles = 300000;
     void'($urandom(11));
     start_up();
 
@@ -1379,6 +1413,56 @@ module kcf_tb;
         expect_no_false_event($sformatf("after reset kind %0d at %0d cycles into an INIT request", kind, delay));
         axil_write(ADDR_CTRL, CTRL_IRQ_EN);
       end
+    end
+
+    // ECC injection cut by each reset at each cycle
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        taken = w_taken_cycle;
+        fork
+          axil_write(ADDR_ECC_INJECT, 32'h0000_2601);
+          begin
+            while (w_taken_cycle == taken) begin
+              core_drive();
+            end
+            core_edges(delay);
+            reset_of_kind(kind);
+          end
+        join
+        core_edges(8);
+        expect_register(ADDR_ECC_INJECT, kind == 0 ? 32'h0000_2600 : 32'h0);
+        axil_write(ADDR_CTRL, CTRL_IRQ_EN);
+        expect_no_false_event($sformatf("after reset kind %0d at %0d cycles into an ECC injection", kind, delay));
+      end
+    end
+
+    // Counter clear cut by a register reset, which may or may not clear
+    for (int delay = 0; delay < 4; delay++) begin
+      queue_refused(1);
+      wait_record(expected_total, 30000);
+      core_edges(16);
+      axil_read(ADDR_REFUSED_COUNT, count_before);
+      taken = w_taken_cycle;
+      fork
+        axil_write(ADDR_REFUSED_COUNT, 32'h0);
+        begin
+          while (w_taken_cycle == taken) begin
+            core_drive();
+          end
+          core_edges(delay);
+          axil_reset();
+        end
+      join
+      core_edges(8);
+      axil_read(ADDR_REFUSED_COUNT, count_after);
+      check_count++;
+      if (count_before == 0 || (count_after != 0 && count_after != count_before)) begin
+        fail($sformatf("REFUSED_COUNT %0d after a clear cut %0d cycles in, %0d before it", count_after, delay,
+                       count_before));
+      end
+      axil_write(ADDR_CTRL, CTRL_IRQ_EN);
+      expect_no_false_event($sformatf("after a counter clear cut %0d cycles in", delay));
+      expect_register(ADDR_REFUSED_COUNT, count_after);
     end
 
     // DONE event cut by each reset at each cycle
@@ -1496,9 +1580,111 @@ module kcf_tb;
     expect_irq(1'b0, "after W1C of UNCORRECTABLE");
   endtask
 
+  // Timed actions run in their listed order. An action that finds its
+  // moment already past fails, because the frame that the case gives it
+  // would then be wrong.
+  task automatic run_timed_actions();
+    longint due;
+    foreach (case_timed[number]) begin
+      if (case_timed[number].after_last) begin
+        wait_window_sent(case_timed[number].window + 1, 80000);
+        due = sent_last_cycle[case_timed[number].window] + case_timed[number].count;
+        if (cycle > due + 200) begin
+          fail($sformatf("timed action %0d is %0d cycles late", number, cycle - due));
+        end
+        while (cycle < due) begin
+          core_drive();
+        end
+      end else begin
+        while (!(fetch_busy && fetch_window == case_timed[number].window && fetch_beat >= case_timed[number].count)) begin
+          if (windows_sent > case_timed[number].window) begin
+            fail($sformatf("timed action %0d: window %0d ended before beat %0d", number,
+                           case_timed[number].window, case_timed[number].count));
+          end
+          core_drive();
+        end
+      end
+      case (case_timed[number].action)
+        "write": begin
+          axil_write(case_timed[number].address, case_timed[number].value, case_timed[number].mask[3:0]);
+        end
+        "read": begin
+          expect_register(case_timed[number].address, case_timed[number].value, case_timed[number].mask);
+        end
+        "axil_reset": begin
+          axil_reset();
+        end
+        default: begin
+          fail({"unknown timed action ", case_timed[number].action});
+        end
+      endcase
+    end
+  endtask
+
+  task automatic run_params();
+    load_case("params");
+    watchdog_cycles = 260000;
+    start_up();
+    program_case_registers();
+    queue_windows(0, window_count - 1);
+    run_timed_actions();
+    wait_streams(100000);
+    check_case_expects();
+  endtask
+
+  // A misplaced tlast queued at an s_axil_aclk edge sets FRAMING at the same
+  // edge in every trial, and irq rises one s_axil_aclk cycle after it. The
+  // offset is the first sample that sees irq high, counted from that edge.
+  task automatic framing_irq_offset(output longint offset);
+    longint start;
+    axil_drive();
+    start = cycle;
+    queue_framing_error(1);
+    do begin
+      axil_sample();
+    end while (!irq && cycle - start < 400);
+    offset = cycle - start;
+    if (!irq) begin
+      fail("no irq from a misplaced tlast");
+    end
+    axil_drive();
+    wait_streams(1000);
+    clear_status();
+    expect_irq(1'b0, "after W1C of FRAMING");
+  endtask
+
+  // The write is presented so that the edge that performs it lies shift
+  // s_axil_aclk edges after the edge that sets FRAMING.
+  task automatic framing_clear_trial(input longint offset, input int shift, output bit kept);
+    longint      start;
+    longint      lead;
+    logic [31:0] data;
+    lead = offset - 7 + 2 * shift;
+    if (lead < 0) begin
+      fail($sformatf("FRAMING reaches STATUS too soon for a W1C %0d edges from it", shift));
+    end
+    axil_drive();
+    start = cycle;
+    queue_framing_error(1);
+    axil_edges(lead / 2);
+    axil_write(ADDR_STATUS, STATUS_FRAMING);
+    check_count++;
+    if (b_seen_cycle != start + offset - 2 + 2 * shift) begin
+      fail($sformatf("W1C of FRAMING performed %0d cycles off its aim", b_seen_cycle - (start + offset - 2 + 2 * shift)));
+    end
+    wait_streams(1000);
+    core_edges(16);
+    axil_read(ADDR_STATUS, data);
+    kept = data[5];
+    clear_status();
+    expect_irq(1'b0, "after a W1C trial");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] old_value;
+    longint      irq_offset;
+    bit          kept;
     watchdog_cycles = 60000;
     start_up();
 
@@ -1581,8 +1767,20 @@ module kcf_tb;
     expect_register(ADDR_LEARN_RATE, 32'h0000_56CD);
     axil_write(ADDR_ECC_INJECT, 32'h0000_0500, 4'b0010);
     expect_register(ADDR_ECC_INJECT, 32'h0000_0500);
+    axil_write(ADDR_ECC_INJECT, 32'h0000_3F02, 4'b0001);
+    expect_register(ADDR_ECC_INJECT, 32'h0000_0502);
     axil_write(ADDR_CTRL, CTRL_IRQ_EN, 4'b0000);
     expect_register(ADDR_CTRL, 32'h0);
+    axil_write(ADDR_LAMBDA, 32'h0000_1234);
+    axil_write(ADDR_LAMBDA, 32'h0000_56AB, 4'b0010);
+    expect_register(ADDR_LAMBDA, 32'h0000_5634);
+    axil_write(ADDR_LAMBDA, 32'h0000_CDEF, 4'b0001);
+    expect_register(ADDR_LAMBDA, 32'h0000_56EF);
+    axil_write(ADDR_KERNEL_WIDTH, 32'h0000_9876);
+    axil_write(ADDR_KERNEL_WIDTH, 32'h0000_5A10, 4'b0010);
+    expect_register(ADDR_KERNEL_WIDTH, 32'h0000_5A76);
+    axil_write(ADDR_KERNEL_WIDTH, 32'h0000_BCDE, 4'b0001);
+    expect_register(ADDR_KERNEL_WIDTH, 32'h0000_5ADE);
 
     // Address and data in either order
     axil_write(ADDR_KERNEL_WIDTH, 32'h0000_1111, 4'hF, 1, 3);
@@ -1637,8 +1835,28 @@ module kcf_tb;
     axil_write(ADDR_STATUS, STATUS_FRAMING, 4'b0000);
     expect_status_events(STATUS_FRAMING, "after writes of 0");
     axil_write(ADDR_STATUS, STATUS_FRAMING);
+    check_count++;
+    if (irq_at_b !== 1'b1) begin
+      fail("irq fell at the edge that cleared FRAMING, one s_axil_aclk cycle early");
+    end
+    core_sample();
+    if (irq !== 1'b0) begin
+      fail("irq still high one s_axil_aclk cycle after the edge that cleared FRAMING");
+    end
+    axil_drive();
     expect_status_events(32'h0, "after W1C of FRAMING");
     expect_irq(1'b0, "after W1C of FRAMING");
+
+    // W1C at the edge that sets FRAMING
+    framing_irq_offset(irq_offset);
+    for (int shift = -1; shift <= 1; shift++) begin
+      framing_clear_trial(irq_offset, shift, kept);
+      check_count++;
+      if (kept !== (shift <= 0)) begin
+        fail($sformatf("FRAMING %s by a W1C %0d s_axil_aclk edges from its event", kept ? "kept" : "cleared",
+                       shift));
+      end
+    end
 
     // Refused window, which also ends the partial window
     load_case("refused");
@@ -1697,6 +1915,7 @@ module kcf_tb;
       "secded":            run_secded();
       "refused":           run_refused();
       "registers":         run_registers();
+      "params":            run_params();
       default:             fail({"unknown test ", test});
     endcase
     core_edges(4);
