@@ -17,20 +17,21 @@ all: ci
 # Continuous integration: every step runs, the summary line counts them
 # ----------------------------------------------------------------------------
 
-CI_STEPS = test-model check-vectors bench-mutants place equiv early
+CI_FUNCTION = test-model check-vectors bench-mutants
+CI_LAYOUT   = place equiv early
 
+# The two groups share no files, so they run side by side.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
-	  fi; \
-	done; \
+	@mkdir -p build/ci
+	@scripts/ci_group.sh build/ci/function "$(MAKE)" $(CI_FUNCTION) & \
+	scripts/ci_group.sh build/ci/layout "$(MAKE)" $(CI_LAYOUT) & \
+	wait
+	@cat build/ci/function.log build/ci/layout.log
+	@cat build/ci/function.result build/ci/layout.result
+	@passed=$$(cat build/ci/*.result | grep -c ' passed$$'); \
+	failed=$$(cat build/ci/*.result | grep -c ' failed$$'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION) $(CI_LAYOUT))
 
 # Tool commands, flow stages
 -include tools/tools.mk
@@ -45,11 +46,13 @@ vectors:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) model/gen_unit_vectors.py
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases_extra.py
 
 # The committed vectors must be what the model writes now
 check-vectors:
 	rm -rf build/vectors && mkdir -p build/vectors
 	$(PYTHON) model/gen_cases.py --out build/vectors/cases
+	$(PYTHON) model/gen_cases_extra.py --out build/vectors/cases
 	diff -r -q --exclude unit --exclude README.rst build/vectors/cases tests/cases
 
 test-model:
@@ -63,7 +66,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
 bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench-mutants -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench-mutants -j $(JOBS)
 
 # Constraints and taps of the placed design
 early: place
