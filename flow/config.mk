@@ -66,5 +66,32 @@ export DETAIL_PLACEMENT_ARGS         = -max_displacement {500 100}
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is held to 60 ps of the 80 ps skew budget, the rest being left
+# for routing. The rule on the clock wires is applied after the tree.
+export PRE_CTS_TCL            = $(KCF_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(KCF_ROOT)/flow/cts_post.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -max_skew 60 -apply_ndr none -no_inverters
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The SRAM views need about 50 ps of hold at every corner.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(KCF_ROOT)/flow/route_pre.tcl
+export PRE_FINAL_REPORT_TCL  = $(KCF_ROOT)/flow/final_pre.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement targets
+# flow.mk : layout flow from synthesis to GDS
 # ============================================================================
 
 ifndef LAYOUT_EXE
@@ -14,7 +14,8 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/kcf/base
 RTL_DIR      = rtl
 RTL_FILES    = $(wildcard $(RTL_DIR)/*.sv)
 
-.PHONY: synth floorplan place placed-def check-floorplan equiv layout-picture
+.PHONY: synth floorplan place placed-def check-floorplan equiv layout-picture \
+        cts grt route finish layout final-equiv routed-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -36,19 +37,84 @@ $(SYNTH_DIR)/kcf.v: $(RTL_FILES) constraints/kcf_func.sdc tools/synth.tcl
 # ----------------------------------------------------------------------------
 
 # The layout flow is told that its netlist is old, so it would keep stages of
-# an earlier netlist. A new netlist therefore starts the flow afresh.
+# an earlier netlist. A netlist or constraints of new content therefore start
+# the flow afresh, and the same content keeps every stage.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/kcf.v constraints/kcf_func.sdc
-	rm -rf $(FLOW_WORK)
-	mkdir -p $(FLOW_RESULTS)
-	cp $(SYNTH_DIR)/kcf.v $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/kcf_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	if ! cmp -s $(SYNTH_DIR)/kcf.v $@ || ! cmp -s constraints/kcf_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	    rm -rf $(FLOW_WORK) && mkdir -p $(FLOW_RESULTS) && \
+	    cp $(SYNTH_DIR)/kcf.v $@ && cp constraints/kcf_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	fi
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(LAYOUT_FLOW) floorplan
 
-place: $(FLOW_RESULTS)/1_2_yosys.v
-	$(LAYOUT_FLOW) place
+place: $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) placed-def check-floorplan
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+
+# The layout flow goes by file times and does not see its hook scripts. Each
+# stage therefore has a sum of its scripts, rewritten only when their content
+# changes, and a changed sum clears the stage before it is run again.
+STAMP_DIR = $(FLOW_DIR)/stamps
+
+INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
+                flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_flow.tcl \
+                constraints/kcf_func.sdc
+INPUTS_cts    = flow/cts_pre.tcl flow/cts_post.tcl
+INPUTS_grt    = flow/route_pre.tcl
+INPUTS_finish = flow/final_pre.tcl
+
+$(STAMP_DIR)/%.sum: FORCE
+	mkdir -p $(STAMP_DIR)
+	sha256sum $(INPUTS_$*) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(STAMP_DIR)/place.sum
+	$(LAYOUT_FLOW) clean_floorplan clean_place
+	$(LAYOUT_FLOW) place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sum
+	$(LAYOUT_FLOW) clean_cts
+	$(LAYOUT_FLOW) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMP_DIR)/grt.sum
+	$(LAYOUT_FLOW) clean_route
+	$(LAYOUT_FLOW) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/finish.sum
+	$(LAYOUT_FLOW) clean_finish
+	$(LAYOUT_FLOW) finish
+
+cts:    $(FLOW_RESULTS)/4_cts.odb
+grt:    $(FLOW_RESULTS)/5_1_grt.odb
+route:  $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+FINAL_DIR   = $(FLOW_DIR)/final
+FINAL_FILES = $(foreach ext,odb def v spef sdc gds,$(FINAL_DIR)/kcf.$(ext))
+
+layout: $(FINAL_FILES)
+
+$(FINAL_DIR)/kcf.%: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.$* $@
+
+routed-picture: $(FINAL_DIR)/kcf.def
+	FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(FINAL_DIR)/kcf.def KCF_PICTURE=$(FLOW_DIR)/kcf_routed.png \
+	    $(VIEW_RUN) flow/routed_picture.tcl
+	convert $(FLOW_DIR)/kcf_routed.png -resize 800x -colors 64 -strip PNG8:doc/kcf_layout.png
 
 # ----------------------------------------------------------------------------
 # Placed design and its checks
@@ -69,8 +135,11 @@ layout-picture: $(FLOW_DIR)/kcf_placed.def
 	FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(FLOW_DIR)/kcf_placed.def KCF_OUT=$(FLOW_DIR) $(VIEW_RUN) scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed and final netlists with the RTL
 # ----------------------------------------------------------------------------
 
 equiv: $(FLOW_DIR)/kcf_placed.def
 	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/kcf_placed.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+
+final-equiv: $(FINAL_DIR)/kcf.v
+	$(EQUIV_RUN) $(FLOW_DIR)/final_equiv $(FINAL_DIR)/kcf.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl

@@ -19,10 +19,20 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 1      02053e7   detailed placement  -91.0      -182.1     -15.4     n/r       n/r  12,641        `01_first_placement.rst`_
 2      b94871c   detailed placement  -6.4       -16.0      -15.4     n/r       n/r  12,686        `02_template_select.rst`_
 3      b94871c   detailed placement  +54.4      0          +45.9     n/r       n/r  12,686        `03_clock_pin_skew.rst`_
+4      860d709   clock tree          -86.1      -11,452.7  +1.5      n/r       n/r  13,431        `04_clock_tree.rst`_
+5      860d709   GDS                 +28.1      0          +4.4      0         0    14,589        `05_first_route.rst`_
+6      860d709   GDS, sign-off       +12.6      0          +3.5      0         0    14,584        `06_signoff.rst`_
+7      a38ac0f   GDS, sign-off       +14.5      0          +6.2      0         0    14,682        `07_final_layout.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
-Run 3 times only the paths between the two clocks.
+Run 3 times only the paths between the two clocks. From run 5 on, slacks
+are sign-off's, on parasitics extracted for each corner, and the DRC column
+counts the router's markers.
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_template_select.rst: 02_template_select.rst
 .. _03_clock_pin_skew.rst: 03_clock_pin_skew.rst
+.. _04_clock_tree.rst: 04_clock_tree.rst
+.. _05_first_route.rst: 05_first_route.rst
+.. _06_signoff.rst: 06_signoff.rst
+.. _07_final_layout.rst: 07_final_layout.rst

@@ -1,0 +1,150 @@
+# ============================================================================
+# cts_post.tcl : SRAM clocks, clock wire rule, repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaves of clk reached through buffers alone, so never behind a clock gate
+proc kcf_free_leaves {net} {
+    set leaves {}
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[kcf_free_leaves [$output getNet]]
+                }
+            }
+        } elseif {[string match SDF* [$master getName]]} {
+            set drives_register 1
+        }
+    }
+    if {$drives_register} { lappend leaves $net }
+    return $leaves
+}
+
+proc kcf_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    error "kcf tree: [$net getName] has no driver"
+}
+
+set leaves [kcf_free_leaves [[$block findBTerm clk] getNet]]
+if {![llength $leaves]} { error "kcf tree: clk has no free leaves" }
+
+# Each SRAM clock pin loads as much as fifty flops, so it gets a buffer of
+# its own on the net that feeds the nearest leaf buffer. The SRAM then sits
+# at the depth of the registers.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::kcf_sram_clock_pins {
+    lassign $entry name pin
+    set inst  [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    set box   [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance Inf
+    foreach net $leaves {
+        lassign [kcf_driver_location $net] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal]} break
+    }
+    set leaf_buffer [$driver getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    $iterm connect $feed
+
+    # Just outside the pin edge of the macro
+    set macro_box [$inst getBBox]
+    set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1.5 : 1.5}]
+    set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+        -load_pins [list [get_pins $name/$pin]] -location $location \
+        -buffer_name clkbuf_sram -net_name clknet_sram]
+    puts [format "kcf tree: %s/%s behind %s, fed like %s" $name $pin [get_full_name $buffer] \
+        [$leaf_buffer getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Register clock balanced to the core clock
+# ----------------------------------------------------------------------------
+
+# s_axil_aclk clocks a few hundred registers, so its tree is far shorter
+# than that of clk. Buffers at its root delay it to the core clock's mean
+# arrival, because the two exchange data every cycle.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set root_net [[$block findBTerm s_axil_aclk] getNet]
+estimate_parasitics -placement
+for {set count 0} {$count < 24} {incr count} {
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival s_axil_aclk slow]}]
+    puts [format "kcf tree: register clock %.1f ps ahead of the core clock" $gap]
+    if {$gap < 12} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] \
+        -buffer_name clkbuf_axil_delay -net_name clknet_axil_delay
+    estimate_parasitics -placement
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree -max_skew 60
+
+# ----------------------------------------------------------------------------
+# Clock wire rule
+# ----------------------------------------------------------------------------
+
+# Clock nets keep twice the spacing on M5 to M7. The rule leaves the width
+# alone, because the router draws a wider clock wire at the least width (as
+# a taper) wherever its cuts cannot widen with it, and drops the spacing too.
+create_ndr -name kcf_clock -spacing {M5:M7 *2}
+assign_ndr -ndr kcf_clock -all_clocks
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(KCF_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Scan enable is left free in the flow, so that the shift paths into the
+# scan inputs get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -min

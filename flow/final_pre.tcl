@@ -1,0 +1,8 @@
+# ============================================================================
+# final_pre.tcl : resistance of the supply layers
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and drop analysis stops on
+# that, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
