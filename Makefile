@@ -75,8 +75,12 @@ early: place
 slack:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/kcf -j $(JOBS)
+# From a clean checkout to GDS, then the sign-off command and the own checks
+signoff: layout final-equiv
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/kcf -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

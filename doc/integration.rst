@@ -56,6 +56,8 @@ fakeram_256x64      1      2.5
 
 The hand-off views are the GDS, the LEF abstract, the gate-level netlist,
 the Liberty timing views at the slow and fast corners, the SPEF and the
-constraints by mode. ``make handoff`` builds them from the routed database.
-The Liberty of the SRAM macros is typical only, so the block's timing
-includes a 10% derate on them, and figures that rest on them are estimates.
+constraints by mode (``constraints/``). ``make layout`` writes the GDS, the
+netlist and the SPEF of the routed layout into ``build/flow/final``; the LEF
+abstract and the Liberty views of the block are not built yet. The Liberty
+of the SRAM macros is typical only, so the block's timing includes a 10%
+derate on them, and figures that rest on them are estimates.

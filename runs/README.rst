@@ -25,7 +25,9 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 7      a38ac0f   GDS, sign-off       +14.5      0          +6.2      0         0    14,682        `07_final_layout.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
-Run 3 times only the paths between the two clocks. From run 5 on, slacks
+The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
+commit 3b78514 holds. Run 3 times only the paths between the two clocks.
+From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
 

@@ -59,39 +59,39 @@ a data register that no reset clears. Its unknown samples are counted only.
 2 Results on the routed layout
 ==============================
 
-The figures below come from one ``make own-checks`` on the routed layout
-that the flow last wrote. Each log is in ``build/checks``.
+The figures below come from one ``make own-checks`` on the final layout of
+run 7 (RTL of commit a38ac0f, layout scripts of commit 3b78514). Each log is
+in ``build/checks``.
 
 ======================  ========================================================  =======  ==================
 Check                   Figure                                                    Verdict  Log
 ======================  ========================================================  =======  ==================
 outline                 die 366.660 x 183.330 um, core 364.500 x 181.170 um,      pass     own-checks.log
                         starting utilization 53.95%
-SLVT                    11.0% (10,526 of 95,267 cells)                            pass     own-checks.log
-scan shift              17 chains (15 of 1,064, one of 1,056, one of 202),        pass     scan_shift/sim.log
-                        37,046 bits, 0 mismatches
-control outputs         m_axis_tlast and m_axis_tuser unknown in 77 of 77         fail     netlist_x/sim.log
-                        samples
-stall setup, SS         +190.6 ps                                                 pass     stall_SS.log
-stall hold, SS          +69.1 ps                                                  pass     stall_SS.log
-stall transition, SS    123.7 ps, least margin 158.1 ps                           pass     stall_SS.log
-stall setup, FF         +484.7 ps                                                 pass     stall_FF.log
-stall hold, FF          +18.5 ps                                                  pass     stall_FF.log
-stall transition, FF    94.8 ps, least margin 187.5 ps                            pass     stall_FF.log
-skew of clk, SS         53.8 ps over 17,026 sinks                                 pass     skew_SS.log
-skew of clk, FF         30.9 ps over 17,026 sinks                                 pass     skew_FF.log
+SLVT                    9.7% (9,325 of 96,083 cells)                              pass     own-checks.log
+scan shift              17 chains of 202 to 1,064 flops, 17,220 flops traced,     pass     scan_shift/sim.log
+                        37,044 bits, 0 mismatches
+control outputs         10 outputs, 77 samples, 0 unknown                         pass     netlist_x/sim.log
+stall setup, SS         +194.0 ps                                                 pass     stall_SS.log
+stall hold, SS          +121.0 ps                                                 pass     stall_SS.log
+stall transition, SS    178.4 ps, least margin 141.6 ps                           pass     stall_SS.log
+stall setup, FF         +475.8 ps                                                 pass     stall_FF.log
+stall hold, FF          +41.9 ps                                                  pass     stall_FF.log
+stall transition, FF    102.7 ps, least margin 185.7 ps                           pass     stall_FF.log
+skew of clk, SS         34.0 ps over 17,028 sinks                                 pass     skew_SS.log
+skew of clk, FF         32.4 ps over 17,028 sinks                                 pass     skew_FF.log
 ======================  ========================================================  =======  ==================
 
-The stall network has 589 nets and 371 endpoints, and it reaches all 13
-clock gates and all 10 SRAM enables. Its least transition margin is at an
-SRAM ``ce_in`` against the 227 ps limit of the SRAM views, and its worst
-hold slack at FF is into ``u_turn_ram[1]`` ``ce_in``. The latest clock
-arrival is at the clock pin of ``u_template_bank[0]`` at both corners.
+The stall network has 628 nets and 371 endpoints, and it reaches all 13
+clock gates and all 10 SRAM enables. Its least transition margin at SS is
+at the enable of a clock gate in the corner-turn unit. The latest clock
+arrival is at an SRAM clock pin at both corners.
 
 3 Unknown stream outputs after reset
 ====================================
 
-The four-state run fails on two outputs, as the log shows.
+On the first routed layout (run 5) the four-state run failed on two
+outputs, as the log showed.
 
 .. code-block:: text
 
@@ -99,12 +99,9 @@ The four-state run fails on two outputs, as the log shows.
    netlist x: m_axis_tlast unknown in 77 of 77 samples
    netlist x: m_axis_tuser unknown in 77 of 77 samples
 
-``m_axis_tlast`` and ``m_axis_tuser`` are bits 64 and 65 of the head entry
-of the output skid buffer (``head_q`` in ``kcf_output``), which has no
-reset, so they stay unknown until the first beat is loaded. The other eight
-outputs are known in every sample. Resetting those two bits of ``head_q``
-to 0 with ``rst_n`` would clear the miss at the cost of two reset gates.
-The RTL has not been changed, so the check stays failed.
+``m_axis_tlast`` and ``m_axis_tuser`` came from the head entry of the
+output skid buffer, which had no reset. Commit ad4b7c4 resets those two
+bits with ``rst_n``, and the check passes on the layout of run 7.
 
 4 Faults seen
 =============
