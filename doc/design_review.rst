@@ -42,7 +42,8 @@ plusargs (see the testbench description).
      - high
      - The stall is set only when tready is low and the output skid buffer
        holds a beat after the edge.
-     - ``test=wait_valid``; ``test=workload`` latency figures.
+     - ``test=wait_valid``; ``test=workload`` latency figures; the stall
+       network check of the routed layout.
    * - 3
      - With tready 1, 0, 1 a read issued in the stalled cycle returns while
        the capture register is frozen, and the model drives an unknown
@@ -108,7 +109,8 @@ plusargs (see the testbench description).
      - The integration notes allow at most 20 ps between the pins, and the
        constraints add it to the uncertainty of every path between the
        clocks in both directions.
-     - Sign-off timing of the paths between the clocks (layout runs).
+     - Run 3 (paths between the clocks at placement, +46 ps of hold with
+       the skew included) and the sign-off timing of run 7.
    * - 11
      - A parameter write during an update kernel mixes old and new settings
        across the 1,024 dual coefficients, and an AXI4-Lite reset alone can
@@ -117,5 +119,5 @@ plusargs (see the testbench description).
      - The core copies the parameters once a frame at the decision point and
        holds the copy to the end of the frame's update kernel, through an
        AXI4-Lite reset too.
-     - ``test=resets`` (AXI4-Lite reset in mid-frame, bit-exact);
-       ``test=registers``.
+     - ``test=params`` (parameter writes during frames and an AXI4-Lite
+       reset in mid-frame, bit-exact).
