@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/kcf.toml
 JOBS    ?= 4
 
-.PHONY: all ci vectors check-vectors test-model bench bench-mutants early \
+.PHONY: all ci vectors check-vectors test-model test-memory bench bench-mutants early \
         signoff slack clean
 
 all: ci
@@ -17,7 +17,7 @@ all: ci
 # Continuous integration: every step runs, the summary line counts them
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION = test-model check-vectors bench-mutants
+CI_FUNCTION = test-model test-memory check-vectors bench-mutants
 CI_LAYOUT   = place equiv early
 
 # The two groups share no files, so they run side by side.
@@ -57,6 +57,14 @@ check-vectors:
 
 test-model:
 	$(PYTHON) model/test_model.py
+
+# The macro models must overwrite: write 1, write 2, read 2
+test-memory:
+	rm -rf build/memory
+	verilator --binary --timing -Wno-fatal --top-module kcf_sram_model_tb -Mdir build/memory \
+	    rtl/models/fakeram*.sv tb/unit/kcf_sram_model_tb.sv > build/memory.log 2>&1 || (tail -20 build/memory.log; exit 1)
+	build/memory/Vkcf_sram_model_tb | tee build/memory_run.log
+	grep -q "^BENCH PASS" build/memory_run.log
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working, each with its own output folder
