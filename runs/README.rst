@@ -23,6 +23,7 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 5      860d709   GDS                 +28.1      0          +4.4      0         0    14,589        `05_first_route.rst`_
 6      860d709   GDS, sign-off       +12.6      0          +3.5      0         0    14,584        `06_signoff.rst`_
 7      a38ac0f   GDS, sign-off       +14.5      0          +6.2      0         0    14,682        `07_final_layout.rst`_
+8      a38ac0f   sign-off groups     +14.5      0          +6.2      0         0    14,682        `08_signoff_groups.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -38,3 +39,4 @@ counts the router's markers.
 .. _05_first_route.rst: 05_first_route.rst
 .. _06_signoff.rst: 06_signoff.rst
 .. _07_final_layout.rst: 07_final_layout.rst
+.. _08_signoff_groups.rst: 08_signoff_groups.rst
