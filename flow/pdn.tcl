@@ -26,10 +26,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
-# The cut pitch keeps the V6 and V8 arrays within the deck's spacing.
+# The cut pitch keeps the V6 and V8 arrays within the deck's spacing. The
+# M5 to M8 stacks are held to six cut rows, because their M6 pads would
+# otherwise be as tall as the M8 strap, and M6 may be at most 0.64 um wide
+# across its direction.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
