@@ -20,6 +20,9 @@ EQUIV_RUN       = tools/equiv.sh
 # Layout flow
 # ----------------------------------------------------------------------------
 
+# Repair on the routed wires, a step of the router's own
+ROUTE_ECO = tools/route_eco.tcl
+
 # The flow reads the synthesized netlist, so its own synthesis step is never
 # run. Naming its outputs as old keeps make from calling it.
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -29,6 +32,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(TOOL_THREADS) \
     KCF_ROOT=$(CURDIR) \
     KCF_SYNTH_DIR=$(SYNTH_DIR) \
+    POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(ROUTE_ECO) \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
     -o $(FLOW_RESULTS)/1_2_yosys.v \
     -o $(FLOW_RESULTS)/1_2_yosys.sdc

@@ -1,0 +1,13 @@
+# ============================================================================
+# route_eco.tcl : timing repair on the extracted routed wires
+# ============================================================================
+
+# A few hold paths between the two clocks lose up to 20 ps from global to
+# detailed routing, where the clock wires take their vias. The routed
+# design is therefore repaired on extracted wires, routed and extracted
+# again, before fill.
+repair_routed_timing -hold_margin 5 -setup_margin 2 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+report_worst_slack -max
+report_worst_slack -min
