@@ -38,9 +38,15 @@ refuses the window, so the fetcher can always wait for one.
 4 Power
 =======
 
-The block's supply pins VDD and VSS are straps on M9. The static IR drop of
-the block is held at 2% per rail with the SoC grid joined at the M9 pins,
-counting the SRAM power figures in the following table.
+The block's supply pins VDD and VSS are straps on M9, 1.6 um wide at a
+pitch of 10.8 um for each rail. The static IR drop of the block is held at
+2% per rail with the SoC grid joined at the M9 pins. Until the SoC grid is
+fixed, sign-off assumes east-west SoC straps above M9, 40 um apart and
+centred on the die, that join every M9 pin where they cross it (five
+points on each pin).
+A coarser SoC grid raises the drop, so the SoC grid must join each M9 pin
+at least as often. The drop counts the SRAM power figures in the following
+table.
 
 ==================  =====  ========
 Macro               Count  mW each
@@ -54,10 +60,30 @@ fakeram_256x64      1      2.5
 5 Views
 =======
 
-The hand-off views are the GDS, the LEF abstract, the gate-level netlist,
-the Liberty timing views at the slow and fast corners, the SPEF and the
-constraints by mode (``constraints/``). ``make layout`` writes the GDS, the
-netlist and the SPEF of the routed layout into ``build/flow/final``; the LEF
-abstract and the Liberty views of the block are not built yet. The Liberty
-of the SRAM macros is typical only, so the block's timing includes a 10%
-derate on them, and figures that rest on them are estimates.
+``make handoff`` writes the hand-off views of the routed layout into
+``build/handoff``, as the following table lists.
+
+==========================  ======================================================
+File                        Contents
+==========================  ======================================================
+``kcf.gds``                 layout, with the SRAM macros as empty cells of their
+                            names, to be merged with the SRAM layouts
+``kcf.lef``                 abstract, pins on M4 (east and west) and M5 (north),
+                            supply pins on M9, M1 to M9 obstructed over the die
+``kcf.v``                   gate-level netlist of the routed layout
+``kcf.spef``                parasitics extracted from the routed layout
+``kcf_SS.lib``              timing view at SS, 0.63 V, 100 C
+``kcf_TT.lib``              timing view at TT
+``kcf_FF.lib``              timing view at FF
+``kcf_func.sdc``            functional constraints
+``kcf_shift.sdc``           scan shift constraints
+``kcf_sram_power.csv``      SRAM power figures used for the static IR drop
+==========================  ======================================================
+
+Each timing view is written in a session that loads one corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the top. The views are written from
+the functional constraints without their driving cells, so that no input
+driver is counted into the arcs. The Liberty of the SRAM macros is typical
+only, so the block's timing includes a 10% derate on them, and figures that
+rest on them are estimates.

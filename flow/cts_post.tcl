@@ -83,15 +83,31 @@ foreach entry $::kcf_sram_clock_pins {
 # ----------------------------------------------------------------------------
 
 # s_axil_aclk clocks a few hundred registers, so its tree is far shorter
-# than that of clk. Buffers at its root delay it to the core clock's mean
-# arrival, because the two exchange data every cycle.
+# than that of clk. Buffers at its root delay it to the arrival of clk at
+# the core side of the register interface, because the two sides exchange
+# data every cycle. Those registers lie near the clock pins, so they see clk
+# earlier than the mean of the block does.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+
+proc kcf_mean_arrival {clock pattern} {
+    set sum 0.0
+    set count 0
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+    }
+    if {!$count} { error "kcf tree: no sink of $clock matches $pattern" }
+    return [expr {$sum / $count}]
+}
+
 set root_net [[$block findBTerm s_axil_aclk] getNet]
 estimate_parasitics -placement
 for {set count 0} {$count < 24} {incr count} {
-    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival s_axil_aclk slow]}]
-    puts [format "kcf tree: register clock %.1f ps ahead of the core clock" $gap]
+    set gap [expr {[kcf_mean_arrival clk u_csr.*] - [kcf_mean_arrival s_axil_aclk *]}]
+    puts [format "kcf tree: register clock %.1f ps ahead of the core clock at the interface" $gap]
     if {$gap < 12} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] \
         -buffer_name clkbuf_axil_delay -net_name clknet_axil_delay

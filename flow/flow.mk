@@ -65,6 +65,7 @@ INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl 
                 constraints/kcf_func.sdc
 INPUTS_cts    = flow/cts_pre.tcl flow/cts_post.tcl
 INPUTS_grt    = flow/route_pre.tcl
+INPUTS_route  = $(ROUTE_ECO)
 INPUTS_finish = flow/final_pre.tcl
 
 $(STAMP_DIR)/%.sum: FORCE
@@ -86,7 +87,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMP_DIR)/grt.sum
 	$(LAYOUT_FLOW) clean_route
 	$(LAYOUT_FLOW) grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route.sum
+	rm -f $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
 	$(LAYOUT_FLOW) route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/finish.sum
@@ -143,3 +145,48 @@ equiv: $(FLOW_DIR)/kcf_placed.def
 
 final-equiv: $(FINAL_DIR)/kcf.v
 	$(EQUIV_RUN) $(FLOW_DIR)/final_equiv $(FINAL_DIR)/kcf.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR   = build/handoff
+NLDM_DIR      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS    = $(wildcard $(NLDM_DIR)/fakeram7_2048x39.lib $(NLDM_DIR)/fakeram7_256x256.lib \
+                           $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram_256x64.lib)
+corner_libs   = $(wildcard $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
+                    $(NLDM_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) $(MACRO_LIBS)
+HANDOFF_FILES = $(foreach ext,gds v spef,$(HANDOFF_DIR)/kcf.$(ext)) \
+                $(HANDOFF_DIR)/kcf.lef $(foreach corner,SS TT FF,$(HANDOFF_DIR)/kcf_$(corner).lib) \
+                $(HANDOFF_DIR)/kcf_func.sdc $(HANDOFF_DIR)/kcf_shift.sdc $(HANDOFF_DIR)/kcf_sram_power.csv
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+
+$(foreach ext,gds v spef,$(HANDOFF_DIR)/kcf.$(ext)): $(HANDOFF_DIR)/kcf.%: $(FINAL_DIR)/kcf.%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/kcf_%.sdc: constraints/kcf_%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/kcf_sram_power.csv: signoff/kcf.limits.toml
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) -c 'import tomllib, sys; power = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
+	    print("macro,mW"); [print(f"{name},{mw}") for name, mw in power.items()]' $< > $@
+
+# A timing model counts the input driver into every arc, so the views are
+# written from the functional constraints without their driving cells.
+$(HANDOFF_DIR)/kcf_views.sdc: constraints/kcf_func.sdc
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+# One session for each corner. The slow one also writes the abstract.
+$(HANDOFF_DIR)/kcf.lef: $(HANDOFF_DIR)/kcf_SS.lib
+
+$(HANDOFF_DIR)/kcf_%.lib: $(FINAL_DIR)/kcf.odb $(FINAL_DIR)/kcf.spef $(HANDOFF_DIR)/kcf_views.sdc flow/views.tcl
+	KCF_CORNER=$* KCF_OUT=$(HANDOFF_DIR) KCF_LIBS="$(call corner_libs,$*)" KCF_ODB=$(FINAL_DIR)/kcf.odb \
+	    KCF_SPEF=$(FINAL_DIR)/kcf.spef KCF_VIEW_SDC=$(HANDOFF_DIR)/kcf_views.sdc KCF_LEF=$(if $(filter SS,$*),1,0) \
+	    $(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
+	test -s $@
