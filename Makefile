@@ -17,7 +17,7 @@ all: ci
 # Continuous integration: every step runs, the summary line counts them
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION = test-model test-memory check-vectors bench-mutants
+CI_FUNCTION = test-model test-memory check-vectors formal bench-mutants
 CI_LAYOUT   = place equiv early
 
 # The two groups share no files, so they run side by side.
@@ -37,6 +37,7 @@ ci:
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include tb/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

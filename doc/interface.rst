@@ -125,7 +125,7 @@ Address  Name                Access    Reset       Fields
 =======  ==================  ========  ==========  ===================================================================
 
 RO bits ignore writes. W1C bits clear where a 1 is written. WC registers
-clear on any write. The reset values of LEARN_RATE, LAMBDA and KERNEL_WIDTH
+clear on any write with at least one byte strobe set. The reset values of LEARN_RATE, LAMBDA and KERNEL_WIDTH
 are the constants ``ETA_RESET``, ``LAMBDA_RESET`` and ``KW_RESET`` of the
 design package.
 
