@@ -10,7 +10,8 @@ Every run that decided something is listed below, failed ones too. Slacks
 are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
 hold, with 5% derates and the specification's uncertainty. Before the clock
 tree, clocks are ideal and hold is only indicative. "n/r" means that the
-stage was not reached by that run.
+stage was not reached by that run, and "n/k" that the figure was not
+kept.
 
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  DRC  Cell area     Record
@@ -24,6 +25,7 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 6      860d709   GDS, sign-off       +12.6      0          +3.5      0         0    14,584        `06_signoff.rst`_
 7      a38ac0f   GDS, sign-off       +14.5      0          +6.2      0         0    14,682        `07_final_layout.rst`_
 8      a38ac0f   sign-off groups     +14.5      0          +6.2      0         0    14,682        `08_signoff_groups.rst`_
+9      a38ac0f   GDS, slack only     +15.5      0          -10.1     0         0    n/k           `09_grid_vias.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -40,3 +42,4 @@ counts the router's markers.
 .. _06_signoff.rst: 06_signoff.rst
 .. _07_final_layout.rst: 07_final_layout.rst
 .. _08_signoff_groups.rst: 08_signoff_groups.rst
+.. _09_grid_vias.rst: 09_grid_vias.rst
