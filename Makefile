@@ -9,7 +9,7 @@ CONFIG  := signoff/kcf.toml
 JOBS    ?= 4
 
 .PHONY: all ci vectors check-vectors test-model test-memory bench bench-mutants early \
-        signoff slack clean
+        signoff slack power-sources clean
 
 all: ci
 
@@ -74,8 +74,12 @@ test-memory:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
+# The bench builds dominate CI, and the layout group beside them takes four
+# threads, so these get eight.
+BENCH_JOBS ?= 8
+
 bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench-mutants -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench-mutants -j $(BENCH_JOBS)
 
 # Constraints and taps of the placed design
 early: place
@@ -83,6 +87,11 @@ early: place
 
 slack:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
+
+# Feed points of the power sources in the sign-off configuration, printed
+# for the routed layout
+power-sources: build/flow/final/kcf.def
+	$(PYTHON) scripts/power_sources.py $<
 
 # From a clean checkout to GDS, then the sign-off command and the own checks
 signoff: layout final-equiv

@@ -80,7 +80,7 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
           "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
           "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "no writable field lies above bit 15, and the WC counters clear on any write"
+reason = "no writable field lies above bit 15, and the WC counters clear on any write with a byte strobe set"
 
 # ---------------------------------------------------------------------------
 # Power
@@ -89,8 +89,9 @@ reason = "no writable field lies above bit 15, and the WC counters clear on any 
 [power]
 workload = "test=workload"
 
-# The SoC grid crosses the block on horizontal straps 40 um apart, centred
+# The SoC grid crosses the block on east-west straps 40 um apart, centred
 # on the die, and joins every M9 pin where it crosses it.
+# Written by scripts/power_sources.py from the routed DEF.
 sources.VDD = [
     ["M9",   6.280,  11.665],
     ["M9",   6.280,  51.665],

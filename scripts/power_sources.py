@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_sources.py : supply feed points on the M9 pins
+# ============================================================================
+
+import re
+import sys
+
+STRAP_PITCH_UM = 40.0
+
+# ----------------------------------------------------------------------------
+# M9 straps of each supply net in the routed DEF
+# ----------------------------------------------------------------------------
+
+def m9_straps(def_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+    straps = {}
+    for block in re.split(r"\n    - ", special)[1:]:
+        net = block.split()[0]
+        for x0, y0, x1, y1 in re.findall(
+                r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
+            if x0 != x1:
+                continue
+            straps.setdefault(net, []).append((int(x0) / units, int(y0) / units, int(y1) / units))
+    return straps
+
+# ----------------------------------------------------------------------------
+# SoC straps 40 um apart, centred on the die, crossing every pin
+# ----------------------------------------------------------------------------
+
+def crossings(bottom, top):
+    middle = (bottom + top) / 2
+    reach = int((top - middle) // STRAP_PITCH_UM)
+    return [middle + STRAP_PITCH_UM * step for step in range(-reach, reach + 1)]
+
+
+def main():
+    straps = m9_straps(sys.argv[1])
+    print("# Written by scripts/power_sources.py from the routed DEF.")
+    for net in ("VDD", "VSS"):
+        print(f"sources.{net} = [")
+        for x, bottom, top in sorted(straps[net]):
+            for y in crossings(bottom, top):
+                print(f'    ["M9", {x:7.3f}, {y:7.3f}],')
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
