@@ -41,7 +41,9 @@ if {![llength $leaves]} { error "kcf tree: clk has no free leaves" }
 
 # Each SRAM clock pin loads as much as fifty flops, so it gets a buffer of
 # its own on the net that feeds the nearest leaf buffer. The SRAM then sits
-# at the depth of the registers.
+# at the depth of the registers. The buffer is sized for that load, because
+# a copy of a small leaf buffer (BUFx2) put the SRAM 30 ps behind the rest.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::kcf_sram_clock_pins {
     lassign $entry name pin
@@ -71,7 +73,7 @@ foreach entry $::kcf_sram_clock_pins {
     set macro_box [$inst getBBox]
     set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1.5 : 1.5}]
     set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]
-    set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
         -load_pins [list [get_pins $name/$pin]] -location $location \
         -buffer_name clkbuf_sram -net_name clknet_sram]
     puts [format "kcf tree: %s/%s behind %s, fed like %s" $name $pin [get_full_name $buffer] \
