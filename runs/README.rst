@@ -27,11 +27,12 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 8      a38ac0f   sign-off groups     +14.5      0          +6.2      0         0    14,682        `08_signoff_groups.rst`_
 9      a38ac0f   GDS, slack only     +15.5      0          -10.1     0         0    n/k           `09_grid_vias.rst`_
 10     a38ac0f   GDS, sign-off       +4.9       0          +9.7      0         0    14,596        `10_routed_repair.rst`_
+11     a38ac0f   GDS, sign-off       +18.0      0          +9.7      0         0    14,698        `11_sram_clock_buffers.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
-commit 3b78514 holds, run 9 those of commit 868652d and run 10 those of
-commit 8299e12. Run 3 times only the paths between the two clocks.
+commit 3b78514 holds, run 9 those of commit 868652d, run 10 those of
+commit 8299e12 and run 11 those of commit d129462. Run 3 times only the paths between the two clocks.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -46,3 +47,4 @@ counts the router's markers.
 .. _08_signoff_groups.rst: 08_signoff_groups.rst
 .. _09_grid_vias.rst: 09_grid_vias.rst
 .. _10_routed_repair.rst: 10_routed_repair.rst
+.. _11_sram_clock_buffers.rst: 11_sram_clock_buffers.rst
