@@ -488,8 +488,10 @@ chain 16 on ``s_axil_aclk``), stitched by placement, with ``scan_en`` on a
 buffer tree. The cells are LVT with at most 32% SLVT.
 
 The grid has M1 and M2 rails and M8 and M9 straps, with the block's supply
-pins on M9, and a macro grid joins the macros' supply pins on M4. No signal
-is routed above M7. The static IR drop is at most 2% per rail with 4 mW for
+pins on M9, and a macro grid joins the macros' supply pins on M4. Straps of
+0.12 um on M5, 5.4 um apart, join the rails and the macro pins to the M8
+straps, through via stacks of at most six cut rows so that their M6 pads
+stay within the width limit of M6. No signal is routed above M7. The static IR drop is at most 2% per rail with 4 mW for
 each fakeram7_2048x39, 6 mW for the fakeram7_256x256, 4 mW for each
 fakeram_256x128 and 2.5 mW for the fakeram_256x64, fed where the SoC grid
 joins the M9 pins.
