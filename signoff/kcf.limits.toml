@@ -96,9 +96,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Functional ports, whose registers still toggle in shift
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
@@ -113,3 +116,12 @@ max    = 44000
 [[goal]]
 figure = "bench_peak_latency_cycles"
 max    = 14000
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 2:1 die at 54% starting utilization of the frozen netlist, to the next row
+[[goal]]
+figure = "die_area_um2"
+max    = 67250
