@@ -94,7 +94,7 @@ power-sources: build/flow/final/kcf.def
 	$(PYTHON) scripts/power_sources.py $<
 
 # From a clean checkout to GDS, then the sign-off command and the own checks
-signoff: layout final-equiv
+signoff: layout final-equiv views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/kcf -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -83,6 +83,18 @@ names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wd
 reason = "no writable field lies above bit 15, and the WC counters clear on any write with a byte strobe set"
 
 # ---------------------------------------------------------------------------
+# Committed views, written again by make signoff
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/kcf.lef"
+built     = "build/handoff/kcf.lef"
+
+[[rebuilt]]
+committed = "views/kcf_*.lib"
+built     = "build/handoff/kcf_*.lib"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
