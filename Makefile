@@ -17,7 +17,8 @@ all: ci
 # Continuous integration: every step runs, the summary line counts them
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION = test-model test-memory check-vectors formal bench-mutants
+CI_FUNCTION = test-model test-memory test-memory-mutants test-peak test-peak-mutants check-vectors formal \
+              bench-mutants
 CI_LAYOUT   = place equiv early
 
 # The two groups share no files, so they run side by side.
@@ -38,6 +39,7 @@ ci:
 -include flow/flow.mk
 -include scripts/checks.mk
 -include tb/formal/formal.mk
+-include tb/unit/unit.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

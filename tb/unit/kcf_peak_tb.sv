@@ -385,6 +385,50 @@ module kcf_peak_tb;
   end
 
   // ==========================================================================
+  // Read-out counter
+  // ==========================================================================
+
+  // The counter is read inside the unit, because a count outside a read-out
+  // leaves no trace at the outputs. Each edge that the stall lets through is
+  // checked against the values before it.
+  bit         count_known;
+  logic [8:0] count_before;
+  logic       readout_before;
+  logic       port_taken_before;
+  int         readouts_started;
+  int         port_taken_in_readout;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count_known = 0;
+    end else if (!stall) begin
+      if (count_known) begin
+        if (!readout_before && u_peak.readout) begin
+          readouts_started++;
+          if (u_peak.read_count !== 9'd0) begin
+            fail($sformatf("read_count %0d at the start of a read-out", u_peak.read_count));
+          end
+        end else if (readout_before && !port_taken_before) begin
+          if (u_peak.read_count !== 9'(count_before + 9'd1)) begin
+            fail($sformatf("read_count %0d after %0d in a read-out cycle", u_peak.read_count, count_before));
+          end
+        end else if (u_peak.read_count !== count_before) begin
+          fail($sformatf("read_count %0d after %0d in a cycle without read-out", u_peak.read_count, count_before));
+        end
+      end
+
+      if (u_peak.readout && (u_peak.merge_read || u_peak.write_ready)) begin
+        port_taken_in_readout++;
+      end
+
+      count_known       = 1;
+      count_before      = u_peak.read_count;
+      readout_before    = u_peak.readout;
+      port_taken_before = u_peak.merge_read || u_peak.write_ready;
+    end
+  end
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -490,8 +534,8 @@ module kcf_peak_tb;
     if (mismatches != 0) begin
       $error("kcf_peak_tb: FAIL, %0d mismatches in %0d beats", mismatches, received);
     end else begin
-      $display("kcf_peak_tb: PASS, %0d frames (%0d refused), %0d cut by reset, %0d beats, longest response %0d cycles",
-               frames_run, refused_run, frames_cut, received, longest_response);
+      $display("kcf_peak_tb: PASS, %0d frames (%0d refused), %0d cut by reset, %0d beats, longest response %0d cycles, %0d read-outs counted, %0d read-out cycles with the port taken",
+               frames_run, refused_run, frames_cut, received, longest_response, readouts_started, port_taken_in_readout);
     end
     $finish;
   end

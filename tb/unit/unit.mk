@@ -1,0 +1,94 @@
+# ============================================================================
+# unit.mk : peak unit bench and the unit-level mutants
+# ============================================================================
+
+UNIT_JOBS  ?= 4
+UNIT_BUILD  = verilator --binary --timing -Wno-fatal --build-jobs $(UNIT_JOBS)
+
+.PHONY: test-peak test-peak-mutants test-memory-mutants
+
+# ----------------------------------------------------------------------------
+# Peak unit bench
+# ----------------------------------------------------------------------------
+
+PEAK_DIR := build/peak
+PEAK_RTL := rtl/kcf_pkg.sv rtl/models/fakeram_256x128.sv rtl/models/ICGx2_ASAP7_75t_L.sv \
+            rtl/kcf_clock_gate.sv rtl/kcf_sram.sv rtl/kcf_peak.sv
+
+# Loop unrolling is off because the frame loops of the bench otherwise
+# expand to 13 MB of C++ and a minute of compile time.
+PEAK_BUILD = $(UNIT_BUILD) --unroll-count 1 --top-module kcf_peak_tb
+
+test-peak:
+	rm -rf $(PEAK_DIR)
+	$(PEAK_BUILD) -Mdir $(PEAK_DIR) $(PEAK_RTL) tb/unit/kcf_peak_tb.sv > build/peak.log 2>&1 || (tail -20 build/peak.log; exit 1)
+	$(PEAK_DIR)/Vkcf_peak_tb | tee build/peak_run.log
+	grep -q "^kcf_peak_tb: PASS" build/peak_run.log
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# A mutant counts as caught only when its copy builds and the bench prints
+# its failure line, so that a copy which does not build is reported instead
+# of being taken for a caught bug.
+
+MEMORY_MUTANT_DIR := build/memory_mutants
+MEMORY_MUTANTS    := $(sort $(wildcard tb/unit/mutants/fakeram*.patch))
+
+test-memory-mutants:
+	@rm -rf $(MEMORY_MUTANT_DIR)
+	@start=$$(date +%s); \
+	caught=0; \
+	total=0; \
+	for patch in $(MEMORY_MUTANTS); do \
+	    total=$$((total + 1)); \
+	    mutant=$(MEMORY_MUTANT_DIR)/$$total; \
+	    mkdir -p $$mutant/rtl; \
+	    cp -r rtl/models $$mutant/rtl/models; \
+	    patch -s -p1 -d $$mutant < $$patch || exit 1; \
+	    if ! $(UNIT_BUILD) --top-module kcf_sram_model_tb -Mdir $$mutant/obj \
+	            $$mutant/rtl/models/fakeram*.sv tb/unit/kcf_sram_model_tb.sv > $$mutant/build.log 2>&1; then \
+	        echo "test-memory-mutants: $$patch does not build, see $$mutant/build.log"; \
+	        continue; \
+	    fi; \
+	    $$mutant/obj/Vkcf_sram_model_tb > $$mutant/run.log 2>&1; \
+	    if grep -q '^BENCH FAIL' $$mutant/run.log && ! grep -q '^BENCH PASS' $$mutant/run.log; then \
+	        caught=$$((caught + 1)); \
+	        echo "$$patch: caught, $$(grep -m 1 '^BENCH FAIL' $$mutant/run.log | cut -c 1-100)"; \
+	    else \
+	        echo "test-memory-mutants: $$patch not caught, see $$mutant/run.log"; \
+	    fi; \
+	done; \
+	echo "test-memory-mutants: $$caught of $$total mutants caught in $$(( $$(date +%s) - start )) s"; \
+	test $$total -gt 0 && test $$caught -eq $$total
+
+PEAK_MUTANT_DIR := build/peak_mutants
+PEAK_MUTANTS    := $(sort $(wildcard tb/unit/mutants/peak_*.patch))
+
+test-peak-mutants:
+	@rm -rf $(PEAK_MUTANT_DIR)
+	@start=$$(date +%s); \
+	caught=0; \
+	total=0; \
+	for patch in $(PEAK_MUTANTS); do \
+	    total=$$((total + 1)); \
+	    mutant=$(PEAK_MUTANT_DIR)/$$total; \
+	    mkdir -p $$mutant; \
+	    cp -r rtl $$mutant/rtl; \
+	    patch -s -p1 -d $$mutant < $$patch || exit 1; \
+	    if ! $(PEAK_BUILD) -Mdir $$mutant/obj \
+	            $(addprefix $$mutant/,$(PEAK_RTL)) tb/unit/kcf_peak_tb.sv > $$mutant/build.log 2>&1; then \
+	        echo "test-peak-mutants: $$patch does not build, see $$mutant/build.log"; \
+	        continue; \
+	    fi; \
+	    $$mutant/obj/Vkcf_peak_tb > $$mutant/run.log 2>&1; \
+	    if grep -q 'kcf_peak_tb: FAIL' $$mutant/run.log && ! grep -q '^kcf_peak_tb: PASS' $$mutant/run.log; then \
+	        caught=$$((caught + 1)); \
+	        echo "$$patch: caught, $$(grep -m 1 'kcf_peak_tb: time' $$mutant/run.log)"; \
+	    else \
+	        echo "test-peak-mutants: $$patch not caught, see $$mutant/run.log"; \
+	    fi; \
+	done; \
+	echo "test-peak-mutants: $$caught of $$total mutants caught in $$(( $$(date +%s) - start )) s"; \
+	test $$total -gt 0 && test $$caught -eq $$total
