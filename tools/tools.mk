@@ -10,6 +10,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 TOOL_THREADS   ?= 4
 
 SYNTH_RUN       = FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl
+SYNTH_UNITS_RUN = FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth_units.tcl
 SYNTH_REF       = gatesyn ref
 LAYOUT_EXE      = /usr/local/bin/laypnr
 LAYOUT_RUN      = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -no_init -exit
@@ -36,3 +37,18 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
     -o $(FLOW_RESULTS)/1_2_yosys.v \
     -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# ----------------------------------------------------------------------------
+# Unit sizes
+# ----------------------------------------------------------------------------
+
+# Synthesis with each unit kept, for the size of each. The flat count is read
+# from the log of the last synthesis, which is not run again.
+UNITS_DIR = build/synth_units
+
+.PHONY: synth-units
+
+synth-units:
+	mkdir -p $(UNITS_DIR)
+	$(SYNTH_UNITS_RUN) $(UNITS_DIR) build/flow/synth/synth.log > $(UNITS_DIR)/synth_units.log 2>&1 || (tail -20 $(UNITS_DIR)/synth_units.log; exit 1)
+	cat $(UNITS_DIR)/units.txt
