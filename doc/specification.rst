@@ -529,16 +529,44 @@ twiddles and the template words run from a register to registers.
 ====================
 
 The macros take 22,660 um2 (four 20.33 x 166.6 um banks, four
-16.72 x 84 um memories, one 33.25 x 84 um and one 16.72 x 42 um). The plan
-assumed 50,000 cells, about 8,200 um2 with scan flops, which at 54% gives a
-core of ``(22,660 + 8,200) / 0.54 = 57,150 um2``, about 338 x 169 um.
-
-The synthesized design has 77,130 cells (run 2 of the run records), because
-each lane needs about 12,500 cells and the spectral and kernel units about
-29,500. The placed cell area with scan flops is 12,686 um2 and the taps
-277 um2, so 54% gives a core of about 66,000 um2. The floorplan script
+16.72 x 84 um memories, one 33.25 x 84 um and one 16.72 x 42 um). The block
+is sized from its synthesized netlist, which has 77,187 cells with
+``LANES`` = 2, the ten macros included (``make synth``, run 7 of the run
+records). The placed cell area with scan flops is 12,686 um2 and the taps
+277 um2, so 54% gives a core of
+``(22,660 + 12,686 + 277) / 0.54 = 65,969 um2``. The floorplan script
 solves the 2:1 outline for it: a die of 366.66 x 183.33 um (67,220 um2)
 with a core of 364.50 x 181.17 um at 53.9%. The core is 14.6 um taller than
 the template banks and 13.2 um taller than two stacked 84 um memories, so
 both fit, and the gap between a stacked pair holds a hard placement
 blockage. The template wall is ``4 x 20.33 + 8.7 = 90.0 um``.
+
+The cells of each unit are given in the following table from ``make
+synth-units``. It synthesizes the same RTL with the same settings, but keeps
+every unit instance of the top module as a module with the ports of its
+text, so no logic is optimized across a unit border and each lane is counted
+on its own. Its total of 78,198 cells is 1,011 more than that of the flat
+netlist. The top level holds the SRAM wrappers and the logic between the
+units. Areas are those of the synthesized cells before the scan flops are
+swapped in, and the macros count with the area of their Liberty views,
+which is smaller than their footprint.
+
+==================  ==============  ========  ==========
+Instance            Module          Cells     Area (um2)
+==================  ==============  ========  ==========
+u_input             kcf_input          1,058       153.9
+u_feature           kcf_feature        7,724     1,168.0
+u_control           kcf_control        2,186       391.1
+u_twiddle           kcf_twiddle          233        30.9
+g_lane[0].u_lane    kcf_lane          13,159     1,926.0
+g_lane[1].u_lane    kcf_lane          13,068     1,919.7
+u_turn              kcf_turn           1,625       262.5
+u_spectral          kcf_spectral      19,158     2,748.8
+u_kernel            kcf_kernel        12,055     1,720.8
+u_peak              kcf_peak           2,497       359.4
+u_output            kcf_output           492        71.9
+u_csr               kcf_csr            1,871       257.6
+Top level           kcf                3,062       458.9
+SRAM macros         fakeram               10    22,359.0
+Total                                 78,198    33,828.8
+==================  ==============  ========  ==========
