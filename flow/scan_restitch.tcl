@@ -44,20 +44,20 @@ proc kcf_scan_loads {net} {
     return $loads
 }
 
-# The load pin on a flop's own output net that leads to the scan-out port
-proc kcf_tail_sink {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq [$port getName]} { return $bterm }
-    }
+# The scan-out port, or the input of its own buffer. A buffer on the way
+# that also drives logic stays where it is, so that only the chain moves.
+proc kcf_tail_sink {port} {
+    set net [$port getNet]
+    set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![kcf_is_buffer [$iterm getInst]]} continue
-        set output [kcf_buffer_output [$iterm getInst]]
-        if {$output eq "NULL"} continue
-        foreach load [kcf_scan_loads $output] {
-            if {[lindex $load 0] eq "port"} { return $iterm }
-        }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isInputSignal]} { incr loads }
     }
-    error "kcf restitch: no path from [$net getName] to [$port getName]"
+    if {$driver ne "" && !$loads && [kcf_is_buffer $driver]} {
+        return [$driver findITerm A]
+    }
+    return $port
 }
 
 proc kcf_chain {chain} {
@@ -131,8 +131,8 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
 
     # The first scan input's net keeps the port's buffer
     set first [[[lindex $flops 0] findITerm SI] getNet]
-    set tail_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail_sink [kcf_tail_sink $tail_net $port]
+    set tail_sink [kcf_tail_sink $port]
+    set tail_net [$tail_sink getNet]
     set old_nets {}
     foreach flop $flops {
         set scan_input [$flop findITerm SI]
