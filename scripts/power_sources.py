@@ -3,6 +3,7 @@
 # power_sources.py : supply feed points on the M9 pins
 # ============================================================================
 
+import argparse
 import re
 import sys
 
@@ -36,15 +37,44 @@ def crossings(bottom, top):
     return [middle + STRAP_PITCH_UM * step for step in range(-reach, reach + 1)]
 
 
-def main():
-    straps = m9_straps(sys.argv[1])
-    print("# Written by scripts/power_sources.py from the routed DEF.")
+def ends(bottom, top):
+    return [bottom, top]
+
+
+def sources_text(straps, points):
+    lines = []
     for net in ("VDD", "VSS"):
-        print(f"sources.{net} = [")
+        lines.append(f"sources.{net} = [")
         for x, bottom, top in sorted(straps[net]):
-            for y in crossings(bottom, top):
-                print(f'    ["M9", {x:7.3f}, {y:7.3f}],')
-        print("]")
+            for y in points(bottom, top):
+                lines.append(f'    ["M9", {x:7.3f}, {y:7.3f}],')
+        lines.append("]")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path")
+    parser.add_argument("--ends", action="store_true",
+                        help="feed each pin at its two ends only")
+    parser.add_argument("--config",
+                        help="write this configuration with its sources replaced")
+    arguments = parser.parse_args()
+
+    straps = m9_straps(arguments.def_path)
+    points = ends if arguments.ends else crossings
+    header = "# Written by scripts/power_sources.py from the routed DEF."
+    text = header + "\n" + sources_text(straps, points)
+    if not arguments.config:
+        print(text)
+        return
+
+    # Copy of a configuration, with the sources from the header to the end
+    config = open(arguments.config).read()
+    start = config.find(header)
+    if start < 0:
+        sys.exit(f"power sources: no generated sources in {arguments.config}")
+    print(config[:start] + text)
 
 
 if __name__ == "__main__":
