@@ -9,7 +9,7 @@ CONFIG  := signoff/kcf.toml
 JOBS    ?= 4
 
 .PHONY: all ci vectors check-vectors test-model test-memory bench bench-mutants early \
-        signoff slack power-sources clean
+        signoff slack power-sources ir-ends clean
 
 all: ci
 
@@ -95,10 +95,18 @@ slack:
 power-sources: build/flow/final/kcf.def
 	$(PYTHON) scripts/power_sources.py $<
 
-# From a clean checkout to GDS, then the sign-off command and the own checks
+# Static drop with the SoC grid joining each M9 pin at its two ends only, in
+# place of the assumed straps above M9
+ir-ends: build/flow/final/kcf.def
+	mkdir -p build/ir_ends
+	$(PYTHON) scripts/power_sources.py --ends --config $(CONFIG) $< > build/ir_ends/kcf.toml
+	$(SIGNOFF) run build/ir_ends/kcf.toml --only ir --out build/signoff/ir_ends -j $(JOBS)
+
+# From a clean checkout to GDS, then the sign-off command and the own checks.
+# SIGNOFF_FLAGS can add --record or --release.
 signoff: layout final-equiv views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/kcf -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/kcf -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
