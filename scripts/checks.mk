@@ -14,6 +14,7 @@ PYTHON ?= python3
 
 CHECK_DIR        ?= build/checks
 FINAL_DIR        ?= build/flow/final
+VIEWS_DIR        ?= build/handoff
 CHECK_DEF        ?= $(FINAL_DIR)/kcf.def
 CHECK_NETLIST    ?= $(FINAL_DIR)/kcf.v
 CHECK_SPEF       ?= $(FINAL_DIR)/kcf.spef
@@ -80,6 +81,15 @@ check-netlist-x: $(CHECK_DIR)/kit_cells.v
 	mkdir -p $(CHECK_DIR)/netlist_x
 	$(NETLIST_X_SIM) > $(CHECK_DIR)/netlist_x/sim.log 2>&1 || (tail -20 $(CHECK_DIR)/netlist_x/sim.log; exit 1)
 	grep -E "^netlist x: .*, 0 unknown," $(CHECK_DIR)/netlist_x/sim.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Reads the views as they stand and rebuilds none of them.
+.PHONY: read-views
+read-views:
+	$(PYTHON) scripts/read_views.py --handoff $(VIEWS_DIR) --def $(CHECK_DEF)
 
 # ----------------------------------------------------------------------------
 # Layout timing, SS and FF
