@@ -190,8 +190,8 @@ $(HANDOFF_DIR)/kcf_%.lib: $(FINAL_DIR)/kcf.odb $(FINAL_DIR)/kcf.spef $(HANDOFF_D
 	    KCF_SPEF=$(FINAL_DIR)/kcf.spef KCF_VIEW_SDC=$(HANDOFF_DIR)/kcf_views.sdc KCF_LEF=$(if $(filter SS,$*),1,0) \
 	    $(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
 	test -s $@
-	sed -i '1s|^/\* generated-by: .* \*/$$|/* $(VIEW_HEADER) */|' $@
-	if [ $* = SS ]; then sed -i '1s|^# generated-by: .*$$|# $(VIEW_HEADER)|' $(HANDOFF_DIR)/kcf.lef; fi
+	sed -i '1s|^/\*.*\*/$$|/* $(VIEW_HEADER) */|' $@
+	if [ $* = SS ]; then sed -i '1s|^#.*$$|# $(VIEW_HEADER)|' $(HANDOFF_DIR)/kcf.lef; fi
 	head -1 $@ | grep -qF '$(VIEW_HEADER)'
 
 # ----------------------------------------------------------------------------
