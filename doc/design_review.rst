@@ -121,3 +121,62 @@ plusargs (see the testbench description).
        AXI4-Lite reset too.
      - ``test=params`` (parameter writes during frames and an AXI4-Lite
        reset in mid-frame, bit-exact).
+
+2 Findings on the layout and its verification
+=============================================
+
+The runs up to run 11 were reviewed in the same way. The findings are
+listed below with the change that they led to and the test or run that
+shows it. No requirement was eased and the RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Two mutants survived the top-level bench with no better test: the
+       accumulator memory model's enable stuck at 1, and the peak unit's
+       read count stuck counting.
+     - low
+     - The memory model test now requires that a cycle with the enable low
+       writes nothing and leaves the output unknown, and the peak unit
+       bench pins the read count in and outside a read-out. The testbench
+       description lists both, since the sign-off mutant check runs the
+       top-level bench alone, at whose ports neither shows.
+     - ``make test-memory-mutants`` (4 of 4 caught) and
+       ``make test-peak-mutants`` (2 of 2 caught), both in CI.
+   * - 13
+     - Run 11's repair on the routed wires added 1,270 hold buffers, and
+       the whole layout held 16,420. Most of them lay on scan paths, where
+       neighbours in a chain hung on different clock leaves.
+     - medium
+     - The chains are reordered after the tree so that flops on one clock
+       net follow each other (clock changes along the chains 10,114 to
+       1,020).
+     - Run 12: routed repair 455 buffers, all hold buffers 8,138, cells
+       90,096 against 100,400.
+   * - 14
+     - The README gave the stall network's setup and hold but not its
+       transition, which exit criterion 2 asks for at SS and FF.
+     - low
+     - The README gives all six figures of the final run.
+     - ``make own-checks`` (stall check) on the closing layout.
+   * - 15
+     - The specification still planned about 50,000 cells, while the first
+       synthesis gave about 77,000 with two lanes.
+     - low
+     - The planned size is the measured one, 77,187 cells, with the cells
+       of each unit.
+     - ``make synth`` and ``make synth-units``.
+   * - 16
+     - CI was expected to take about 30 minutes against an aim of 20.
+     - low
+     - The layout and bench groups run side by side, the bench builds and
+       mutants on eight threads of their own, and every CI run starts from
+       an empty build folder.
+     - The CI run recorded in the README.

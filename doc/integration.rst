@@ -6,6 +6,14 @@
 Gibbons-KCF tracker: integration notes
 ========================================
 
+Gibbons-KCF is the kernelized correlation filter tracker of the drone camera
+SoC, delivered as one flat hard macro on ASAP7 with a die of 366.66 x
+183.33 um. It takes patch windows from the fetcher on its west edge, returns
+each response and its peak record to the gimbal controller on its east edge,
+and is configured through AXI4-Lite on its north edge, which also carries
+the interrupt, the clocks, the resets and the scan pins. The south edge has
+no pins.
+
 1 Clocks
 ========
 
@@ -14,39 +22,137 @@ divided from it, with the rising edges of ``s_axil_aclk`` on every other
 rising edge of ``clk``. The skew between the two pins must not exceed
 20 ps in either direction at any corner. The block's constraints add this
 skew to the uncertainty of every path between the two clocks, so a larger
-skew can break hold on those paths, which no clock frequency mends. In scan
-shift both clocks run in phase at 200 MHz.
+skew can break hold on those paths, which no clock frequency mends.
+
+The clock pins and their periods are listed below.
+
+===============  ==============  ==========  ===========================
+Pin              Domain          Period      Period in scan shift
+===============  ==============  ==========  ===========================
+``clk``          core            842 ps      5.0 ns
+``s_axil_aclk``  AXI4-Lite       1,684 ps    5.0 ns, in phase with clk
+===============  ==============  ==========  ===========================
+
+The port budgets count from the mean clock arrival at the block's port
+registers, while the timing views count from the clock pins and include the
+block's clock tree. The SoC registers that exchange data with the block must
+therefore be clocked later than the block's clock pins by the block's
+insertion delay. The insertion delays of the current views are given below,
+from the earliest to the latest register, at an ideal clock ramp. The mean
+stands in for the arrival at the port registers in section 8.2.
+
+===========  ======  =============  ===========  =========
+Clock        Corner  Earliest (ps)  Latest (ps)  Mean (ps)
+===========  ======  =============  ===========  =========
+clk          SS      229.8          283.3        256.6
+s_axil_aclk  SS      282.0          291.5        286.8
+clk          TT      172.9          217.5        195.2
+s_axil_aclk  TT      208.2          215.2        211.7
+clk          FF      140.9          181.3        161.1
+s_axil_aclk  FF      164.5          170.1        167.3
+===========  ======  =============  ===========  =========
 
 2 Resets
 ========
 
-Both resets are synchronous and active low, with the minimum lengths of the
-interface specification (section 6). ``rst_n`` is also the reset of both
-stream interfaces, so the patch fetcher's master port and the gimbal
-controller's slave port must be reset with it. A response that a core reset
-cuts short is not completed, and ``m_axis_tuser`` marks the first beat of
-the next response.
+Both resets are synchronous and active low. Each is a timed input of its own
+clock and must be driven from a register on that clock. Their minimum
+lengths are given below, and their effects in the interface specification
+(Gibbons-KCF tracker: interface, section 6).
+
+==================  ===============  ======================================
+Reset               Clock            Minimum length
+==================  ===============  ======================================
+``rst_n``           ``clk``          4 clk cycles (2 s_axil_aclk cycles)
+``s_axil_aresetn``  ``s_axil_aclk``  2 s_axil_aclk cycles (4 clk cycles)
+both                                 the longer of the two
+==================  ===============  ======================================
+
+``rst_n`` is also the reset of both stream interfaces, so the patch
+fetcher's master port and the gimbal controller's slave port must be reset
+with it. A response that a core reset cuts short is not completed, and
+``m_axis_tuser`` marks the first beat of the next response.
+``s_axil_aresetn`` holds the five ready and valid outputs of the AXI4-Lite
+port low through logic alone, without a register, and section 8.2 gives the
+margin of that path.
 
 3 Streams
 =========
 
-The patch fetcher sends each training window once the peak record of the
-detection window has left, cut at the position that the record gives. The
-block answers every detection window with a peak record, also when it
-refuses the window, so the fetcher can always wait for one.
+Both streams are AXI4-Stream on ``clk``. Their handshakes are summarized
+below and specified in the interface specification (Gibbons-KCF tracker:
+interface, sections 2 and 3).
 
-4 Power
+===========  =====  ==================================================================
+Stream       Edge   Handshake
+===========  =====  ==================================================================
+patch        west   ``s_axis_tready`` is a register output behind a two-beat skid
+                    buffer. The block takes at most one beat every two cycles on
+                    average, and a new window only when its feature memories are
+                    free. The fetcher may present beats at any rate.
+response     east   ``m_axis_tready`` is registered at the port and freezes the
+                    datapath from the cycle after it falls. The receiver may wait
+                    for ``m_axis_tvalid`` before it raises tready, and a receiver
+                    that holds tready low while no beat is pending stalls nothing.
+===========  =====  ==================================================================
+
+A window is 32 stripes of 130 beats. The response to a detection window is
+257 beats, of which the last carries the peak record with ``m_axis_tlast``.
+The patch fetcher sends each training window once the peak record of the
+detection window has left, cut at the position that the record gives.
+
+The block answers every detection window with a peak record, also when it
+refuses the window because no template is valid. A refused window is
+answered by a single beat with both ``m_axis_tuser`` and ``m_axis_tlast``
+set and the record's ``VALID`` bit clear. The fetcher can therefore always
+wait for a record, and the training window that it sends next initializes
+the template. Without back-pressure the peak record leaves within
+14,000 cycles of the last detection beat, the limit of the specification
+(Gibbons-KCF tracker: specification, section 11.2).
+
+4 Registers
+===========
+
+The AXI4-Lite port is a 32-bit slave on ``s_axil_aclk`` with 12 address
+bits. Its register map, reset values and access rules, the cycle behaviour
+of its channels and the outcome of requests that meet on one register are
+specified in the interface specification (Gibbons-KCF tracker: interface,
+sections 4 and 5). ``irq`` is an active-high level on ``s_axil_aclk`` and
+falls when the status bits that raised it are cleared. ``bresp`` and
+``rresp`` are always OKAY. ``awprot``, ``arprot`` and the address bits 1
+and 0 are ignored, and no register bit is written from ``wdata[31:16]``.
+The timing views have no arcs on these pins.
+
+5 Power
 =======
 
-The block's supply pins VDD and VSS are straps on M9, 1.6 um wide at a
-pitch of 10.8 um for each rail. The static IR drop of the block is held at
-2% per rail with the SoC grid joined at the M9 pins. Until the SoC grid is
-fixed, sign-off assumes east-west SoC straps above M9, 40 um apart and
-centred on the die, that join every M9 pin where they cross it (five
-points on each pin).
-A coarser SoC grid raises the drop, so the SoC grid must join each M9 pin
-at least as often. The drop counts the SRAM power figures in the following
-table.
+The block's supply pins VDD and VSS are 34 straps each on M9, 1.6 um wide
+at a pitch of 10.8 um for each rail, which run north-south over the full
+height of the core. The static IR drop of the block is held to 2% per rail
+of the 0.63 V supply at SS.
+
+The SoC grid must join the M9 pins from the Pad layer, the kit's routing
+layer above M9, whose preferred direction is east-west, through V9 cuts.
+Its straps must lie at most 40 um apart and cross every M9 pin. Sign-off
+assumes exactly that: Pad straps 40 um apart, centred on the die, that feed
+each M9 pin where they cross it (five points on each pin). The drop with
+these feeds, and with feeds at the two ends of each M9 pin alone, is given
+in the following table. Both figures are estimates, because the feed
+points are assumed and the SRAM views are typical only.
+
+=========================================  ========  ========  ===============
+SoC connection                             VDD drop  VSS drop  Run
+=========================================  ========  ========  ===============
+Pad straps 40 um apart, five feeds a pin   1.61%     1.33%     sign-off ir
+feeds at both ends of each pin only        3.42%     3.79%     ``make ir-ends``
+limit                                      2%        2%
+=========================================  ========  ========  ===============
+
+A grid that joins the M9 pins only at the north and south edges of the die
+therefore breaks the limit, and the block's grid was not strengthened for
+it. Where the SoC can offer no Pad straps over the block, the block's grid
+must be revised before integration. The drop counts the SRAM power figures
+in the following table.
 
 ==================  =====  ========
 Macro               Count  mW each
@@ -57,8 +163,130 @@ fakeram_256x128     4      4.0
 fakeram_256x64      1      2.5
 ==================  =====  ========
 
-5 Views
+6 Pins
+======
+
+The signal pins lie on the north, west and east edges, on M5 along the north
+edge and on M4 along the west and east edges. The supply pins are the M9
+straps of section 5, which lie over the die rather than on an edge (edge
+``area`` in the tables). The
+tables of this section were printed by ``make read-views`` from the abstract
+and the routed DEF of the layout in ``build/flow/final`` (DEF SHA-256
+beginning bdf76e500864, 245,984 components). The abstract matches that DEF in
+the layer and position of each pin shape.
+
+The pins are counted by edge and layer in the following table.
+
+=====  =====  ====
+Edge   Layer  Pins
+=====  =====  ====
+north  M5     152
+west   M4     149
+east   M4     68
+south  none   0
+area   M9     2
+=====  =====  ====
+
+Each port lies on its edge within the span given below, measured at the pin
+centres from the south-west corner of the die.
+
+=====  =====  ===================  ====  ====  =========  =======
+Edge   Layer  Port                 Pins  Axis  From (um)  To (um)
+=====  =====  ===================  ====  ====  =========  =======
+north  M5     scan_out[16:0]       17    x     122.316    244.428
+north  M5     scan_in[16:0]        17    x     122.412    244.236
+north  M5     scan_en              1     x     142.284    142.284
+north  M5     clk                  1     x     142.860    142.860
+north  M5     s_axil_bresp[1:0]    2     x     179.244    188.460
+north  M5     s_axil_rresp[1:0]    2     x     180.012    180.396
+north  M5     rst_n                1     x     210.828    210.828
+north  M5     s_axil_rdata[31:0]   32    x     216.204    222.636
+north  M5     s_axil_aclk          1     x     220.428    220.428
+north  M5     s_axil_rready        1     x     220.812    220.812
+north  M5     s_axil_rvalid        1     x     220.908    220.908
+north  M5     s_axil_wdata[31:0]   32    x     221.004    242.892
+north  M5     s_axil_arvalid       1     x     221.676    221.676
+north  M5     s_axil_aresetn       1     x     221.772    221.772
+north  M5     s_axil_arready       1     x     221.868    221.868
+north  M5     s_axil_bvalid        1     x     222.732    222.732
+north  M5     s_axil_bready        1     x     222.828    222.828
+north  M5     s_axil_wready        1     x     223.020    223.020
+north  M5     s_axil_awready       1     x     223.116    223.116
+north  M5     s_axil_wvalid        1     x     223.308    223.308
+north  M5     s_axil_araddr[11:0]  12    x     223.404    243.948
+north  M5     s_axil_awvalid       1     x     223.500    223.500
+north  M5     irq                  1     x     223.788    223.788
+north  M5     s_axil_awaddr[11:0]  12    x     224.556    243.372
+north  M5     s_axil_wstrb[3:0]    4     x     225.036    225.804
+north  M5     s_axil_awprot[2:0]   3     x     242.988    243.180
+north  M5     s_axil_arprot[2:0]   3     x     243.468    243.756
+west   M4     s_axis_tdata[143:0]  144   y     64.332     115.884
+west   M4     s_axis_tuser[1:0]    2     y     95.628     96.396
+west   M4     s_axis_tready        1     y     96.588     96.588
+west   M4     s_axis_tvalid        1     y     96.684     96.684
+west   M4     s_axis_tlast         1     y     97.452     97.452
+east   M4     m_axis_tdata[63:0]   64    y     163.788    177.420
+east   M4     m_axis_tlast         1     y     166.092    166.092
+east   M4     m_axis_tuser         1     y     167.724    167.724
+east   M4     m_axis_tvalid        1     y     168.396    168.396
+east   M4     m_axis_tready        1     y     170.700    170.700
+area   M9     VSS                  34    x     3.080      359.480
+area   M9     VDD                  34    x     6.280      362.680
+=====  =====  ===================  ====  ====  =========  =======
+
+The abstract obstructs all metal layers and the threshold-voltage implant
+layers over the whole die, as the following table lists. No SoC wire can
+therefore cross the block on M1 to M9, and the SoC grid joins the M9 supply
+pins from above.
+
+=====  ======  ==========  ==========================
+Layer  Shapes  Area (um2)  Extent (um)
+=====  ======  ==========  ==========================
+LVTN   1       67219.8     (0, 0) to (366.66, 183.33)
+LVTP   1       67219.8     (0, 0) to (366.66, 183.33)
+SLVTN  1       67219.8     (0, 0) to (366.66, 183.33)
+SLVTP  1       67219.8     (0, 0) to (366.66, 183.33)
+M1     1       67219.8     (0, 0) to (366.66, 183.33)
+M2     1       67219.8     (0, 0) to (366.66, 183.33)
+M3     1       67219.8     (0, 0) to (366.66, 183.33)
+M4     1       67219.8     (0, 0) to (366.66, 183.33)
+M5     1       67219.8     (0, 0) to (366.66, 183.33)
+M6     1       67219.8     (0, 0) to (366.66, 183.33)
+M7     1       67219.8     (0, 0) to (366.66, 183.33)
+M8     1       67219.8     (0, 0) to (366.66, 183.33)
+M9     1       67219.8     (0, 0) to (366.66, 183.33)
+=====  ======  ==========  ==========================
+
+7 Scan
+======
+
+The block has full scan in 17 chains of muxed-D flops, stitched by
+placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
+chains, their clocks and their lengths are listed below, from a trace of
+the final netlist of the layout in section 6.
+
+========  ===============  ==================
+Chains    Clock            Flops
+========  ===============  ==================
+0 to 14   ``clk``          1,064 in each
+15        ``clk``          1,058
+16        ``s_axil_aclk``  202
+all                        17,220
+========  ===============  ==================
+
+For a shift, ``scan_en`` is held high throughout and both clocks run in
+phase at 200 MHz (5.0 ns). ``scan_en`` must be held low in functional
+operation. The scan flops have only an inverted output, so the data is
+inverted at each flop of a chain, and test patterns must allow for the
+inversion at each flop position. Because each chain has an even number of
+inversions from its input to its output, ``scan_out[n]`` repeats
+``scan_in[n]`` after as many shift cycles as chain ``n`` has flops.
+
+8 Views
 =======
+
+8.1 Files
+---------
 
 ``make handoff`` writes the hand-off views of the routed layout into
 ``build/handoff``, as the following table lists.
@@ -69,12 +297,13 @@ File                        Contents
 ``kcf.gds``                 layout, with the SRAM macros as empty cells of their
                             names, to be merged with the SRAM layouts
 ``kcf.lef``                 abstract, pins on M4 (east and west) and M5 (north),
-                            supply pins on M9, M1 to M9 obstructed over the die
+                            supply pins on M9, M1 to M9 and the implant layers
+                            obstructed over the die
 ``kcf.v``                   gate-level netlist of the routed layout
 ``kcf.spef``                parasitics extracted from the routed layout
 ``kcf_SS.lib``              timing view at SS, 0.63 V, 100 C
-``kcf_TT.lib``              timing view at TT
-``kcf_FF.lib``              timing view at FF
+``kcf_TT.lib``              timing view at TT, 0.70 V, 25 C
+``kcf_FF.lib``              timing view at FF, 0.77 V, 0 C
 ``kcf_func.sdc``            functional constraints
 ``kcf_shift.sdc``           scan shift constraints
 ``kcf_sram_power.csv``      SRAM power figures used for the static IR drop
@@ -86,4 +315,146 @@ clock-to-output and hides hold misses at the top. The views are written from
 the functional constraints without their driving cells, so that no input
 driver is counted into the arcs. The Liberty of the SRAM macros is typical
 only, so the block's timing includes a 10% derate on them, and figures that
-rest on them are estimates.
+rest on them are estimates. The abstract and the three timing views are also
+kept under version control in ``views``, and ``make read-views
+VIEWS_DIR=views`` reads that copy.
+
+8.2 Port timing
+---------------
+
+``make read-views`` holds the arcs of the three timing views to the port
+budgets of the specification (Gibbons-KCF tracker: specification,
+section 15). Because the arcs include the clock tree and the budgets count
+from the port registers, each check adds the mean insertion delay of
+section 1, with the late cell derate of the constraints (1.05) where the
+tree launches data and the early one (0.95) where it captures. The arcs
+carry the derates of the constraints but not their clock uncertainty. A view
+written with the uncertainty at 0 and at 100 ps differed only in the
+minimum period of ``clk``. The checks therefore add the uncertainty of the
+constraints (25 ps for setup and 8 ps for hold, 45 ps and 28 ps between the
+clocks). Each table is read at 0 ps transitions, and outputs at their pin
+capacitance plus the 10 fF load of the constraints. The rules are given in
+the following table.
+
+=============  ==================================================================
+Check          Rule
+=============  ==================================================================
+input setup    budget + setup arc + tree + uncertainty <= period
+input hold     hold arc + uncertainty <= tree + minimum budget
+output setup   clock-to-output + budget + uncertainty <= period + tree
+output hold    tree + uncertainty <= minimum clock-to-output + minimum budget
+through path   input budget + arc + output budget + uncertainty <= period
+=============  ==================================================================
+
+The period is that of the budget's clock. ``rst_n`` is timed on ``clk``
+and also reaches registers on ``s_axil_aclk``, whose arcs are held to the
+period of ``clk``. The worst arc of each input group at each corner is
+given below.
+
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          87.7      269.4      25                337          122.9        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          183.8     243.7      8                 0            52.0         s_axis_tvalid
+m_axis_tready                       SS      setup  clk          36.8      269.4      25                421          89.9         m_axis_tready
+m_axis_tready                       SS      hold   clk          135.5     243.7      8                 0            100.2        m_axis_tready
+s_axil_* inputs                     SS      setup  s_axil_aclk  366.2     301.1      25                758          233.7        s_axil_araddr[9]
+s_axil_* inputs                     SS      hold   s_axil_aclk  238.3     272.4      8                 0            26.2         s_axil_wdata[7]
+rst_n                               SS      setup  s_axil_aclk  87.8      269.4      45                421          18.8         rst_n
+rst_n                               SS      hold   clk          180.9     243.7      8                 0            54.8         rst_n
+s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          51.4      204.9      25                337          223.7        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          143.4     185.4      8                 0            34.0         s_axis_tvalid
+m_axis_tready                       TT      setup  clk          14.2      204.9      25                421          176.9        m_axis_tready
+m_axis_tready                       TT      hold   clk          109.8     185.4      8                 0            67.6         m_axis_tready
+s_axil_* inputs                     TT      setup  s_axil_aclk  243.1     222.3      25                758          435.6        s_axil_araddr[9]
+s_axil_* inputs                     TT      hold   s_axil_aclk  181.3     201.1      8                 0            11.9         s_axil_wdata[7]
+rst_n                               TT      setup  s_axil_aclk  58.6      204.9      45                421          112.5        rst_n
+rst_n                               TT      hold   clk          137.6     185.4      8                 0            39.8         rst_n
+s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          40.6      169.2      25                337          270.2        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          119.3     153.1      8                 0            25.7         s_axis_tvalid
+m_axis_tready                       FF      setup  clk          2.8       169.2      25                421          224.0        m_axis_tready
+m_axis_tready                       FF      hold   clk          97.6      153.1      8                 0            47.5         m_axis_tready
+s_axil_* inputs                     FF      setup  s_axil_aclk  177.6     175.7      25                758          547.7        s_axil_araddr[9]
+s_axil_* inputs                     FF      hold   s_axil_aclk  145.2     158.9      8                 0            5.7          s_axil_wdata[6]
+rst_n                               FF      setup  s_axil_aclk  51.2      169.2      45                421          155.6        rst_n
+rst_n                               FF      hold   clk          115.0     153.1      8                 0            30.1         rst_n
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+
+The worst arc of each output group, and of the path from
+``s_axil_aresetn`` to the AXI4-Lite ready and valid outputs, is given below.
+
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =============
+Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =============
+m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          468.7     243.7      25                421          171.0        m_axis_tuser
+m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          407.3     269.4      8                 0            129.9        m_axis_tvalid
+s_axis_tready                       SS      setup  clk          397.6     243.7      25                421          242.1        s_axis_tready
+s_axis_tready                       SS      hold   clk          372.6     269.4      8                 0            95.2         s_axis_tready
+s_axil_* outputs, irq               SS      setup  s_axil_aclk  483.5     272.4      25                758          689.9        s_axil_wready
+s_axil_* outputs, irq               SS      hold   s_axil_aclk  396.5     301.1      8                 0            87.4         irq
+s_axil_aresetn to outputs           SS      setup  s_axil_aclk  85.9                 25                1516         57.1         s_axil_rvalid
+s_axil_aresetn to outputs           SS      hold   s_axil_aclk  73.4                 8                 0            65.4         s_axil_rvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          339.8     185.4      25                421          241.6        m_axis_tuser
+m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          307.0     204.9      8                 0            94.1         m_axis_tvalid
+s_axis_tready                       TT      setup  clk          287.7     185.4      25                421          293.7        s_axis_tready
+s_axis_tready                       TT      hold   clk          273.8     204.9      8                 0            60.9         s_axis_tready
+s_axil_* outputs, irq               TT      setup  s_axil_aclk  349.2     201.1      25                758          753.0        s_axil_wready
+s_axil_* outputs, irq               TT      hold   s_axil_aclk  289.4     222.3      8                 0            59.1         irq
+s_axil_aresetn to outputs           TT      setup  s_axil_aclk  61.2                 25                1516         81.8         s_axil_rvalid
+s_axil_aresetn to outputs           TT      hold   s_axil_aclk  52.9                 8                 0            44.9         s_axil_wready
+m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          270.4     153.1      25                421          278.7        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          250.1     169.2      8                 0            72.9         m_axis_tvalid
+s_axis_tready                       FF      setup  clk          226.3     153.1      25                421          322.7        s_axis_tready
+s_axis_tready                       FF      hold   clk          217.3     169.2      8                 0            40.1         s_axis_tready
+s_axil_* outputs, irq               FF      setup  s_axil_aclk  270.6     158.9      25                758          789.3        s_axil_wready
+s_axil_* outputs, irq               FF      hold   s_axil_aclk  225.8     175.7      8                 0            42.1         irq
+s_axil_aresetn to outputs           FF      setup  s_axil_aclk  47.6                 25                1516         95.4         s_axil_rvalid
+s_axil_aresetn to outputs           FF      hold   s_axil_aclk  41.1                 8                 0            33.1         s_axil_wready
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =============
+
+All margins are positive. The smallest are the hold of the AXI4-Lite write
+data at FF (5.7 ps) and the setup of ``rst_n`` into the ``s_axil_aclk``
+registers at SS (18.8 ps). The latter is also the worst setup path of the
+block in the sign-off of run 12 (+11.9 ps with the block's own clock
+arrivals in place of the mean used here).
+
+8.3 Not in the views
+--------------------
+
+The views leave out the following, which the SoC must add or take from
+elsewhere:
+
+- the clock uncertainty, which its own constraints must add;
+- its input drivers and their ramps, since the views were written without
+  driving cells;
+- timing in scan shift, which ``kcf_shift.sdc`` constrains, since the views
+  hold functional timing only;
+- power figures, since the views carry no leakage or switching power (the
+  SRAM figures used for the IR drop are in ``kcf_sram_power.csv``);
+- antenna figures, without which an antenna check at the top does not count
+  the gate area behind the block's input pins;
+- the outline, which must be taken from the abstract, because the area of
+  the timing views is the cell area, about half the die.
+
+9 Checks
+========
+
+The following checks were run on the layout of section 6, which is the
+layout of run 12 in the run records. Its abstract and timing views were
+written after its DEF.
+
+==========================================  ========================================  ===========================
+Check                                       Command                                   Result
+==========================================  ========================================  ===========================
+abstract against the routed DEF, pin edges  ``make read-views``                       371 pins, 0 faults
+port arcs against the budgets, SS, TT, FF   ``make read-views``                       48 rows, 0 faults
+committed views against the built ones      sign-off, rebuilt check                   4 of 4 equal
+scan shift through the 17 chains            ``make own-checks``                       0 of 37,044 bits wrong
+static drop, pins fed at their ends only    ``make ir-ends``                          3.42% VDD, 3.79% VSS
+whole sign-off of the block                 ``make signoff``                          SIGNOFF PASS
+==========================================  ========================================  ===========================
+
+The check of the views failed, as it must, on a copy of the abstract with
+``m_axis_tready`` moved from M4 to M5 and on a copy of the SS view with one
+setup arc of ``s_axis_tvalid`` made 200 ps slower. No SoC-level timing or
+drop analysis was run with these views.

@@ -28,11 +28,13 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 9      a38ac0f   GDS, slack only     +15.5      0          -10.1     0         0    n/k           `09_grid_vias.rst`_
 10     a38ac0f   GDS, sign-off       +4.9       0          +9.7      0         0    14,596        `10_routed_repair.rst`_
 11     a38ac0f   GDS, sign-off       +18.0      0          +9.7      0         0    14,698        `11_sram_clock_buffers.rst`_
+12     a38ac0f   GDS, sign-off       +11.9      0          +10.5     0         0    13,898        `12_scan_restitch.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
 commit 3b78514 holds, run 9 those of commit 868652d, run 10 those of
-commit 8299e12 and run 11 those of commit d129462. Run 3 times only the paths between the two clocks.
+commit 8299e12, run 11 those of commit d129462 and run 12 those of
+commit 941caed, built from a clean checkout. Run 3 times only the paths between the two clocks.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -48,3 +50,4 @@ counts the router's markers.
 .. _09_grid_vias.rst: 09_grid_vias.rst
 .. _10_routed_repair.rst: 10_routed_repair.rst
 .. _11_sram_clock_buffers.rst: 11_sram_clock_buffers.rst
+.. _12_scan_restitch.rst: 12_scan_restitch.rst
