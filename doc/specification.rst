@@ -484,8 +484,11 @@ macro clock pins included, and the ``s_axil_aclk`` tree is balanced to
 ``clk`` at the registers that exchange data. Clock wires run on M5 to M7
 with a non-default rule. Clock gates are ICG cells with their test enable on
 ``scan_en``. Full scan uses muxed-D flops in 17 chains (16 on ``clk``,
-chain 16 on ``s_axil_aclk``), stitched by placement, with ``scan_en`` on a
-buffer tree. The cells are LVT with at most 32% SLVT.
+chain 16 on ``s_axil_aclk``), with ``scan_en`` on a buffer tree. The
+chains are stitched by location after global placement and reordered after
+the tree, so that flops on one leaf clock net follow each other and a scan
+path rarely crosses between leaves, which would need hold buffers. The
+cells are LVT with at most 32% SLVT.
 
 The grid has M1 and M2 rails and M8 and M9 straps, with the block's supply
 pins on M9, and a macro grid joins the macros' supply pins on M4. Straps of
