@@ -17,7 +17,8 @@ all: ci
 # Continuous integration: every step runs, the summary line counts them
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION = test-model test-memory test-memory-mutants test-peak test-peak-mutants check-vectors formal \
+CI_FUNCTION = test-model test-memory test-memory-mutants test-peak test-peak-mutants test-csr test-csr-mutants \
+              check-vectors formal \
               bench-mutants
 CI_LAYOUT   = place equiv early
 

@@ -549,6 +549,7 @@ module kcf_csr_tb;
   int event_percent;
   int take_delay;
   bit force_done;
+  bit counters_quiet;
   int core_reset_left;
   bit core_released;
 
@@ -557,7 +558,7 @@ module kcf_csr_tb;
     frame_done_event      <= chance(event_percent) || force_done;
     refused_event         <= chance(event_percent);
     framing_event         <= chance(event_percent);
-    ecc_corrected_inc     <= chance(30) ? 3'(next_random()) : 3'd0;
+    ecc_corrected_inc     <= (chance(30) && !counters_quiet) ? 3'(next_random()) : 3'd0;
     ecc_uncorrectable_inc <= chance(event_percent) ? 3'(next_random()) : 3'd0;
     peak_record           <= {next_random(), next_random()};
     init_taken            <= init_pending && chance(take_delay);
@@ -601,6 +602,7 @@ module kcf_csr_tb;
   logic [11:0] write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
+  bit          master_paused;
 
   function automatic logic [31:0] pick_write_data(logic [11:0] address);
     logic [31:0] data;
@@ -630,7 +632,7 @@ module kcf_csr_tb;
       write_busy      = 0;
       read_busy       = 0;
       register_reset_left--;
-    end else begin
+    end else if (!master_paused) begin
       if (s_axil_aresetn === 1'b0 || core_released) begin
         force_access  = 1;
         core_released = 0;
@@ -797,6 +799,126 @@ module kcf_csr_tb;
   endtask
 
   // ==========================================================================
+  // WC counters and byte strobes
+  // ==========================================================================
+
+  // Single accesses driven in place of the random master, which is paused.
+  // Each starts and ends one step after an s_axil_aclk edge, and a handshake
+  // is counted when valid and ready are both high before the edge. The model
+  // still checks every handshake and read of these.
+  task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    bit taken;
+
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = address;
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = strobe;
+    s_axil_bready  = 1'b1;
+    do begin
+      taken = s_axil_awready && s_axil_wready;
+      @(posedge s_axil_aclk);
+      #1;
+    end while (!taken);
+
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    do begin
+      taken = s_axil_bvalid;
+      @(posedge s_axil_aclk);
+      #1;
+    end while (!taken);
+  endtask
+
+  task automatic axil_read(logic [11:0] address, output logic [31:0] data);
+    bit taken;
+
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = address;
+    s_axil_rready  = 1'b1;
+    do begin
+      taken = s_axil_arready;
+      @(posedge s_axil_aclk);
+      #1;
+    end while (!taken);
+
+    s_axil_arvalid = 1'b0;
+    do begin
+      taken = s_axil_rvalid;
+      data  = s_axil_rdata;
+      @(posedge s_axil_aclk);
+      #1;
+    end while (!taken);
+  endtask
+
+  int strobe_writes;
+  int strobe_mismatches;
+
+  // The wait after each write covers the clear request into the core.
+  task automatic strobe_check();
+    logic [11:0] counter_address [3] = '{ADDR_ECC_CORRECTED, ADDR_ECC_UNCORRECTABLE, ADDR_REFUSED_COUNT};
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    int          mismatches_before;
+
+    write_percent = 0;
+    read_percent  = 0;
+    @(posedge s_axil_aclk);
+    #1;
+    while (write_busy || read_busy) begin
+      @(posedge s_axil_aclk);
+      #1;
+    end
+    master_paused     = 1;
+    mismatches_before = mismatches;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      // Load
+      counters_quiet = 0;
+      event_percent  = 50;
+      repeat (100) @(posedge s_axil_aclk);
+      #1;
+      counters_quiet = 1;
+      event_percent  = 0;
+      repeat (8) @(posedge s_axil_aclk);
+      #1;
+
+      for (int i = 0; i < 3; i++) begin
+        axil_read(counter_address[i], value_before);
+        if (value_before == 0) begin
+          fail($sformatf("counter at %h is 0 before the writes without strobe", counter_address[i]));
+        end
+
+        // No byte strobe
+        axil_write(counter_address[i], 32'hFFFF_FFFF, 4'b0000);
+        axil_write(counter_address[i], next_random(), 4'b0000);
+        strobe_writes += 2;
+        repeat (8) @(posedge s_axil_aclk);
+        #1;
+        axil_read(counter_address[i], value_after);
+        if (value_after !== value_before) begin
+          fail($sformatf("counter at %h reads %h after writes without strobe, expected %h",
+                         counter_address[i], value_after, value_before));
+        end
+
+        // One byte strobe
+        axil_write(counter_address[i], next_random(), 4'(1 << lane));
+        repeat (8) @(posedge s_axil_aclk);
+        #1;
+        axil_read(counter_address[i], value_after);
+        if (value_after !== 0) begin
+          fail($sformatf("counter at %h reads %h after a write with strobe %b, expected 0",
+                         counter_address[i], value_after, 4'(1 << lane)));
+        end
+      end
+    end
+
+    strobe_mismatches = mismatches - mismatches_before;
+    counters_quiet    = 0;
+    master_paused     = 0;
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -823,14 +945,18 @@ module kcf_csr_tb;
     end
     random_state = seed * 32'h2545_F491 + 32'h1234_5677;
 
-    stall_percent = 20;
-    event_percent = 3;
-    take_delay    = 20;
-    write_percent = 50;
-    read_percent  = 50;
-    ready_percent = 60;
-    force_done    = 0;
-    core_released = 0;
+    stall_percent     = 20;
+    event_percent     = 3;
+    take_delay        = 20;
+    write_percent     = 50;
+    read_percent      = 50;
+    ready_percent     = 60;
+    force_done        = 0;
+    core_released     = 0;
+    counters_quiet    = 0;
+    master_paused     = 0;
+    strobe_writes     = 0;
+    strobe_mismatches = 0;
 
     stall                 = 1'b0;
     frame_done_event      = 1'b0;
@@ -864,6 +990,7 @@ module kcf_csr_tb;
 
     reset_sweep();
     traffic(500);
+    strobe_check();
 
     if (reads_checked < REGISTER_CYCLES / 20 || writes_done < REGISTER_CYCLES / 20) begin
       fail($sformatf("only %0d reads and %0d writes", reads_checked, writes_done));
@@ -872,10 +999,11 @@ module kcf_csr_tb;
       fail("no events or requests crossed");
     end
     if (mismatches != 0) begin
-      $error("kcf_csr_tb: FAIL, %0d mismatches, %0d reads, %0d writes", mismatches, reads_checked, writes_done);
+      $error("kcf_csr_tb: FAIL, %0d mismatches, %0d in the WC strobe check, %0d reads, %0d writes",
+             mismatches, strobe_mismatches, reads_checked, writes_done);
     end else begin
-      $display("kcf_csr_tb: PASS, %0d reads, %0d writes, %0d events, %0d requests, resets %0d core, %0d register, %0d both",
-               reads_checked, writes_done, events_delivered, requests_taken, core_resets, register_resets, both_resets);
+      $display("kcf_csr_tb: PASS, %0d reads, %0d writes, %0d events, %0d requests, resets %0d core, %0d register, %0d both, %0d WC writes without strobe",
+               reads_checked, writes_done, events_delivered, requests_taken, core_resets, register_resets, both_resets, strobe_writes);
     end
     $finish;
   end

@@ -1,11 +1,11 @@
 # ============================================================================
-# unit.mk : peak unit bench and the unit-level mutants
+# unit.mk : unit benches and their mutants
 # ============================================================================
 
 UNIT_JOBS  ?= 4
 UNIT_BUILD  = verilator --binary --timing -Wno-fatal --build-jobs $(UNIT_JOBS)
 
-.PHONY: test-peak test-peak-mutants test-memory-mutants
+.PHONY: test-peak test-peak-mutants test-csr test-csr-mutants test-memory-mutants
 
 # ----------------------------------------------------------------------------
 # Peak unit bench
@@ -24,6 +24,21 @@ test-peak:
 	$(PEAK_BUILD) -Mdir $(PEAK_DIR) $(PEAK_RTL) tb/unit/kcf_peak_tb.sv > build/peak.log 2>&1 || (tail -20 build/peak.log; exit 1)
 	$(PEAK_DIR)/Vkcf_peak_tb | tee build/peak_run.log
 	grep -q "^kcf_peak_tb: PASS" build/peak_run.log
+
+# ----------------------------------------------------------------------------
+# Register interface bench
+# ----------------------------------------------------------------------------
+
+CSR_DIR   := build/csr
+CSR_RTL   := rtl/kcf_pkg.sv rtl/kcf_csr_core.sv rtl/kcf_csr.sv
+CSR_BUILD  = $(UNIT_BUILD) --top-module kcf_csr_tb
+
+test-csr:
+	rm -rf $(CSR_DIR)
+	mkdir -p $(CSR_DIR)
+	$(CSR_BUILD) -Mdir $(CSR_DIR)/obj $(CSR_RTL) tb/unit/kcf_csr_tb.sv > $(CSR_DIR)/build.log 2>&1 || (tail -20 $(CSR_DIR)/build.log; exit 1)
+	$(CSR_DIR)/obj/Vkcf_csr_tb | tee $(CSR_DIR)/run.log
+	grep -q "^kcf_csr_tb: PASS" $(CSR_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # Mutants
@@ -91,4 +106,34 @@ test-peak-mutants:
 	    fi; \
 	done; \
 	echo "test-peak-mutants: $$caught of $$total mutants caught in $$(( $$(date +%s) - start )) s"; \
+	test $$total -gt 0 && test $$caught -eq $$total
+
+CSR_MUTANT_DIR := build/csr_mutants
+CSR_MUTANTS    := $(sort $(wildcard tb/unit/mutants/csr_*.patch))
+
+test-csr-mutants:
+	@rm -rf $(CSR_MUTANT_DIR)
+	@start=$$(date +%s); \
+	caught=0; \
+	total=0; \
+	for patch in $(CSR_MUTANTS); do \
+	    total=$$((total + 1)); \
+	    mutant=$(CSR_MUTANT_DIR)/$$total; \
+	    mkdir -p $$mutant; \
+	    cp -r rtl $$mutant/rtl; \
+	    patch -s -p1 -d $$mutant < $$patch || exit 1; \
+	    if ! $(CSR_BUILD) -Mdir $$mutant/obj \
+	            $(addprefix $$mutant/,$(CSR_RTL)) tb/unit/kcf_csr_tb.sv > $$mutant/build.log 2>&1; then \
+	        echo "test-csr-mutants: $$patch does not build, see $$mutant/build.log"; \
+	        continue; \
+	    fi; \
+	    $$mutant/obj/Vkcf_csr_tb > $$mutant/run.log 2>&1; \
+	    if grep -q 'kcf_csr_tb: FAIL' $$mutant/run.log && ! grep -q '^kcf_csr_tb: PASS' $$mutant/run.log; then \
+	        caught=$$((caught + 1)); \
+	        echo "$$patch: caught, $$(grep -o -m 1 'kcf_csr_tb: FAIL.*' $$mutant/run.log)"; \
+	    else \
+	        echo "test-csr-mutants: $$patch not caught, see $$mutant/run.log"; \
+	    fi; \
+	done; \
+	echo "test-csr-mutants: $$caught of $$total mutants caught in $$(( $$(date +%s) - start )) s"; \
 	test $$total -gt 0 && test $$caught -eq $$total
