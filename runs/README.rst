@@ -29,12 +29,14 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 10     a38ac0f   GDS, sign-off       +4.9       0          +9.7      0         0    14,596        `10_routed_repair.rst`_
 11     a38ac0f   GDS, sign-off       +18.0      0          +9.7      0         0    14,698        `11_sram_clock_buffers.rst`_
 12     a38ac0f   GDS, sign-off       +11.9      0          +10.5     0         0    13,898        `12_scan_restitch.rst`_
+13     a38ac0f   release sign-off    +11.9      0          +10.5     0         0    13,898        `13_release.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
 commit 3b78514 holds, run 9 those of commit 868652d, run 10 those of
 commit 8299e12, run 11 those of commit d129462 and run 12 those of
-commit 941caed, built from a clean checkout. Run 3 times only the paths between the two clocks.
+commit 941caed, built from a clean checkout. Run 13 is the release run on
+the layout of run 12, at commit 71b977c. Run 3 times only the paths between the two clocks.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -51,3 +53,4 @@ counts the router's markers.
 .. _10_routed_repair.rst: 10_routed_repair.rst
 .. _11_sram_clock_buffers.rst: 11_sram_clock_buffers.rst
 .. _12_scan_restitch.rst: 12_scan_restitch.rst
+.. _13_release.rst: 13_release.rst
