@@ -11,9 +11,10 @@ Run 13: release run of 1.0
 
 The release run used the clean clone of the closing run of run 12, with
 the build folder that its ``make signoff`` had filled from empty. Commit
-71b977c adds only the recorded figures of that run and the routed picture
-to commit 941caed, so the clone was brought to 71b977c and nothing was
-built again. The steps and their wall times are given below.
+71b977c adds to commit 941caed the recorded figures of that run, the routed
+picture and a change to the header line of the views, which were checked
+to come out byte for byte the same. The clone was brought to 71b977c and
+nothing was built again. The steps and their wall times are given below.
 
 ======================================  ===========  ===============================
 Step                                    Wall time    Result
