@@ -67,6 +67,16 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 read_sdc -read_dir /opt/signoff constraints/kcf_func.sdc
 
 # ----------------------------------------------------------------------------
+# Clock gates of the register banks
+# ----------------------------------------------------------------------------
+
+# Every register enable of the RTL becomes an LVT clock gate behind the unit
+# gate of its module, in place of a feedback multiplexer on a running clock.
+# The gates come out with their test enable tied low, and the scan step of the
+# layout moves it to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
