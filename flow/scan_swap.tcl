@@ -32,6 +32,56 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates of the register banks
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it adds low. Every gate
+# takes scan_en, so that shift clocks every flop behind it.
+set retied 0
+set old_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} {
+        dict set old_nets [$net getName] $net
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr retied
+}
+
+# Tie cells left without a load go with their nets.
+set ties_removed 0
+dict for {name net} $old_nets {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    foreach driver $drivers {
+        if {![string match TIE* [[$driver getMaster] getName]]} {
+            error "kcf scan: gate test enable net $name is driven by [$driver getName]"
+        }
+        odb::dbInst_destroy $driver
+        incr ties_removed
+    }
+    odb::dbNet_destroy $net
+}
+
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { incr gate_count }
+}
+puts "kcf scan: $gate_count clock gates, $retied test enables moved to scan_en, $ties_removed tie cells removed"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
