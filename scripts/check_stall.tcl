@@ -49,10 +49,38 @@ while {[llength $pending]} {
     }
 }
 
+# A bank gate whose enable is local sits behind a unit gate that the stall
+# reaches, so its clock stops in the same cycle. The clock pin of such a gate
+# is traced back through the clock buffers to the gate that feeds it.
+proc feeding_gate {gate} {
+    set pin [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} { return "" }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} { return [get_full_name $cell] }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return "" }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $pin] != 1} { return "" }
+    }
+}
+
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set behind 0
 foreach gate $clock_gates {
-    if {[get_full_name $gate] ni $gated} {
-        fault "clock gate [get_full_name $gate] is not reached by the stall"
+    set name [get_full_name $gate]
+    if {$name in $gated} continue
+    set feeder $name
+    set depth 0
+    while {$feeder ne "" && $feeder ni $gated && $depth < 8} {
+        set feeder [feeding_gate [get_cells $feeder]]
+        incr depth
+    }
+    if {$feeder eq "" || $feeder ni $gated} {
+        fault "clock gate $name is neither reached by the stall nor behind a gate that is"
+    } else {
+        incr behind
     }
 }
 set endpoint_names [lmap pin $endpoints { get_full_name $pin }]
@@ -161,8 +189,8 @@ foreach net $nets {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts [format "kcf stall %s: %d nets, %d endpoints, %d clock gates, %d SRAMs; %s clocks, parasitics %s" \
-    $corner [llength $nets] [llength $endpoints] [llength $clock_gates] [llength $srams] \
+puts [format "kcf stall %s: %d nets, %d endpoints, %d clock gates (%d on the stall, %d behind them), %d SRAMs; %s clocks, parasitics %s" \
+    $corner [llength $nets] [llength $endpoints] [llength $clock_gates] [llength $gated] $behind [llength $srams] \
     $::env(KCF_CLOCKS) [file tail $parasitics]]
 foreach line [lrange $faults 0 19] {
     puts "kcf stall $corner: $line"
