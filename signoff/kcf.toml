@@ -95,6 +95,16 @@ committed = "views/kcf_*.lib"
 built     = "build/handoff/kcf_*.lib"
 
 # ---------------------------------------------------------------------------
+# Goals of release 1.1
+# ---------------------------------------------------------------------------
+
+# Logic power on the workload, 20% below the 51.1 mW of release 1.0
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 40.9
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
