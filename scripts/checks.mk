@@ -118,3 +118,15 @@ check-skew-%:
 	status=$$?; \
 	grep -E "^kcf (skew|check)|^Error" $(CHECK_DIR)/skew_$*.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock gating by unit, on the sign-off run's workload activity
+# ----------------------------------------------------------------------------
+
+SIGNOFF_RUN_DIR ?= build/signoff/kcf
+
+.PHONY: gating-report
+gating-report:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/gating_report.py $(CHECK_NETLIST) $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
+	    $(SIGNOFF_RUN_DIR)/power/instances.tsv --title "kcf gating" | tee $(CHECK_DIR)/gating.txt
