@@ -171,10 +171,13 @@ $(HANDOFF_DIR)/kcf_%.sdc: constraints/kcf_%.sdc
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/kcf_sram_power.csv: signoff/kcf.limits.toml
+# The specification's figure of each SRAM beside the Liberty power that the
+# sign-off power check adds to it, from the last whole sign-off run
+SIGNOFF_POWER = build/signoff/kcf/power/instances.tsv
+
+$(HANDOFF_DIR)/kcf_sram_power.csv: signoff/kcf.limits.toml $(SIGNOFF_POWER) scripts/sram_power.py
 	mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) -c 'import tomllib, sys; power = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
-	    print("macro,mW"); [print(f"{name},{mw}") for name, mw in power.items()]' $< > $@
+	$(PYTHON) scripts/sram_power.py signoff/kcf.limits.toml $(SIGNOFF_POWER) > $@
 
 # A timing model counts the input driver into every arc, so the views are
 # written from the functional constraints without their driving cells.
