@@ -34,7 +34,7 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(CHECK_DEF) KCF_SDC=$(CHECK_SDC) \
              KCF_CLOCKS=$(CHECK_CLOCKS)
 
 .PHONY: own-checks check-outline check-slvt check-scan-shift check-netlist-x \
-        check-stall check-skew
+        check-stall check-skew hold-classes
 
 # Run with -k to see every miss in one pass. The corners run one at a time to
 # keep within the thread budget of the machine.
@@ -117,6 +117,22 @@ check-skew-%:
 	    scripts/check_skew.tcl > $(CHECK_DIR)/skew_$*.log 2>&1; \
 	status=$$?; \
 	grep -E "^kcf (skew|check)|^Error" $(CHECK_DIR)/skew_$*.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class, FF
+# ----------------------------------------------------------------------------
+
+CHECK_ODB ?= $(FINAL_DIR)/kcf.odb
+
+# The routed layout's own constraints, written by the flow
+hold-classes:
+	mkdir -p $(CHECK_DIR)
+	FLOW_HOME=$(FLOW_HOME) KCF_ODB=$(CHECK_ODB) KCF_SDC=$(FINAL_DIR)/kcf.sdc \
+	    KCF_PARASITICS=$(CHECK_SPEF_FF) KCF_HOLD_REPORT=$(CHECK_DIR)/hold_classes.txt \
+	    $(HOLD_CLASSES_RUN) > $(CHECK_DIR)/hold_classes.log 2>&1; \
+	status=$$?; \
+	grep -E "^kcf (hold|check)|^Error" $(CHECK_DIR)/hold_classes.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
