@@ -30,3 +30,11 @@ NETLIST_X_SIM = $(NETLIST_SIM) --top netlist_x_tb \
 # One session a corner, with the corner, layout and parasitics in the
 # environment
 LAYOUT_CHECK = timeout $(CHECK_TIMEOUT) $(LAYOUT_EXE) -threads $(TOOL_THREADS) -no_init -exit
+
+# ----------------------------------------------------------------------------
+# Hold buffer classes
+# ----------------------------------------------------------------------------
+
+# Reads the routed database itself, on two threads
+HOLD_CLASSES_RUN = timeout $(CHECK_TIMEOUT) $(LAYOUT_EXE) -threads 2 -no_init -exit \
+    scripts/hold_classes.tcl

@@ -80,6 +80,7 @@ read_sdc -read_dir /opt/signoff constraints/kcf_func.sdc
 # ----------------------------------------------------------------------------
 
 set_layout_estimate -figures {leak_price 0.15}
+set_clock_gating -cells ICGx2_ASAP7_75t_L
 
 synthesize -effort medium
 
