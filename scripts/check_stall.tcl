@@ -66,8 +66,33 @@ proc feeding_gate {gate} {
     }
 }
 
+# Registers that the stall never freezes: the skid buffers and counters of the
+# input, the output skid buffer and the stall register, the SRAM wrappers'
+# enable and hold registers, and the register interface.
+set free_registers {u_input.* u_output.* u_csr.* u_template_bank* u_feature_ram* u_turn_ram*
+                    u_accum_ram* u_dual_ram*}
+
+proc gated_registers {gate} {
+    set registers {}
+    set pending [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $pending]} {
+        set pin [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
+                lappend registers [get_full_name $cell]
+            } else {
+                lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+    }
+    return $registers
+}
+
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set behind 0
+set free_gates 0
 foreach gate $clock_gates {
     set name [get_full_name $gate]
     if {$name in $gated} continue
@@ -77,10 +102,17 @@ foreach gate $clock_gates {
         set feeder [feeding_gate [get_cells $feeder]]
         incr depth
     }
-    if {$feeder eq "" || $feeder ni $gated} {
-        fault "clock gate $name is neither reached by the stall nor behind a gate that is"
-    } else {
+    if {$feeder ne "" && $feeder in $gated} {
         incr behind
+        continue
+    }
+    set registers [gated_registers $gate]
+    set frozen [lsearch -all -inline -not -regexp $registers \
+        "^([join [lmap pattern $free_registers { string map {. \\. * .*} $pattern }] |])"]
+    if {![llength $registers] || [llength $frozen]} {
+        fault "clock gate $name is neither reached by the stall nor behind a gate that is, and clocks [lindex [concat $frozen $registers] 0]"
+    } else {
+        incr free_gates
     }
 }
 set endpoint_names [lmap pin $endpoints { get_full_name $pin }]
@@ -189,8 +221,8 @@ foreach net $nets {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts [format "kcf stall %s: %d nets, %d endpoints, %d clock gates (%d on the stall, %d behind them), %d SRAMs; %s clocks, parasitics %s" \
-    $corner [llength $nets] [llength $endpoints] [llength $clock_gates] [llength $gated] $behind [llength $srams] \
+puts [format "kcf stall %s: %d nets, %d endpoints, %d clock gates (%d on the stall, %d behind them, %d on registers that it never freezes), %d SRAMs; %s clocks, parasitics %s" \
+    $corner [llength $nets] [llength $endpoints] [llength $clock_gates] [llength $gated] $behind $free_gates [llength $srams] \
     $::env(KCF_CLOCKS) [file tail $parasitics]]
 foreach line [lrange $faults 0 19] {
     puts "kcf stall $corner: $line"
