@@ -39,6 +39,7 @@ ci:
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/idle.mk
 -include tb/formal/formal.mk
 -include tb/unit/unit.mk
 
