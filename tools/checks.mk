@@ -38,3 +38,18 @@ LAYOUT_CHECK = timeout $(CHECK_TIMEOUT) $(LAYOUT_EXE) -threads $(TOOL_THREADS) -
 # Reads the routed database itself, on two threads
 HOLD_CLASSES_RUN = timeout $(CHECK_TIMEOUT) $(LAYOUT_EXE) -threads 2 -no_init -exit \
     scripts/hold_classes.tcl
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# Zero-delay netlist run of the power bench. The activity of every net and
+# pin below the design's instance is counted from the window's start to the
+# end of the run, which the bench ends at the window's end. The design runs
+# in two states from a random start, because a four-state run leaves every
+# register that no reset or frame has loaded at X, and its toggles uncounted.
+IDLE_SIM = $(NETLIST_SIM) --build-threads $(TOOL_THREADS) --top kcf_idle_tb \
+    --two-state=random:$(IDLE_SEED) --two-state-module kcf \
+    --activity $(IDLE_ACTIVITY) --activity-scope kcf_idle_tb.dut --activity-from $(IDLE_FROM_PS) \
+    $(CHECK_DIR)/liberty_cells.v $(SRAM_MODELS) $(IDLE_NETLIST) tb/power/kcf_idle_tb.sv \
+    +mode=$(IDLE_MODE) +window_ps=$(IDLE_FROM_PS)
