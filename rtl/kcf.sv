@@ -214,6 +214,8 @@ module kcf (
   logic signed [15:0]       lane_im [LANES];
   logic                     lane_inverse;
   logic [4:0]               lane_mask;
+  logic                     lane_active;
+  logic                     pass_active;
   logic [TW_BUS_WIDTH-1:0]  tw;
 
   logic                     acc_owner;
@@ -268,6 +270,8 @@ module kcf (
     .lane_im            (lane_im),
     .lane_inverse       (lane_inverse),
     .lane_mask          (lane_mask),
+    .lane_active        (lane_active),
+    .pass_active        (pass_active),
     .bs_valid           (bs_valid),
     .bs_pass            (bs_pass),
     .bs_channel         (bs_channel),
@@ -303,6 +307,7 @@ module kcf (
     .rst_n   (rst_n),
     .stall   (stall),
     .scan_en (scan_en),
+    .active  (lane_active),
     .phase   (phase),
     .tw      (tw)
   );
@@ -313,6 +318,7 @@ module kcf (
       .rst_n      (rst_n),
       .stall      (stall),
       .scan_en    (scan_en),
+      .active     (lane_active),
       .phase      (phase),
       .in_re      (lane_re[l]),
       .in_im      (lane_im[l]),
@@ -348,6 +354,7 @@ module kcf (
     .rst_n             (rst_n),
     .stall             (stall),
     .scan_en           (scan_en),
+    .active            (pass_active),
     .bs_valid          (bs_valid),
     .bs_pass           (bs_pass),
     .bs_odd_channel    (bs_channel[0]),

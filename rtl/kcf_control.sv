@@ -54,6 +54,8 @@ module kcf_control
   output logic signed [15:0]  lane_im [LANES],
   output logic                lane_inverse,
   output logic [4:0]          lane_mask,
+  output logic                lane_active,
+  output logic                pass_active,
 
   // Bin stream
   output logic                bs_valid,
@@ -112,7 +114,6 @@ module kcf_control
   localparam logic [1:0] MODE_UPDATE = 2'd1;
   localparam logic [1:0] MODE_INIT   = 2'd2;
 
-  localparam logic [1:0] SOURCE_NONE    = 2'd0;
   localparam logic [1:0] SOURCE_FEATURE = 2'd1;
   localparam logic [1:0] SOURCE_ACCUM   = 2'd2;
   localparam logic [1:0] SOURCE_TURN    = 2'd3;
@@ -148,13 +149,25 @@ module kcf_control
   // Clock gate
   // ==========================================================================
 
+  // The phase and the flags that wait for other units run on their own
+  // gate, which only the stall closes. The sequencer gate opens from the
+  // cycle after a window ends until its frame and every pass have drained.
   logic gclk;
+  logic free_clock;
   logic feature_clock;
   logic accum_clock;
+  logic control_active;
+
+  kcf_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (!stall || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (free_clock)
+  );
 
   kcf_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      (control_active && !stall || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -163,7 +176,7 @@ module kcf_control
   // Phase counter
   // ==========================================================================
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge free_clock) begin
     if (!rst_n) begin
       phase <= 5'd0;
     end else begin
@@ -293,7 +306,7 @@ module kcf_control
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge free_clock) begin
     if (!rst_n) begin
       bank_ready <= 2'b00;
     end else begin
@@ -309,7 +322,7 @@ module kcf_control
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge free_clock) begin
     if (!rst_n) begin
       accum_ready <= 1'b0;
     end else if (launch && next_pass == PASS_F2 && next_channel == 3'd0) begin
@@ -371,6 +384,7 @@ module kcf_control
   // ==========================================================================
 
   // Request stage
+  logic       request_valid;
   logic [1:0] request_source;
   logic       request_half;
   logic       request_cell;
@@ -381,36 +395,49 @@ module kcf_control
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      fr_read_ce  <= 1'b0;
-      acc_read_ce <= 1'b0;
+      request_valid <= 1'b0;
+      fr_read_ce    <= 1'b0;
+      acc_read_ce   <= 1'b0;
     end else begin
-      fr_read_ce  <= issue_feature && !issue_sample[0];
-      acc_read_ce <= issue_accum;
+      request_valid <= issue_active;
+      fr_read_ce    <= issue_feature && !issue_sample[0];
+      acc_read_ce   <= issue_accum;
     end
   end
 
   // One feature word holds two cells, so it is read on even samples only.
   always_ff @(posedge gclk) begin
-    fr_read_addr    <= {issue_line, issue_sample[4:1]};
-    acc_read_addr   <= {issue_sample[3:0], issue_line};
-    request_half    <= issue_sample[4];
-    request_cell    <= issue_sample[0];
-    request_channel <= issue_channel;
-    request_inverse <= issue_inverse;
-    request_mask    <= issue_mask;
-    request_last    <= issue_active && issue_count == 9'd511;
-    if (issue_feature) begin
-      request_source <= SOURCE_FEATURE;
-    end else if (issue_accum) begin
-      request_source <= SOURCE_ACCUM;
-    end else if (issue_turn) begin
-      request_source <= SOURCE_TURN;
-    end else begin
-      request_source <= SOURCE_NONE;
+    if (issue_feature && !issue_sample[0]) begin
+      fr_read_addr <= {issue_line, issue_sample[4:1]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (issue_accum) begin
+      acc_read_addr <= {issue_sample[3:0], issue_line};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (issue_active) begin
+      request_half    <= issue_sample[4];
+      request_cell    <= issue_sample[0];
+      request_channel <= issue_channel;
+      request_inverse <= issue_inverse;
+      request_mask    <= issue_mask;
+      request_last    <= issue_count == 9'd511;
+      if (issue_feature) begin
+        request_source <= SOURCE_FEATURE;
+      end else if (issue_accum) begin
+        request_source <= SOURCE_ACCUM;
+      end else begin
+        request_source <= SOURCE_TURN;
+      end
     end
   end
 
   // Return stage, aligned with the wrappers' read data
+  logic       return_valid;
   logic       return_feature;
   logic       return_accum;
   logic [1:0] return_source;
@@ -422,21 +449,25 @@ module kcf_control
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
+      return_valid   <= 1'b0;
       return_feature <= 1'b0;
       return_accum   <= 1'b0;
     end else begin
+      return_valid   <= request_valid;
       return_feature <= fr_read_ce;
       return_accum   <= acc_read_ce;
     end
   end
 
   always_ff @(posedge gclk) begin
-    return_source  <= request_source;
-    return_half    <= request_half;
-    return_cell    <= request_cell;
-    return_channel <= request_channel;
-    return_inverse <= request_inverse;
-    return_mask    <= request_mask;
+    if (request_valid) begin
+      return_source  <= request_source;
+      return_half    <= request_half;
+      return_cell    <= request_cell;
+      return_channel <= request_channel;
+      return_inverse <= request_inverse;
+      return_mask    <= request_mask;
+    end
   end
 
   // Capture stage
@@ -444,6 +475,7 @@ module kcf_control
   // wrappers, each behind a clock gate that opens only for its own read.
   logic [127:0] feature_word [2];
   logic [255:0] accum_word;
+  logic         capture_valid;
   logic [1:0]   capture_source;
   logic         capture_half;
   logic         capture_cell;
@@ -475,20 +507,32 @@ module kcf_control
   end
 
   always_ff @(posedge gclk) begin
-    capture_source  <= return_source;
-    capture_half    <= return_half;
-    capture_cell    <= return_cell;
-    capture_channel <= return_channel;
-    capture_inverse <= return_inverse;
-    capture_mask    <= return_mask;
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (return_valid) begin
+      capture_source  <= return_source;
+      capture_half    <= return_half;
+      capture_cell    <= return_cell;
+      capture_channel <= return_channel;
+      capture_inverse <= return_inverse;
+      capture_mask    <= return_mask;
+    end
   end
 
   // Select stage
   // Features enter as z * 2^FEAT_SHIFT. An accumulator bin is split here
   // into its kept bits and the round-up bit, which the next stage adds and
-  // saturates, so that neither stage is long.
+  // saturates, so that neither stage is long. Turn samples bypass it.
   localparam int KEPT_WIDTH = 32 - ACC_SHIFT;
 
+  logic                         select_valid;
+  logic                         select_load;
   logic signed [KEPT_WIDTH-1:0] select_kept_re [LANES];
   logic signed [KEPT_WIDTH-1:0] select_kept_im [LANES];
   logic                         select_up_re   [LANES];
@@ -500,6 +544,8 @@ module kcf_control
   function automatic logic round_up(logic signed [31:0] value);
     return value[ACC_SHIFT-1] && (value[ACC_SHIFT] || (value[ACC_SHIFT-2:0] != '0));
   endfunction
+
+  assign select_load = capture_valid && capture_source != SOURCE_TURN;
 
   for (genvar l = 0; l < LANES; l++) begin : g_select
     logic [7:0]         feature;
@@ -513,12 +559,12 @@ module kcf_control
     assign accum_im = accum_word[64 * element + 32 +: 32];
 
     always_ff @(posedge gclk) begin
-      if (capture_source == SOURCE_FEATURE) begin
+      if (select_load && capture_source == SOURCE_FEATURE) begin
         select_kept_re[l] <= KEPT_WIDTH'({feature, FEAT_SHIFT'(0)});
         select_kept_im[l] <= '0;
         select_up_re[l]   <= 1'b0;
         select_up_im[l]   <= 1'b0;
-      end else begin
+      end else if (select_load) begin
         select_kept_re[l] <= accum_re[31:ACC_SHIFT];
         select_kept_im[l] <= accum_im[31:ACC_SHIFT];
         select_up_re[l]   <= round_up(accum_re);
@@ -528,9 +574,19 @@ module kcf_control
   end
 
   always_ff @(posedge gclk) begin
-    select_source  <= capture_source;
-    select_inverse <= capture_inverse;
-    select_mask    <= capture_mask;
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (capture_valid) begin
+      select_source  <= capture_source;
+      select_inverse <= capture_inverse;
+      select_mask    <= capture_mask;
+    end
   end
 
   // Lane input registers
@@ -547,28 +603,41 @@ module kcf_control
     end
   endfunction
 
+  logic lane_valid;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= select_valid;
+    end
+  end
+
+  // The lanes read zeros between passes, so the registers are cleared in
+  // reset and once after every pass, and hold their zeros after that.
   for (genvar l = 0; l < LANES; l++) begin : g_input
     always_ff @(posedge gclk) begin
-      case (select_source)
-        SOURCE_TURN: begin
-          lane_re[l] <= turn_read_re[l];
-          lane_im[l] <= turn_read_im[l];
-        end
-        SOURCE_NONE: begin
-          lane_re[l] <= 16'sd0;
-          lane_im[l] <= 16'sd0;
-        end
-        default: begin
-          lane_re[l] <= round_saturate(select_kept_re[l], select_up_re[l]);
-          lane_im[l] <= round_saturate(select_kept_im[l], select_up_im[l]);
-        end
-      endcase
+      if (!rst_n) begin
+        lane_re[l] <= 16'sd0;
+        lane_im[l] <= 16'sd0;
+      end else if (select_valid && select_source == SOURCE_TURN) begin
+        lane_re[l] <= turn_read_re[l];
+        lane_im[l] <= turn_read_im[l];
+      end else if (select_valid) begin
+        lane_re[l] <= round_saturate(select_kept_re[l], select_up_re[l]);
+        lane_im[l] <= round_saturate(select_kept_im[l], select_up_im[l]);
+      end else if (lane_valid) begin
+        lane_re[l] <= 16'sd0;
+        lane_im[l] <= 16'sd0;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    lane_inverse <= select_inverse;
-    lane_mask    <= select_mask;
+    if (select_valid) begin
+      lane_inverse <= select_inverse;
+      lane_mask    <= select_mask;
+    end
   end
 
   // ==========================================================================
@@ -642,6 +711,25 @@ module kcf_control
   assign bs_index = output_count[4:0];
 
   // ==========================================================================
+  // Lane and turn activity
+  // ==========================================================================
+
+  // Both are set a cycle ahead. A lane must run from the cycle in which its
+  // input register takes the first sample of a pass until the last bin
+  // leaves, because the delay lines and the twiddle registers shift through
+  // the drain. The turn also serves the reads of the pass, from its first
+  // issue on. Overlapping passes join into one window.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      lane_active <= 1'b0;
+      pass_active <= 1'b0;
+    end else begin
+      lane_active <= select_valid || output_start || (bs_valid && output_count != 9'd511);
+      pass_active <= launch || pending_valid || (bs_valid && output_count != 9'd511);
+    end
+  end
+
+  // ==========================================================================
   // Frame sequence
   // ==========================================================================
 
@@ -659,8 +747,8 @@ module kcf_control
   logic last_training_init;
   logic finish_event;
 
-  assign release_features  = fr_owner && request_source == SOURCE_FEATURE && request_last &&
-                             request_channel == 3'd7;
+  assign release_features  = fr_owner && request_valid && request_source == SOURCE_FEATURE &&
+                             request_last && request_channel == 3'd7;
   assign decide            = state == STATE_IDLE && window_stored;
   assign detect_decision   = decide && !stored_training;
   assign train_decision    = decide && stored_training;
@@ -671,7 +759,7 @@ module kcf_control
   assign run_start         = decide && !refuse;
 
   // Feature memory ownership
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge free_clock) begin
     if (!rst_n) begin
       accept_enable   <= 1'b1;
       window_stored   <= 1'b0;
@@ -738,7 +826,7 @@ module kcf_control
       acc_owner <= 1'b0;
     end else if (launch && next_pass == PASS_K1) begin
       acc_owner <= 1'b1;
-    end else if (request_source == SOURCE_ACCUM && request_last) begin
+    end else if (request_valid && request_source == SOURCE_ACCUM && request_last) begin
       acc_owner <= 1'b0;
     end
   end
@@ -816,6 +904,23 @@ module kcf_control
       end else begin
         rec_ecc <= ecc_sum[8] ? 8'hFF : ecc_sum[7:0];
       end
+    end
+  end
+
+  // ==========================================================================
+  // Sequencer activity
+  // ==========================================================================
+
+  // Every register on the sequencer gate changes only in a frame, in a
+  // pass or in the cycle after one of the terms below, so the gate closes
+  // between frames. The end of a window opens it again.
+  always_ff @(posedge free_clock) begin
+    if (!rst_n) begin
+      control_active <= 1'b0;
+    end else begin
+      control_active <= state != STATE_IDLE || window_done || window_stored || ecc_counting ||
+                        issue_active || request_valid || return_valid || capture_valid ||
+                        select_valid || lane_valid || pending_valid || bs_valid;
     end
   end
 

@@ -10,6 +10,7 @@ module kcf_lane
   input  logic                    rst_n,
   input  logic                    stall,
   input  logic                    scan_en,
+  input  logic                    active,
   input  logic [4:0]              phase,
   input  logic signed [15:0]      in_re,
   input  logic signed [15:0]      in_im,
@@ -36,11 +37,14 @@ module kcf_lane
   // Clock gate
   // ==========================================================================
 
+  // The sequencer holds active from the first sample of a pass at the input
+  // register to its last bin at the output, so the delay lines never stop
+  // inside a pass. Between passes the lane keeps whatever it held.
   logic gated_clk;
 
   kcf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      (active && !stall || !rst_n),
     .test_enable (scan_en),
     .gclk        (gated_clk)
   );

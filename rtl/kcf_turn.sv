@@ -9,6 +9,7 @@ module kcf_turn
   input  logic                rst_n,
   input  logic                stall,
   input  logic                scan_en,
+  input  logic                active,
 
   // Bin stream
   input  logic                bs_valid,
@@ -74,12 +75,15 @@ module kcf_turn
   // Clock gates
   // ==========================================================================
 
+  // The sequencer holds active from the first read of a pass until its
+  // bin stream ends. The last tile is written in the cycle after that.
   logic gclk;
   logic capture_clock [2];
+  logic write_valid;
 
   kcf_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      ((active || write_valid) && !stall || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -104,13 +108,15 @@ module kcf_turn
   end
 
   always_ff @(posedge gclk) begin
-    request_bank    <= read_bank;
-    request_pattern <= read_pattern;
-    request_half    <= read_sample[4];
-    if (read_pattern == PATTERN_COLUMN) begin
-      request_addr <= {read_line, read_sample[3:0]};
-    end else begin
-      request_addr <= {read_sample[3:0], read_line};
+    if (read_valid) begin
+      request_bank    <= read_bank;
+      request_pattern <= read_pattern;
+      request_half    <= read_sample[4];
+      if (read_pattern == PATTERN_COLUMN) begin
+        request_addr <= {read_line, read_sample[3:0]};
+      end else begin
+        request_addr <= {read_sample[3:0], read_line};
+      end
     end
   end
 
@@ -129,15 +135,18 @@ module kcf_turn
   end
 
   always_ff @(posedge gclk) begin
-    return_bank    <= request_bank;
-    return_pattern <= request_pattern;
-    return_half    <= request_half;
+    if (request_valid) begin
+      return_bank    <= request_bank;
+      return_pattern <= request_pattern;
+      return_half    <= request_half;
+    end
   end
 
   // Capture registers
   // Each bank has its own capture register so that the read data meets a
   // flop straight after the wrapper's hold multiplexer.
   logic [127:0] capture_word [2];
+  logic         capture_valid;
   logic         capture_bank;
   logic         capture_pattern;
   logic         capture_half;
@@ -160,9 +169,19 @@ module kcf_turn
   end
 
   always_ff @(posedge gclk) begin
-    capture_bank    <= return_bank;
-    capture_pattern <= return_pattern;
-    capture_half    <= return_half;
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (return_valid) begin
+      capture_bank    <= return_bank;
+      capture_pattern <= return_pattern;
+      capture_half    <= return_half;
+    end
   end
 
   // Element select
@@ -185,8 +204,10 @@ module kcf_turn
 
   for (genvar l = 0; l < LANES; l++) begin : g_select
     always_ff @(posedge gclk) begin
-      read_re[l] <= selected_word[32 * element[l] +: 16];
-      read_im[l] <= selected_word[32 * element[l] + 16 +: 16];
+      if (capture_valid) begin
+        read_re[l] <= selected_word[32 * element[l] +: 16];
+        read_im[l] <= selected_word[32 * element[l] + 16 +: 16];
+      end
     end
   end
 
@@ -199,7 +220,6 @@ module kcf_turn
   logic signed [15:0] half_re [LANES];
   logic signed [15:0] half_im [LANES];
 
-  logic               write_valid;
   logic               write_bank;
   logic               write_last;
   logic [7:0]         write_addr;

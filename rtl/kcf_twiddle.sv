@@ -11,6 +11,7 @@ module kcf_twiddle
   input  logic                    rst_n,
   input  logic                    stall,
   input  logic                    scan_en,
+  input  logic                    active,
   input  logic [4:0]              phase,
   output logic [TW_BUS_WIDTH-1:0] tw
 );
@@ -19,11 +20,14 @@ module kcf_twiddle
   // Clock gate
   // ==========================================================================
 
+  // The weights run on the lane window. After a gap they are valid from its
+  // second cycle, long before the first sample of the pass meets a
+  // multiplier.
   logic gated_clk;
 
   kcf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      (active && !stall || !rst_n),
     .test_enable (scan_en),
     .gclk        (gated_clk)
   );

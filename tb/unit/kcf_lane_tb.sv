@@ -142,6 +142,19 @@ module kcf_lane_tb;
   logic                    rst_n;
   logic                    stall;
   logic                    scan_en;
+  logic                    active;
+  int                      window_low;
+  int                      window_high;
+  int                      gated_cycles;
+
+  function automatic bit window_open(input int e);
+    for (int k = e - LANE_LATENCY + window_low; k <= e - window_high; k++) begin
+      if (k >= 0 && k < 32 * slot_count && slot_block[k / 32] >= 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
   logic [4:0]              phase;
   logic signed [15:0]      in_re;
   logic signed [15:0]      in_im;
@@ -156,6 +169,7 @@ module kcf_lane_tb;
     .rst_n   (rst_n),
     .stall   (stall),
     .scan_en (scan_en),
+    .active  (active),
     .phase   (phase),
     .tw      (tw)
   );
@@ -165,6 +179,7 @@ module kcf_lane_tb;
     .rst_n      (rst_n),
     .stall      (stall),
     .scan_en    (scan_en),
+    .active     (active),
     .phase      (phase),
     .in_re      (in_re),
     .in_im      (in_im),
@@ -230,6 +245,9 @@ module kcf_lane_tb;
     if (!$value$plusargs("corrupt=%d", corrupt_sample)) begin
       corrupt_sample = -1;
     end
+    if (!$value$plusargs("low=%d", window_low)) window_low = 0;
+    if (!$value$plusargs("high=%d", window_high)) window_high = 0;
+    gated_cycles = 0;
     random_state = seed * 2654435761 + 1;
 
     read_vectors();
@@ -247,12 +265,14 @@ module kcf_lane_tb;
     stall   = 1'b0;
     scan_en = 1'b0;
     phase   = 5'd0;
+    active  = 1'b0;
     drive_garbage();
     repeat (4) @(posedge clk);
     #1;
 
     // Stream
     rst_n      = 1'b1;
+    active     = window_open(0);
     running    = 1'b1;
     stall_left = 0;
     stalled    = 1'b0;
@@ -283,12 +303,19 @@ module kcf_lane_tb;
       // The lane must ignore every input while it is frozen.
       stall = stalled;
       if (stalled) begin
-        word  = next_random();
-        phase = word[4:0];
+        word   = next_random();
+        phase  = word[4:0];
+        active = word[7];
         drive_garbage();
       end else begin
-        phase = 5'(edges % 32);
-        drive_sample(edges);
+        phase  = 5'(edges % 32);
+        active = window_open(edges);
+        if (!active) begin
+          gated_cycles++;
+          drive_garbage();
+        end else begin
+          drive_sample(edges);
+        end
       end
     end
     done = 1'b1;
@@ -347,6 +374,7 @@ module kcf_lane_tb;
     end else if (mismatches != 0) begin
       $error("kcf_lane_tb: FAIL, %0d mismatches in %0d samples", mismatches, checked);
     end else begin
+      $display("kcf_lane_tb: %0d cycles with the lane gate closed", gated_cycles);
       $display("kcf_lane_tb: PASS, %0d samples in %0d blocks, %0d stalled cycles",
                checked, 2 * block_count, stalled_cycles);
     end
