@@ -268,7 +268,7 @@ module kcf_csr
       request_toggle <= 5'b0;
     end else if (!rst_n) begin
       request_toggle <= request_ack;
-    end else begin
+    end else if (write_fire) begin
       request_toggle <= request_toggle ^ (request_set & ~request_open);
     end
   end
@@ -285,15 +285,29 @@ module kcf_csr
 
   always_ff @(posedge s_axil_aclk) begin
     if (!s_axil_aresetn) begin
-      event_seen    <= 4'b0;
       register_tick <= 1'b0;
-      status_q      <= 4'b0;
       irq_q         <= 1'b0;
     end else begin
-      event_seen    <= event_toggle;
       register_tick <= !register_tick;
-      status_q      <= (status_q & ~status_clear) | event_arrival;
       irq_q         <= irq_en_q && (status_q != 4'b0);
+    end
+  end
+
+  always_ff @(posedge s_axil_aclk) begin
+    if (!s_axil_aresetn) begin
+      event_seen <= 4'b0;
+    end else if (event_toggle != event_seen) begin
+      event_seen <= event_toggle;
+    end
+  end
+
+  // A clear comes only with a write, so the status bits load on a write or
+  // an arrival.
+  always_ff @(posedge s_axil_aclk) begin
+    if (!s_axil_aresetn) begin
+      status_q <= 4'b0;
+    end else if (write_fire || (event_arrival != 4'b0)) begin
+      status_q <= (status_q & ~status_clear) | event_arrival;
     end
   end
 

@@ -49,6 +49,7 @@ module kcf_csr_core (
   localparam int EVENT_FRAMING       = 3;
 
   logic [4:0]  request_open;
+  logic [3:0]  event_raw;
   logic [3:0]  event_in;
   logic [3:0]  event_idle;
   logic [3:0]  event_flip;
@@ -101,6 +102,10 @@ module kcf_csr_core (
   // edge when that edge is an s_axil_aclk edge, so a new event may flip it
   // again then. At the other edges a new event is merged with the one in
   // flight, which lands at the same s_axil_aclk edge anyway.
+  assign event_raw[EVENT_DONE]          = frame_done_event;
+  assign event_raw[EVENT_REFUSED]       = refused_event;
+  assign event_raw[EVENT_UNCORRECTABLE] = (ecc_uncorrectable_inc != 3'd0);
+  assign event_raw[EVENT_FRAMING]       = framing_event;
   assign event_in[EVENT_DONE]          = frame_done_event && !stall;
   assign event_in[EVENT_REFUSED]       = refused_event && !stall;
   assign event_in[EVENT_UNCORRECTABLE] = (ecc_uncorrectable_inc != 3'd0) && !stall;
@@ -108,12 +113,14 @@ module kcf_csr_core (
   assign event_idle                    = ~(event_toggle ^ event_seen) | {4{register_edge}};
   assign event_flip                    = event_in & event_idle;
 
+  // The toggles load on any event, with the stall left to the data, because
+  // the stall arrives late through its tree.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_toggle <= 4'b0;
     end else if (!axi_reset_n) begin
       event_toggle <= event_seen;
-    end else begin
+    end else if (event_raw != 4'b0) begin
       event_toggle <= event_toggle ^ event_flip;
     end
   end

@@ -34,10 +34,19 @@ module kcf_feature
 );
 
   logic gclk;
+  logic active;
+  logic busy_q;
+
+  // Unit clock
+  // The gate opens for a beat at the buffer head that can be taken and stays
+  // open from the first beat of a window to its last memory write, which
+  // covers the whole pipeline drain. With busy_q low no window is pending, so
+  // a first beat waits only for accept_enable.
+  assign active = busy_q || (in_valid && (!in_first || accept_enable));
 
   kcf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      ((active && !stall) || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -109,8 +118,10 @@ module kcf_feature
       window_start    <= 1'b0;
       window_training <= 1'b0;
       framing_error   <= 1'b0;
+      busy_q          <= 1'b0;
     end else begin
       popped_q      <= take_beat;
+      busy_q        <= take_beat || (pending_q && !last_write_q);
       window_start  <= take_beat && in_first;
       framing_error <= take_beat && bad_frame;
       if (last_write_q) begin
@@ -152,20 +163,20 @@ module kcf_feature
   end
 
   // Pixel k of a beat is row 4s - 1 + k, and rows 1 to 4 are the cell rows.
-  // These registers load in every cycle because they are read only in the
-  // cycle after a token, which keeps the token off a wide enable.
   always_ff @(posedge gclk) begin
-    beat_index_q  <= token_beat;
-    beat_stripe_q <= token_stripe;
-    for (int k = 0; k < 6; k++) begin
-      intensity_q[k] <= 10'(in_data[24*k +: 8])
-                      + {1'b0, in_data[24*k+8 +: 8], 1'b0}
-                      + 10'(in_data[24*k+16 +: 8]);
-    end
-    for (int k = 0; k < 4; k++) begin
-      colour_q[k] <= {in_data[24*(k+1)+6 +: 2],
-                      in_data[24*(k+1)+14 +: 2],
-                      in_data[24*(k+1)+22 +: 2]};
+    if (token) begin
+      beat_index_q  <= token_beat;
+      beat_stripe_q <= token_stripe;
+      for (int k = 0; k < 6; k++) begin
+        intensity_q[k] <= 10'(in_data[24*k +: 8])
+                        + {1'b0, in_data[24*k+8 +: 8], 1'b0}
+                        + 10'(in_data[24*k+16 +: 8]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        colour_q[k] <= {in_data[24*(k+1)+6 +: 2],
+                        in_data[24*(k+1)+14 +: 2],
+                        in_data[24*(k+1)+22 +: 2]};
+      end
     end
   end
 
@@ -195,10 +206,15 @@ module kcf_feature
   logic [9:0] name_sum_q [PIXEL_STAGES-1][2];
   logic [2:0] bin [4];
   logic [7:0] magnitude [4];
+  logic [3:0] pixel_load;
+
+  // Stage i of the pixel pipeline loads from the stage valid before it.
+  assign pixel_load = {column_valid_q[2], column_valid_q[1], column_valid_q[0], beat_valid_q};
 
   for (genvar k = 0; k < 4; k++) begin : g_pixel
     kcf_feature_pixel u_pixel (
       .clk       (gclk),
+      .load      (pixel_load),
       .left      (left_intensity_q[k]),
       .right     (intensity_q[k+1]),
       .up        (centre_intensity_q[k]),
@@ -222,24 +238,36 @@ module kcf_feature
   end
 
   always_ff @(posedge gclk) begin
-    column_x_q[0] <= 7'(beat_index_q - 8'd2);
-    column_y_q[0] <= beat_stripe_q;
+    if (beat_valid_q) begin
+      column_x_q[0] <= 7'(beat_index_q - 8'd2);
+      column_y_q[0] <= beat_stripe_q;
+    end
     for (int i = 1; i < PIXEL_STAGES; i++) begin
-      column_x_q[i] <= column_x_q[i-1];
-      column_y_q[i] <= column_y_q[i-1];
+      if (column_valid_q[i-1]) begin
+        column_x_q[i] <= column_x_q[i-1];
+        column_y_q[i] <= column_y_q[i-1];
+      end
     end
   end
 
   // Colour names
+  // The centre colours still hold column x in the beat cycle of column
+  // x + 1, so the names are one stage ahead of the gradients.
   always_ff @(posedge gclk) begin
-    for (int k = 0; k < 4; k++) begin
-      name0_q[k] <= CN0[centre_colour_q[k]];
-      name1_q[k] <= CN1[centre_colour_q[k]];
+    if (beat_valid_q) begin
+      for (int k = 0; k < 4; k++) begin
+        name0_q[k] <= CN0[centre_colour_q[k]];
+        name1_q[k] <= CN1[centre_colour_q[k]];
+      end
     end
-    name_sum_q[0][0] <= 10'(name0_q[0]) + 10'(name0_q[1]) + 10'(name0_q[2]) + 10'(name0_q[3]);
-    name_sum_q[0][1] <= 10'(name1_q[0]) + 10'(name1_q[1]) + 10'(name1_q[2]) + 10'(name1_q[3]);
+    if (column_valid_q[0]) begin
+      name_sum_q[0][0] <= 10'(name0_q[0]) + 10'(name0_q[1]) + 10'(name0_q[2]) + 10'(name0_q[3]);
+      name_sum_q[0][1] <= 10'(name1_q[0]) + 10'(name1_q[1]) + 10'(name1_q[2]) + 10'(name1_q[3]);
+    end
     for (int i = 1; i < PIXEL_STAGES - 1; i++) begin
-      name_sum_q[i] <= name_sum_q[i-1];
+      if (column_valid_q[i]) begin
+        name_sum_q[i] <= name_sum_q[i-1];
+      end
     end
   end
 
@@ -277,18 +305,20 @@ module kcf_feature
   end
 
   always_ff @(posedge gclk) begin
-    sum_x_q <= column_x_q[PIXEL_STAGES-1];
-    sum_y_q <= column_y_q[PIXEL_STAGES-1];
-    for (int b = 0; b < 6; b++) begin
-      column_bin_q[b] <= ((bin[0] == 3'(b)) ? 10'(magnitude[0]) : 10'd0)
-                       + ((bin[1] == 3'(b)) ? 10'(magnitude[1]) : 10'd0)
-                       + ((bin[2] == 3'(b)) ? 10'(magnitude[2]) : 10'd0)
-                       + ((bin[3] == 3'(b)) ? 10'(magnitude[3]) : 10'd0);
+    if (column_valid_q[PIXEL_STAGES-1]) begin
+      sum_x_q <= column_x_q[PIXEL_STAGES-1];
+      sum_y_q <= column_y_q[PIXEL_STAGES-1];
+      for (int b = 0; b < 6; b++) begin
+        column_bin_q[b] <= ((bin[0] == 3'(b)) ? 10'(magnitude[0]) : 10'd0)
+                         + ((bin[1] == 3'(b)) ? 10'(magnitude[1]) : 10'd0)
+                         + ((bin[2] == 3'(b)) ? 10'(magnitude[2]) : 10'd0)
+                         + ((bin[3] == 3'(b)) ? 10'(magnitude[3]) : 10'd0);
+      end
+      column_energy_q  <= 10'(magnitude[0]) + 10'(magnitude[1])
+                        + 10'(magnitude[2]) + 10'(magnitude[3]);
+      column_name_q[0] <= name_sum_q[PIXEL_STAGES-2][0];
+      column_name_q[1] <= name_sum_q[PIXEL_STAGES-2][1];
     end
-    column_energy_q  <= 10'(magnitude[0]) + 10'(magnitude[1])
-                      + 10'(magnitude[2]) + 10'(magnitude[3]);
-    column_name_q[0] <= name_sum_q[PIXEL_STAGES-2][0];
-    column_name_q[1] <= name_sum_q[PIXEL_STAGES-2][1];
   end
 
   // The energy starts at 32, which is the offset of the normalization.

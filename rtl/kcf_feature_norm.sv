@@ -62,18 +62,22 @@ module kcf_feature_norm
   end
 
   always_ff @(posedge clk) begin
-    scale_shift_q <= exponent;
-    scale_index_q <= mantissa;
-    hann_x_q      <= HANN[cell_x];
-    hann_y_q      <= HANN[cell_y];
+    if (cell_valid) begin
+      scale_shift_q <= exponent;
+      scale_index_q <= mantissa;
+      hann_x_q      <= HANN[cell_x];
+      hann_y_q      <= HANN[cell_y];
+    end
   end
 
   // Reciprocal and window weight halves
   always_ff @(posedge clk) begin
-    recip_shift_q <= scale_shift_q;
-    recip_q       <= RECIP_CELL[scale_index_q];
-    window_high_q <= 12'(hann_x_q) * 12'(hann_y_q[7:4]);
-    window_low_q  <= 12'(hann_x_q) * 12'(hann_y_q[3:0]);
+    if (scale_valid_q) begin
+      recip_shift_q <= scale_shift_q;
+      recip_q       <= RECIP_CELL[scale_index_q];
+      window_high_q <= 12'(hann_x_q) * 12'(hann_y_q[7:4]);
+      window_low_q  <= 12'(hann_x_q) * 12'(hann_y_q[3:0]);
+    end
   end
 
   // ==========================================================================
@@ -219,13 +223,15 @@ module kcf_feature_norm
 
   // Select one channel
   always_ff @(posedge clk) begin
-    select_channel_q <= walk_channel_q;
-    select_x_q       <= walk_x_q;
-    select_y_q       <= walk_y_q;
-    select_value_q   <= walk_value_q[walk_channel_q];
-    select_shift_q   <= walk_shift_q;
-    select_recip_q   <= walk_recip_q;
-    select_window_q  <= walk_window_q;
+    if (walk_active_q) begin
+      select_channel_q <= walk_channel_q;
+      select_x_q       <= walk_x_q;
+      select_y_q       <= walk_y_q;
+      select_value_q   <= walk_value_q[walk_channel_q];
+      select_shift_q   <= walk_shift_q;
+      select_recip_q   <= walk_recip_q;
+      select_window_q  <= walk_window_q;
+    end
   end
 
   // Reciprocal product in carry-save form
@@ -255,38 +261,44 @@ module kcf_feature_norm
   end
 
   always_ff @(posedge clk) begin
-    partial_channel_q <= select_channel_q;
-    partial_x_q       <= select_x_q;
-    partial_y_q       <= select_y_q;
-    partial_sum_q     <= recip_sum;
-    partial_carry_q   <= recip_carry;
-    partial_colour_q  <= select_value_q[11:4];
-    partial_shift_q   <= select_shift_q;
-    partial_window_q  <= select_window_q;
+    if (select_valid_q) begin
+      partial_channel_q <= select_channel_q;
+      partial_x_q       <= select_x_q;
+      partial_y_q       <= select_y_q;
+      partial_sum_q     <= recip_sum;
+      partial_carry_q   <= recip_carry;
+      partial_colour_q  <= select_value_q[11:4];
+      partial_shift_q   <= select_shift_q;
+      partial_window_q  <= select_window_q;
+    end
   end
 
   // The final add is split at bit 11 over two stages.
   always_ff @(posedge clk) begin
-    split_channel_q    <= partial_channel_q;
-    split_x_q          <= partial_x_q;
-    split_y_q          <= partial_y_q;
-    split_low_q        <= 12'(partial_sum_q[10:0]) + 12'(partial_carry_q[10:0]);
-    split_high_sum_q   <= partial_sum_q[21:11];
-    split_high_carry_q <= partial_carry_q[21:11];
-    split_colour_q     <= partial_colour_q;
-    split_shift_q      <= partial_shift_q;
-    split_window_q     <= partial_window_q;
+    if (partial_valid_q) begin
+      split_channel_q    <= partial_channel_q;
+      split_x_q          <= partial_x_q;
+      split_y_q          <= partial_y_q;
+      split_low_q        <= 12'(partial_sum_q[10:0]) + 12'(partial_carry_q[10:0]);
+      split_high_sum_q   <= partial_sum_q[21:11];
+      split_high_carry_q <= partial_carry_q[21:11];
+      split_colour_q     <= partial_colour_q;
+      split_shift_q      <= partial_shift_q;
+      split_window_q     <= partial_window_q;
+    end
   end
 
   always_ff @(posedge clk) begin
-    product_channel_q <= split_channel_q;
-    product_x_q       <= split_x_q;
-    product_y_q       <= split_y_q;
-    product_q[10:0]   <= split_low_q[10:0];
-    product_q[21:11]  <= split_high_sum_q + split_high_carry_q + 11'(split_low_q[11]);
-    product_colour_q  <= split_colour_q;
-    product_shift_q   <= split_shift_q;
-    product_window_q  <= split_window_q;
+    if (split_valid_q) begin
+      product_channel_q <= split_channel_q;
+      product_x_q       <= split_x_q;
+      product_y_q       <= split_y_q;
+      product_q[10:0]   <= split_low_q[10:0];
+      product_q[21:11]  <= split_high_sum_q + split_high_carry_q + 11'(split_low_q[11]);
+      product_colour_q  <= split_colour_q;
+      product_shift_q   <= split_shift_q;
+      product_window_q  <= split_window_q;
+    end
   end
 
   // Scale and saturate
@@ -304,11 +316,13 @@ module kcf_feature_norm
   end
 
   always_ff @(posedge clk) begin
-    level_channel_q <= product_channel_q;
-    level_x_q       <= product_x_q;
-    level_y_q       <= product_y_q;
-    level_q         <= level_next;
-    level_window_q  <= product_window_q;
+    if (product_valid_q) begin
+      level_channel_q <= product_channel_q;
+      level_x_q       <= product_x_q;
+      level_y_q       <= product_y_q;
+      level_q         <= level_next;
+      level_window_q  <= product_window_q;
+    end
   end
 
   // Hann weight in carry-save form
@@ -334,20 +348,24 @@ module kcf_feature_norm
   end
 
   always_ff @(posedge clk) begin
-    weighted_channel_q <= level_channel_q;
-    weighted_x_q       <= level_x_q;
-    weighted_y_q       <= level_y_q;
-    weighted_sum_q     <= window_sum;
-    weighted_carry_q   <= window_carry;
+    if (level_valid_q) begin
+      weighted_channel_q <= level_channel_q;
+      weighted_x_q       <= level_x_q;
+      weighted_y_q       <= level_y_q;
+      weighted_sum_q     <= window_sum;
+      weighted_carry_q   <= window_carry;
+    end
   end
 
   assign weighted = weighted_sum_q + weighted_carry_q;
 
   always_ff @(posedge clk) begin
-    feature_channel <= weighted_channel_q;
-    feature_x       <= weighted_x_q;
-    feature_y       <= weighted_y_q;
-    feature_value   <= weighted[23:16];
+    if (weighted_valid_q) begin
+      feature_channel <= weighted_channel_q;
+      feature_x       <= weighted_x_q;
+      feature_y       <= weighted_y_q;
+      feature_value   <= weighted[23:16];
+    end
   end
 
 endmodule

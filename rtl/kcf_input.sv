@@ -57,8 +57,10 @@ module kcf_input (
       read_pointer  <= 1'b0;
       ready_q       <= 1'b0;
     end else begin
-      count   <= count_next;
       ready_q <= (count_next != 2'd2);
+      if (accept || pop) begin
+        count <= count_next;
+      end
       if (accept) begin
         write_pointer <= !write_pointer;
       end

@@ -59,8 +59,10 @@ module kcf_output (
       count   <= 2'd0;
       stall_q <= 1'b0;
     end else begin
-      count   <= count_next;
       stall_q <= !m_axis_tready && ((count != 2'd0) || push);
+      if (push || pop) begin
+        count <= count_next;
+      end
     end
   end
 

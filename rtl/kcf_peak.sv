@@ -47,14 +47,23 @@ module kcf_peak
   localparam logic [3:0] PASS_K6 = 4'd8;
 
   logic gclk;
+  logic k6_valid;
+  logic active;
+  logic busy_q;
 
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
 
+  // The gate opens for a K6 sample or a refused start at the inputs, and
+  // busy_q keeps it open while any stage, the read-out or a beat is in
+  // flight.
+  assign k6_valid = bs_valid && (bs_pass == PASS_K6);
+  assign active   = busy_q || k6_valid || peak_start_refused;
+
   kcf_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      ((active && !stall) || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -79,17 +88,19 @@ module kcf_peak
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= bs_valid && (bs_pass == PASS_K6);
+      in_valid <= k6_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    in_first <= bs_first;
-    in_last  <= bs_last;
-    in_line  <= bs_line;
-    in_index <= bs_index;
-    in_re[0] <= bs_re[0];
-    in_re[1] <= bs_re[1];
+    if (k6_valid) begin
+      in_first <= bs_first;
+      in_last  <= bs_last;
+      in_line  <= bs_line;
+      in_index <= bs_index;
+      in_re[0] <= bs_re[0];
+      in_re[1] <= bs_re[1];
+    end
   end
 
   // Sample position
@@ -125,14 +136,16 @@ module kcf_peak
   end
 
   always_ff @(posedge gclk) begin
-    pick_first <= in_first;
-    pick_y     <= {in_half, in_row};
-    if (in_re[1] > in_re[0]) begin
-      pick_value <= in_re[1];
-      pick_x     <= {1'b1, in_line};
-    end else begin
-      pick_value <= in_re[0];
-      pick_x     <= {1'b0, in_line};
+    if (in_valid) begin
+      pick_first <= in_first;
+      pick_y     <= {in_half, in_row};
+      if (in_re[1] > in_re[0]) begin
+        pick_value <= in_re[1];
+        pick_x     <= {1'b1, in_line};
+      end else begin
+        pick_value <= in_re[0];
+        pick_x     <= {1'b0, in_line};
+      end
     end
   end
 
@@ -308,15 +321,19 @@ module kcf_peak
     end
   end
 
+  // The port registers load only with an access, and the write enable is
+  // reset so that it is never unknown beside a low chip enable.
   always_ff @(posedge gclk) begin
-    if (merge_read) begin
+    if (!rst_n) begin
+      port_we <= 1'b0;
+    end else if (merge_read) begin
       port_we      <= 1'b0;
       port_address <= {1'b0, in_pair, in_row};
     end else if (write_ready) begin
       port_we      <= 1'b1;
       port_address <= {1'b0, group_address};
       port_data    <= merged;
-    end else begin
+    end else if (readout) begin
       port_we      <= 1'b0;
       port_address <= {1'b0, read_beat[1:0], read_word, read_beat[6:3]};
     end
@@ -411,6 +428,20 @@ module kcf_peak
   always_ff @(posedge gclk) begin
     if (out_valid && out_last) begin
       peak_record <= out_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Busy
+  // --------------------------------------------------------------------------
+
+  // Every stage valid of the next cycle follows from one of these terms.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= k6_valid || peak_start_refused || in_valid || write_pending || readout
+             || port_ce || access_d1.response || access_d2.response || record_next || out_valid;
     end
   end
 
