@@ -43,6 +43,7 @@ module kcf_kernel
   output logic                    kernel_done
 );
 
+  localparam logic [3:0] PASS_K1     = 4'd3;
   localparam logic [3:0] PASS_K2     = 4'd4;
   localparam logic [3:0] PASS_K4     = 4'd6;
   localparam logic [1:0] MODE_DETECT = 2'd0;
@@ -57,11 +58,23 @@ module kcf_kernel
   // Clock gate
   // ==========================================================================
 
+  // The unit clock runs for every bin of K1 to K4 and while busy_q,
+  // registered a cycle ahead, shows a bin in the pipeline or an output still
+  // to fall. K1 and K3 carry no work here but let the frame registers and the
+  // norm pipeline settle before K2 and K4.
   logic gclk;
+  logic kernel_window;
+  logic take;
+  logic busy_q;
+  logic done_pending_q;
+  logic active;
+
+  assign kernel_window = bs_valid && (bs_pass >= PASS_K1) && (bs_pass <= PASS_K4);
+  assign active        = busy_q || kernel_window;
 
   kcf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      ((active && !stall) || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -78,20 +91,32 @@ module kcf_kernel
   logic        init;
 
   always_ff @(posedge gclk) begin
-    eta_q    <= par_eta;
-    lambda_q <= par_lambda;
-    kw_q     <= par_kw;
-    detect   <= (frame_mode == MODE_DETECT);
-    update   <= (frame_mode == MODE_UPDATE);
-    init     <= (frame_mode == MODE_INIT);
+    if (!rst_n) begin
+      detect <= 1'b1;
+      update <= 1'b0;
+      init   <= 1'b0;
+    end else if (kernel_window) begin
+      detect <= (frame_mode == MODE_DETECT);
+      update <= (frame_mode == MODE_UPDATE);
+      init   <= (frame_mode == MODE_INIT);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (kernel_window) begin
+      eta_q    <= par_eta;
+      lambda_q <= par_lambda;
+      kw_q     <= par_kw;
+    end
   end
 
   // ==========================================================================
   // Kernel distance offset
   // ==========================================================================
 
-  // The norms hold still from the end of the spectral passes, so these
-  // registers have settled long before the first bin of K2.
+  // The norms hold still from the end of the spectral passes. These
+  // registers load with every bin of K1 to K4, so they have settled long
+  // before the first bin of K2.
   localparam int NORM_WIDTH = 49 - NORM_SHIFT + 1;
 
   logic [47:0]                  norm_win_in_q;
@@ -103,8 +128,10 @@ module kcf_kernel
   logic signed [NORM_WIDTH:0]   offset_q;
 
   always_ff @(posedge gclk) begin
-    norm_win_in_q <= norm_win;
-    norm_tpl_in_q <= norm_tpl;
+    if (kernel_window) begin
+      norm_win_in_q <= norm_win;
+      norm_tpl_in_q <= norm_tpl;
+    end
   end
 
   kcf_spectral_round #(.WIDTH(49), .SHIFT(NORM_SHIFT)) u_round_win (
@@ -118,12 +145,14 @@ module kcf_kernel
   );
 
   always_ff @(posedge gclk) begin
-    norm_win_q <= norm_win_round;
-    norm_tpl_q <= norm_tpl_round;
-    if (detect) begin
-      offset_q <= (NORM_WIDTH + 1)'(norm_tpl_q) + (NORM_WIDTH + 1)'(norm_win_q);
-    end else begin
-      offset_q <= (NORM_WIDTH + 1)'(norm_win_q) + (NORM_WIDTH + 1)'(norm_win_q);
+    if (kernel_window) begin
+      norm_win_q <= norm_win_round;
+      norm_tpl_q <= norm_tpl_round;
+      if (detect) begin
+        offset_q <= (NORM_WIDTH + 1)'(norm_tpl_q) + (NORM_WIDTH + 1)'(norm_win_q);
+      end else begin
+        offset_q <= (NORM_WIDTH + 1)'(norm_win_q) + (NORM_WIDTH + 1)'(norm_win_q);
+      end
     end
   end
 
@@ -131,7 +160,6 @@ module kcf_kernel
   // Stage 0: bin selection
   // ==========================================================================
 
-  logic       take;
   logic [7:0] tile_0;
 
   // Tile column is bitrev5 of the even output number of the pair
@@ -149,6 +177,11 @@ module kcf_kernel
   logic [7:0] tile_q  [1:14];
   logic [4:0] row_q;
   logic [4:0] column_q;
+  logic       pipeline_busy;
+  logic       k2_bin [1:14];
+  logic       k4_bin [1:14];
+  logic       k4_detect [1:14];
+  logic       k4_train [1:14];
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -163,18 +196,50 @@ module kcf_kernel
     end
   end
 
+  // Each stage loads with the bin that enters it.
   always_ff @(posedge gclk) begin
-    k4_q[1]   <= (bs_pass == PASS_K4);
-    half_q[1] <= bs_index[0];
-    last_q[1] <= bs_last;
-    tile_q[1] <= tile_0;
-    row_q     <= {1'b0, bs_line};
-    column_q  <= bitrev5(bs_index);
+    if (take) begin
+      k4_q[1]   <= (bs_pass == PASS_K4);
+      half_q[1] <= bs_index[0];
+      last_q[1] <= bs_last;
+      tile_q[1] <= tile_0;
+      row_q     <= {1'b0, bs_line};
+      column_q  <= bitrev5(bs_index);
+    end
     for (int n = 2; n <= 14; n++) begin
-      k4_q[n]   <= k4_q[n-1];
-      half_q[n] <= half_q[n-1];
-      last_q[n] <= last_q[n-1];
-      tile_q[n] <= tile_q[n-1];
+      if (valid_q[n-1]) begin
+        k4_q[n]   <= k4_q[n-1];
+        half_q[n] <= half_q[n-1];
+        last_q[n] <= last_q[n-1];
+        tile_q[n] <= tile_q[n-1];
+      end
+    end
+  end
+
+  // Bin kinds by stage
+  always_comb begin
+    for (int n = 1; n <= 14; n++) begin
+      k2_bin[n]    = valid_q[n] && !k4_q[n];
+      k4_bin[n]    = valid_q[n] && k4_q[n];
+      k4_detect[n] = valid_q[n] && k4_q[n] && detect;
+      k4_train[n]  = valid_q[n] && k4_q[n] && !detect;
+    end
+  end
+
+  // Gate hold
+  // done_pending_q keeps the clock for the edge that clears kernel_done.
+  always_comb begin
+    pipeline_busy = take || done_pending_q;
+    for (int n = 1; n <= 14; n++) begin
+      pipeline_busy = pipeline_busy || valid_q[n];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= pipeline_busy;
     end
   end
 
@@ -185,13 +250,18 @@ module kcf_kernel
   logic signed [15:0] k_re_q [1:4][2];
   logic signed [15:0] k_im_q [1:4][2];
 
+  // Stages 2 to 4 feed only the detect product.
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      k_re_q[1][l] <= bs_re[l];
-      k_im_q[1][l] <= bs_im[l];
+      if (take) begin
+        k_re_q[1][l] <= bs_re[l];
+        k_im_q[1][l] <= bs_im[l];
+      end
       for (int n = 2; n <= 4; n++) begin
-        k_re_q[n][l] <= k_re_q[n-1][l];
-        k_im_q[n][l] <= k_im_q[n-1][l];
+        if (k4_detect[n-1]) begin
+          k_re_q[n][l] <= k_re_q[n-1][l];
+          k_im_q[n][l] <= k_im_q[n-1][l];
+        end
       end
     end
   end
@@ -232,22 +302,30 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      distance_q[l] <= (NORM_WIDTH + 2)'(offset_q) - ((NORM_WIDTH + 2)'(k_re_q[1][l]) <<< 1);
+      if (k2_bin[1]) begin
+        distance_q[l] <= (NORM_WIDTH + 2)'(offset_q) - ((NORM_WIDTH + 2)'(k_re_q[1][l]) <<< 1);
+      end
 
-      if (distance_q[l] < 0) begin
-        distance_clamped_q[l] <= 20'd0;
-      end else if (distance_q[l] > $signed((NORM_WIDTH + 2)'(20'hf_ffff))) begin
-        distance_clamped_q[l] <= 20'hf_ffff;
-      end else begin
-        distance_clamped_q[l] <= distance_q[l][19:0];
+      if (k2_bin[2]) begin
+        if (distance_q[l] < 0) begin
+          distance_clamped_q[l] <= 20'd0;
+        end else if (distance_q[l] > $signed((NORM_WIDTH + 2)'(20'hf_ffff))) begin
+          distance_clamped_q[l] <= 20'hf_ffff;
+        end else begin
+          distance_clamped_q[l] <= distance_q[l][19:0];
+        end
       end
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      exp_index_q[l]    <= (scaled[l][35:24] != 12'd0) ? 8'd255 : scaled[l][23:16];
-      kernel_value_q[l] <= EXP_TABLE[exp_index_q[l]];
+      if (k2_bin[5]) begin
+        exp_index_q[l] <= (scaled[l][35:24] != 12'd0) ? 8'd255 : scaled[l][23:16];
+      end
+      if (k2_bin[6]) begin
+        kernel_value_q[l] <= EXP_TABLE[exp_index_q[l]];
+      end
     end
   end
 
@@ -267,7 +345,9 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      alpha_q[l] <= alpha_word_q[16 * (2 * half_q[3] + l) +: 16];
+      if (k4_detect[3]) begin
+        alpha_q[l] <= alpha_word_q[16 * (2 * half_q[3] + l) +: 16];
+      end
     end
   end
 
@@ -282,8 +362,10 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      response_re_q[l] <= saturate16(40'(weighted_re_round[l]));
-      response_im_q[l] <= saturate16(40'(weighted_im_round[l]));
+      if (k4_detect[6]) begin
+        response_re_q[l] <= saturate16(40'(weighted_re_round[l]));
+        response_im_q[l] <= saturate16(40'(weighted_im_round[l]));
+      end
     end
   end
 
@@ -307,13 +389,23 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      denominator_q[2][l] <= (denominator_1[l] < 18'sd1) ? 17'd1 : denominator_1[l][16:0];
-      denominator_q[3][l] <= denominator_q[2][l];
-      exponent_q[3][l]    <= leading_one(denominator_q[2][l]);
-      mantissa_q[l]       <= normalized[l][16:10];
-      reciprocal_q[l]     <= RECIP_TABLE[mantissa_q[l][5:0]];
+      if (k4_train[1]) begin
+        denominator_q[2][l] <= (denominator_1[l] < 18'sd1) ? 17'd1 : denominator_1[l][16:0];
+      end
+      if (k4_train[2]) begin
+        denominator_q[3][l] <= denominator_q[2][l];
+        exponent_q[3][l]    <= leading_one(denominator_q[2][l]);
+      end
+      if (k4_train[3]) begin
+        mantissa_q[l] <= normalized[l][16:10];
+      end
+      if (k4_train[4]) begin
+        reciprocal_q[l] <= RECIP_TABLE[mantissa_q[l][5:0]];
+      end
       for (int n = 4; n <= 7; n++) begin
-        exponent_q[n][l] <= exponent_q[n-1][l];
+        if (k4_train[n-1]) begin
+          exponent_q[n][l] <= exponent_q[n-1][l];
+        end
       end
     end
   end
@@ -330,9 +422,13 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      gauss_row_q[l]    <= GAUSS[row_q | 5'(16 * l)];
-      gauss_column_q[l] <= GAUSS[column_q];
-      label_q[l]        <= label_round[l][15:0];
+      if (k4_train[1]) begin
+        gauss_row_q[l]    <= GAUSS[row_q | 5'(16 * l)];
+        gauss_column_q[l] <= GAUSS[column_q];
+      end
+      if (k4_train[4]) begin
+        label_q[l] <= label_round[l][15:0];
+      end
     end
   end
 
@@ -372,10 +468,14 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      quotient_q[l] <= ratio_shifted[l][RATIO_WIDTH:1];
-      guard_q[l]    <= ratio_shifted[l][0];
-      sticky_q[l]   <= |(ratio_value[l] & (((RATIO_WIDTH'(1) << ratio_shift[l]) - RATIO_WIDTH'(1)) >> 1));
-      fresh_q[l]    <= saturate16(40'(quotient_q[l]) + 40'(guard_q[l] && (sticky_q[l] || quotient_q[l][0])));
+      if (k4_train[7]) begin
+        quotient_q[l] <= ratio_shifted[l][RATIO_WIDTH:1];
+        guard_q[l]    <= ratio_shifted[l][0];
+        sticky_q[l]   <= |(ratio_value[l] & (((RATIO_WIDTH'(1) << ratio_shift[l]) - RATIO_WIDTH'(1)) >> 1));
+      end
+      if (k4_train[8]) begin
+        fresh_q[l] <= saturate16(40'(quotient_q[l]) + 40'(guard_q[l] && (sticky_q[l] || quotient_q[l][0])));
+      end
     end
   end
 
@@ -392,13 +492,21 @@ module kcf_kernel
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      old_q[10][l] <= alpha_word_q[16 * (2 * half_q[9] + l) +: 16];
-      change_q[l]  <= 17'(fresh_q[l]) - 17'($signed(alpha_word_q[16 * (2 * half_q[9] + l) +: 16]));
-      for (int n = 11; n <= 13; n++) begin
-        old_q[n][l] <= old_q[n-1][l];
+      if (k4_train[9]) begin
+        old_q[10][l] <= alpha_word_q[16 * (2 * half_q[9] + l) +: 16];
+        change_q[l]  <= 17'(fresh_q[l]) - 17'($signed(alpha_word_q[16 * (2 * half_q[9] + l) +: 16]));
       end
-      step_q[l]    <= step_round[l];
-      blended_q[l] <= saturate16(40'(old_q[13][l]) + 40'(step_q[l]));
+      for (int n = 11; n <= 13; n++) begin
+        if (k4_train[n-1]) begin
+          old_q[n][l] <= old_q[n-1][l];
+        end
+      end
+      if (k4_train[12]) begin
+        step_q[l] <= step_round[l];
+      end
+      if (k4_train[13]) begin
+        blended_q[l] <= saturate16(40'(old_q[13][l]) + 40'(step_q[l]));
+      end
     end
   end
 
@@ -415,7 +523,8 @@ module kcf_kernel
   // Three multipliers a lane serve all passes, because K2 and K4 never
   // overlap and a K4 update needs three products at once. The operand
   // select follows the frame mode, or for the third multiplier the pass of
-  // the bin in stage 10.
+  // the bin in stage 10. Each multiplier loads only for the bins whose
+  // product is used.
   logic signed [16:0] first_a [2];
   logic signed [16:0] first_b [2];
   logic signed [16:0] second_a [2];
@@ -425,6 +534,9 @@ module kcf_kernel
   logic signed [33:0] first_product [2];
   logic signed [33:0] second_product [2];
   logic signed [37:0] third_product [2];
+  logic               first_load [2];
+  logic               second_load [2];
+  logic               third_load [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -439,7 +551,7 @@ module kcf_kernel
         second_a[l] = $signed({1'b0, label_q[l]});
         second_b[l] = $signed({1'b0, reciprocal_q[l]});
       end
-      if (k4_q[10]) begin
+      if (k4_bin[10]) begin
         third_a[l] = 21'(change_q[l]);
         third_b[l] = $signed({1'b0, eta_q});
       end else begin
@@ -449,15 +561,30 @@ module kcf_kernel
     end
   end
 
+  // Each multiplier loads at the stage of its operands: stage 4 on detect,
+  // 2 and 5 on a training frame, and for the third 3 on K2 and 10 on a
+  // training K4.
+  always_comb begin
+    first_load[0]  = detect ? k4_detect[4] : k4_train[2];
+    first_load[1]  = detect ? k4_detect[5] : k4_train[3];
+    second_load[0] = detect ? k4_detect[4] : k4_train[5];
+    second_load[1] = detect ? k4_detect[5] : k4_train[6];
+    third_load[0]  = k2_bin[3] || k4_train[10];
+    third_load[1]  = k2_bin[4] || k4_train[11];
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_multiply
     kcf_spectral_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_first (
-      .clk(gclk), .a(first_a[l]), .b(first_b[l]), .product(first_product[l])
+      .clk(gclk), .load_first(first_load[0]), .load_second(first_load[1]),
+      .a(first_a[l]), .b(first_b[l]), .product(first_product[l])
     );
     kcf_spectral_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_second (
-      .clk(gclk), .a(second_a[l]), .b(second_b[l]), .product(second_product[l])
+      .clk(gclk), .load_first(second_load[0]), .load_second(second_load[1]),
+      .a(second_a[l]), .b(second_b[l]), .product(second_product[l])
     );
     kcf_spectral_mult #(.A_WIDTH(21), .B_WIDTH(17)) u_third (
-      .clk(gclk), .a(third_a[l]), .b(third_b[l]), .product(third_product[l])
+      .clk(gclk), .load_first(third_load[0]), .load_second(third_load[1]),
+      .a(third_a[l]), .b(third_b[l]), .product(third_product[l])
     );
 
     assign scaled[l]         = third_product[l];
@@ -514,8 +641,10 @@ module kcf_kernel
   end
 
   always_ff @(posedge gclk) begin
-    kt_addr  <= tile_q[7];
-    kt_wdata <= {turn_im[1], turn_re[1], turn_im[0], turn_re[0], turn_pair_q[1], turn_pair_q[0]};
+    if (turn_write) begin
+      kt_addr  <= tile_q[7];
+      kt_wdata <= {turn_im[1], turn_re[1], turn_im[0], turn_re[0], turn_pair_q[1], turn_pair_q[0]};
+    end
   end
 
   // Dual coefficient packing
@@ -570,19 +699,19 @@ module kcf_kernel
   always_ff @(posedge gclk) begin
     if (dual_write) begin
       dual_addr <= dual_tile;
-    end else if (detect) begin
+    end else if (dual_read && detect) begin
       dual_addr <= tile_0;
-    end else begin
+    end else if (dual_read) begin
       dual_addr <= tile_q[6];
     end
-    dual_wdata <= {dual_value[1], dual_value[0], dual_pair_q[1], dual_pair_q[0]};
+    if (dual_write) begin
+      dual_wdata <= {dual_value[1], dual_value[0], dual_pair_q[1], dual_pair_q[0]};
+    end
   end
 
   // ==========================================================================
   // Completion
   // ==========================================================================
-
-  logic done_pending_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin

@@ -68,11 +68,18 @@ module kcf_spectral
   // Clock gate
   // ==========================================================================
 
+  // The unit clock runs for each F2 bin and while busy_q, registered a cycle
+  // ahead, shows a bin in the pipeline or an output still to fall.
   logic gclk;
+  logic take;
+  logic busy_q;
+  logic active;
+
+  assign active = busy_q || take;
 
   kcf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      ((active && !stall) || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -81,25 +88,42 @@ module kcf_spectral
   // Frame mode
   // ==========================================================================
 
+  // The mode and ETA load with every F2 bin and are used from stage 1. The
+  // template read in stage 0 decodes frame_mode itself, because the gate may
+  // have been closed when the mode changed.
   logic [15:0] eta_q;
   logic        detect;
   logic        init;
   logic        read_template;
   logic        write_template;
+  logic        read_mode;
+
+  assign read_mode = (frame_mode == MODE_DETECT) || (frame_mode == MODE_UPDATE);
 
   always_ff @(posedge gclk) begin
-    eta_q          <= par_eta;
-    detect         <= (frame_mode == MODE_DETECT);
-    init           <= (frame_mode == MODE_INIT);
-    read_template  <= (frame_mode == MODE_DETECT) || (frame_mode == MODE_UPDATE);
-    write_template <= (frame_mode == MODE_UPDATE) || (frame_mode == MODE_INIT);
+    if (!rst_n) begin
+      detect         <= 1'b1;
+      init           <= 1'b0;
+      read_template  <= 1'b1;
+      write_template <= 1'b0;
+    end else if (take) begin
+      detect         <= (frame_mode == MODE_DETECT);
+      init           <= (frame_mode == MODE_INIT);
+      read_template  <= read_mode;
+      write_template <= (frame_mode == MODE_UPDATE) || (frame_mode == MODE_INIT);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (take) begin
+      eta_q <= par_eta;
+    end
   end
 
   // ==========================================================================
   // Stage 0: bin selection and tile address
   // ==========================================================================
 
-  logic       take;
   logic [7:0] tile_0;
 
   // Tile column is bitrev5 of the even output number of the pair
@@ -118,6 +142,8 @@ module kcf_spectral
   logic [2:0] channel_q [1:9];
   logic [7:0] tile_q    [1:9];
 
+  logic       pipeline_busy;
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       for (int n = 1; n <= 10; n++) begin
@@ -131,20 +157,45 @@ module kcf_spectral
     end
   end
 
+  // Each stage loads with the bin that enters it.
   always_ff @(posedge gclk) begin
-    half_q[1]    <= bs_index[0];
-    first_q[1]   <= bs_first && (bs_channel == 3'd0);
-    last_q[1]    <= bs_last && (bs_channel == 3'd7);
-    channel_q[1] <= bs_channel;
-    tile_q[1]    <= tile_0;
+    if (take) begin
+      half_q[1]    <= bs_index[0];
+      first_q[1]   <= bs_first && (bs_channel == 3'd0);
+      last_q[1]    <= bs_last && (bs_channel == 3'd7);
+      channel_q[1] <= bs_channel;
+      tile_q[1]    <= tile_0;
+    end
     for (int n = 2; n <= 10; n++) begin
-      half_q[n]  <= half_q[n-1];
-      first_q[n] <= first_q[n-1];
-      last_q[n]  <= last_q[n-1];
+      if (valid_q[n-1]) begin
+        half_q[n]  <= half_q[n-1];
+        first_q[n] <= first_q[n-1];
+        last_q[n]  <= last_q[n-1];
+      end
     end
     for (int n = 2; n <= 9; n++) begin
-      channel_q[n] <= channel_q[n-1];
-      tile_q[n]    <= tile_q[n-1];
+      if (valid_q[n-1]) begin
+        channel_q[n] <= channel_q[n-1];
+        tile_q[n]    <= tile_q[n-1];
+      end
+    end
+  end
+
+  // Gate hold
+  // A bin in stage 10 keeps the clock for one more edge, which clears
+  // spectral_done and the last memory enables.
+  always_comb begin
+    pipeline_busy = take;
+    for (int n = 1; n <= 10; n++) begin
+      pipeline_busy = pipeline_busy || valid_q[n];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= pipeline_busy;
     end
   end
 
@@ -157,11 +208,15 @@ module kcf_spectral
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      x_re_q[1][l] <= bs_re[l];
-      x_im_q[1][l] <= bs_im[l];
+      if (take) begin
+        x_re_q[1][l] <= bs_re[l];
+        x_im_q[1][l] <= bs_im[l];
+      end
       for (int n = 2; n <= 4; n++) begin
-        x_re_q[n][l] <= x_re_q[n-1][l];
-        x_im_q[n][l] <= x_im_q[n-1][l];
+        if (valid_q[n-1]) begin
+          x_re_q[n][l] <= x_re_q[n-1][l];
+          x_im_q[n][l] <= x_im_q[n-1][l];
+        end
       end
     end
   end
@@ -171,7 +226,7 @@ module kcf_spectral
   // ==========================================================================
 
   // Banks 0 and 1 hold the half-0 bins of lanes 0 and 1, banks 2 and 3 the
-  // half-1 bins. Every bank is captured in every cycle and the half selects.
+  // half-1 bins. All four banks are captured and the half selects.
   logic [3:0][38:0]   rd_q;
   logic [38:0]        codeword_3 [2];
   logic [31:0]        decoded_3 [2];
@@ -181,7 +236,9 @@ module kcf_spectral
   logic signed [15:0] t_im_q [4:8][2];
 
   always_ff @(posedge gclk) begin
-    rd_q <= tb_rdata;
+    if (valid_q[2]) begin
+      rd_q <= tb_rdata;
+    end
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_decode
@@ -197,11 +254,15 @@ module kcf_spectral
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      t_re_q[4][l] <= decoded_3[l][15:0];
-      t_im_q[4][l] <= decoded_3[l][31:16];
+      if (valid_q[3]) begin
+        t_re_q[4][l] <= decoded_3[l][15:0];
+        t_im_q[4][l] <= decoded_3[l][31:16];
+      end
       for (int n = 5; n <= 8; n++) begin
-        t_re_q[n][l] <= t_re_q[n-1][l];
-        t_im_q[n][l] <= t_im_q[n-1][l];
+        if (valid_q[n-1]) begin
+          t_re_q[n][l] <= t_re_q[n-1][l];
+          t_im_q[n][l] <= t_im_q[n-1][l];
+        end
       end
     end
   end
@@ -239,12 +300,12 @@ module kcf_spectral
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      if (detect) begin
+      if (valid_q[4] && detect) begin
         share_re_a_q[l] <= 17'(t_re_q[4][l]);
         share_re_b_q[l] <= 17'(t_re_q[4][l]);
         share_im_a_q[l] <= 17'(t_im_q[4][l]);
         share_im_b_q[l] <= 17'(t_im_q[4][l]);
-      end else begin
+      end else if (valid_q[4]) begin
         share_re_a_q[l] <= 17'(x_re_q[4][l]) - 17'(t_re_q[4][l]);
         share_re_b_q[l] <= $signed({1'b0, eta_q});
         share_im_a_q[l] <= 17'(x_im_q[4][l]) - 17'(t_im_q[4][l]);
@@ -255,21 +316,26 @@ module kcf_spectral
 
   for (genvar l = 0; l < 2; l++) begin : g_products
     kcf_spectral_dot #(.WIDTH(16), .SUBTRACT(1'b0)) u_cross_re (
-      .clk(gclk), .a0(x_re_q[4][l]), .b0(t_re_q[4][l]), .a1(x_im_q[4][l]), .b1(t_im_q[4][l]),
+      .clk(gclk), .load_first(valid_q[4]), .load_second(valid_q[5]),
+      .a0(x_re_q[4][l]), .b0(t_re_q[4][l]), .a1(x_im_q[4][l]), .b1(t_im_q[4][l]),
       .result(cross_re_q[l])
     );
     kcf_spectral_dot #(.WIDTH(16), .SUBTRACT(1'b1)) u_cross_im (
-      .clk(gclk), .a0(x_im_q[4][l]), .b0(t_re_q[4][l]), .a1(x_re_q[4][l]), .b1(t_im_q[4][l]),
+      .clk(gclk), .load_first(valid_q[4]), .load_second(valid_q[5]),
+      .a0(x_im_q[4][l]), .b0(t_re_q[4][l]), .a1(x_re_q[4][l]), .b1(t_im_q[4][l]),
       .result(cross_im_q[l])
     );
     kcf_spectral_power #(.WIDTH(16)) u_power_x (
-      .clk(gclk), .a(x_re_q[4][l]), .b(x_im_q[4][l]), .result(power_x_q[l])
+      .clk(gclk), .load_first(valid_q[4]), .load_second(valid_q[5]),
+      .a(x_re_q[4][l]), .b(x_im_q[4][l]), .result(power_x_q[l])
     );
     kcf_spectral_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_share_re (
-      .clk(gclk), .a(share_re_a_q[l]), .b(share_re_b_q[l]), .product(p_share_re[l])
+      .clk(gclk), .load_first(valid_q[5]), .load_second(valid_q[6]),
+      .a(share_re_a_q[l]), .b(share_re_b_q[l]), .product(p_share_re[l])
     );
     kcf_spectral_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_share_im (
-      .clk(gclk), .a(share_im_a_q[l]), .b(share_im_b_q[l]), .product(p_share_im[l])
+      .clk(gclk), .load_first(valid_q[5]), .load_second(valid_q[6]),
+      .a(share_im_a_q[l]), .b(share_im_b_q[l]), .product(p_share_im[l])
     );
   end
 
@@ -312,17 +378,21 @@ module kcf_spectral
   // The auto-spectrum of a training window has no imaginary part.
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      if (detect) begin
+      if (valid_q[6] && detect) begin
         term_re_q[l] <= cross_re_6[l];
         term_im_q[l] <= cross_im_6[l];
-      end else begin
+      end else if (valid_q[6]) begin
         term_re_q[l] <= power_x_6[l];
         term_im_q[l] <= '0;
       end
-      power_x_term_q[l] <= power_x_6[l];
-      power_t_q[l]      <= 33'(p_share_re[l]) + 33'(p_share_im[l]);
-      step_re_q[l]      <= step_re_7[l];
-      step_im_q[l]      <= step_im_7[l];
+      if (valid_q[6]) begin
+        power_x_term_q[l] <= power_x_6[l];
+      end
+      if (valid_q[7]) begin
+        power_t_q[l] <= 33'(p_share_re[l]) + 33'(p_share_im[l]);
+        step_re_q[l] <= step_re_7[l];
+        step_im_q[l] <= step_im_7[l];
+      end
     end
   end
 
@@ -342,8 +412,10 @@ module kcf_spectral
   logic                         acc_write;
 
   always_ff @(posedge gclk) begin
-    acc_rd_q <= acc_rdata;
-    if (!half_q[7]) begin
+    if (valid_q[6] && half_q[6] && (channel_q[6] != 3'd0)) begin
+      acc_rd_q <= acc_rdata;
+    end
+    if (valid_q[7] && !half_q[7]) begin
       pair_re_q <= term_re_q;
       pair_im_q <= term_im_q;
     end
@@ -384,8 +456,12 @@ module kcf_spectral
   end
 
   always_ff @(posedge gclk) begin
-    acc_addr  <= acc_write ? tile_q[7] : tile_q[4];
-    acc_wdata <= acc_sum;
+    if (acc_read || acc_write) begin
+      acc_addr <= acc_write ? tile_q[7] : tile_q[4];
+    end
+    if (acc_write) begin
+      acc_wdata <= acc_sum;
+    end
   end
 
   // ==========================================================================
@@ -407,9 +483,15 @@ module kcf_spectral
 
   // Both terms are never negative.
   always_ff @(posedge gclk) begin
-    power_x_pair_q <= (TERM_WIDTH + 1)'(unsigned'(power_x_term_q[0])) + (TERM_WIDTH + 1)'(unsigned'(power_x_term_q[1]));
-    power_t_9_q    <= power_t_8;
-    power_t_pair_q <= (POWER_T_WIDTH + 1)'(unsigned'(power_t_9_q[0])) + (POWER_T_WIDTH + 1)'(unsigned'(power_t_9_q[1]));
+    if (valid_q[7]) begin
+      power_x_pair_q <= (TERM_WIDTH + 1)'(unsigned'(power_x_term_q[0])) + (TERM_WIDTH + 1)'(unsigned'(power_x_term_q[1]));
+    end
+    if (valid_q[8]) begin
+      power_t_9_q <= power_t_8;
+    end
+    if (valid_q[9]) begin
+      power_t_pair_q <= (POWER_T_WIDTH + 1)'(unsigned'(power_t_9_q[0])) + (POWER_T_WIDTH + 1)'(unsigned'(power_t_9_q[1]));
+    end
   end
 
   always_ff @(posedge gclk) begin
@@ -438,8 +520,10 @@ module kcf_spectral
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      next_re_q[l] <= saturate16(19'(t_re_q[8][l]) + step_re_q[l]);
-      next_im_q[l] <= saturate16(19'(t_im_q[8][l]) + step_im_q[l]);
+      if (valid_q[8]) begin
+        next_re_q[l] <= saturate16(19'(t_re_q[8][l]) + step_re_q[l]);
+        next_im_q[l] <= saturate16(19'(t_im_q[8][l]) + step_im_q[l]);
+      end
     end
   end
 
@@ -516,7 +600,7 @@ module kcf_spectral
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      bank_read[q]  = take && read_template && (bs_index[0] == q[1]);
+      bank_read[q]  = take && read_mode && (bs_index[0] == q[1]);
       bank_write[q] = write_valid && write_template && (write_half == q[1]);
     end
   end
@@ -533,8 +617,12 @@ module kcf_spectral
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < 4; q++) begin
-      tb_addr[q]  <= bank_write[q] ? {write_channel, write_tile} : {bs_channel, tile_0};
-      tb_wdata[q] <= write_code[q % 2] ^ ((q == 0 && inject_now) ? inject_mask : 39'd0);
+      if (bank_read[q] || bank_write[q]) begin
+        tb_addr[q] <= bank_write[q] ? {write_channel, write_tile} : {bs_channel, tile_0};
+      end
+      if (bank_write[q]) begin
+        tb_wdata[q] <= write_code[q % 2] ^ ((q == 0 && inject_now) ? inject_mask : 39'd0);
+      end
     end
   end
 

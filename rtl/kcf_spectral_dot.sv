@@ -7,6 +7,8 @@ module kcf_spectral_dot #(
   parameter bit SUBTRACT = 1'b0
 ) (
   input  logic                      clk,
+  input  logic                      load_first,
+  input  logic                      load_second,
   input  logic signed [WIDTH-1:0]   a0,
   input  logic signed [WIDTH-1:0]   b0,
   input  logic signed [WIDTH-1:0]   a1,
@@ -36,12 +38,14 @@ module kcf_spectral_dot #(
   assign b1_high = b1[WIDTH-1:LOW];
 
   always_ff @(posedge clk) begin
-    if (SUBTRACT) begin
-      low_q  <= a0 * b0_low - a1 * b1_low;
-      high_q <= a0 * b0_high - a1 * b1_high;
-    end else begin
-      low_q  <= a0 * b0_low + a1 * b1_low;
-      high_q <= a0 * b0_high + a1 * b1_high;
+    if (load_first) begin
+      if (SUBTRACT) begin
+        low_q  <= a0 * b0_low - a1 * b1_low;
+        high_q <= a0 * b0_high - a1 * b1_high;
+      end else begin
+        low_q  <= a0 * b0_low + a1 * b1_low;
+        high_q <= a0 * b0_high + a1 * b1_high;
+      end
     end
   end
 
@@ -50,7 +54,9 @@ module kcf_spectral_dot #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    result <= ((2 * WIDTH + 1)'(high_q) <<< LOW) + (2 * WIDTH + 1)'(low_q);
+    if (load_second) begin
+      result <= ((2 * WIDTH + 1)'(high_q) <<< LOW) + (2 * WIDTH + 1)'(low_q);
+    end
   end
 
 endmodule

@@ -7,6 +7,8 @@ module kcf_spectral_mult #(
   parameter int B_WIDTH = 16
 ) (
   input  logic                              clk,
+  input  logic                              load_first,
+  input  logic                              load_second,
   input  logic signed [A_WIDTH-1:0]         a,
   input  logic signed [B_WIDTH-1:0]         b,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
@@ -31,8 +33,10 @@ module kcf_spectral_mult #(
   assign b_high = b[B_WIDTH-1:LOW];
 
   always_ff @(posedge clk) begin
-    low_q  <= a * b_low;
-    high_q <= a * b_high;
+    if (load_first) begin
+      low_q  <= a * b_low;
+      high_q <= a * b_high;
+    end
   end
 
   // ==========================================================================
@@ -40,7 +44,9 @@ module kcf_spectral_mult #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    product <= (WIDTH'(high_q) <<< LOW) + WIDTH'(low_q);
+    if (load_second) begin
+      product <= (WIDTH'(high_q) <<< LOW) + WIDTH'(low_q);
+    end
   end
 
 endmodule

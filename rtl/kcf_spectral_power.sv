@@ -6,6 +6,8 @@ module kcf_spectral_power #(
   parameter int WIDTH = 16
 ) (
   input  logic                    clk,
+  input  logic                    load_first,
+  input  logic                    load_second,
   input  logic signed [WIDTH-1:0] a,
   input  logic signed [WIDTH-1:0] b,
   output logic signed [2*WIDTH:0] result
@@ -35,9 +37,11 @@ module kcf_spectral_power #(
   assign b_low  = $signed({1'b0, b[LOW-1:0]});
 
   always_ff @(posedge clk) begin
-    high_q   <= a_high * a_high + b_high * b_high;
-    middle_q <= a_high * a_low + b_high * b_low;
-    low_q    <= a_low * a_low + b_low * b_low;
+    if (load_first) begin
+      high_q   <= a_high * a_high + b_high * b_high;
+      middle_q <= a_high * a_low + b_high * b_low;
+      low_q    <= a_low * a_low + b_low * b_low;
+    end
   end
 
   // ==========================================================================
@@ -45,9 +49,11 @@ module kcf_spectral_power #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    result <= ((2 * WIDTH + 1)'(high_q) <<< (2 * LOW))
-              + ((2 * WIDTH + 1)'(middle_q) <<< (LOW + 1))
-              + (2 * WIDTH + 1)'(low_q);
+    if (load_second) begin
+      result <= ((2 * WIDTH + 1)'(high_q) <<< (2 * LOW))
+                + ((2 * WIDTH + 1)'(middle_q) <<< (LOW + 1))
+                + (2 * WIDTH + 1)'(low_q);
+    end
   end
 
 endmodule
