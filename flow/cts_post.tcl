@@ -116,6 +116,85 @@ for {set count 0} {$count < 24} {incr count} {
     estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clocks at the arrival of their writers
+# ----------------------------------------------------------------------------
+
+# The SRAM views ask for 50 ps of hold on every input, against about 6 ps for
+# a flop, so an SRAM clocked after the registers that write it needs several
+# hold buffers on each input bit. An SRAM that is clocked later than the mean
+# of its writers therefore takes its buffer one level up the register tree,
+# sized down from the strongest until the SRAM is no longer ahead of the
+# earliest register, which would widen the skew.
+set sram_clock_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+
+proc kcf_arrival {pin} {
+    sta::with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text all early late]} {
+        error "kcf tree: no arrival of clk at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc kcf_writer_arrival {sram} {
+    set inputs [get_pins -of_objects $sram -filter "direction == input && name != clk"]
+    set sum 0.0
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        set cell [get_cells -of_objects $start]
+        if {[get_property $cell is_macro] || ![get_property $cell is_sequential]} continue
+        set sum [expr {$sum + [kcf_arrival $start]}]
+        incr count
+    }
+    if {!$count} { error "kcf tree: no register writes [get_full_name $sram]" }
+    return [expr {$sum / $count}]
+}
+
+estimate_parasitics -placement
+set earliest Inf
+dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+    set earliest [expr {min($earliest, $latency)}]
+}
+
+set db [ord::get_db]
+foreach entry $::kcf_sram_clock_pins {
+    lassign $entry name pin
+    set writers [kcf_writer_arrival [get_cells $name]]
+    set buffer  [[[[$block findInst $name] findITerm $pin] getNet] getFirstOutput]
+    set buffer  [$buffer getInst]
+    set input   [$buffer findITerm A]
+    set feed    [$input getNet]
+    set arrival [kcf_arrival [get_pins $name/$pin]]
+    set driver  [$feed getFirstOutput]
+    set choice  "at the leaf"
+    if {$arrival > $writers && $driver ne "NULL" &&
+            [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        $input disconnect
+        $input connect [[[$driver getInst] findITerm A] getNet]
+        set kept 0
+        foreach size $sram_clock_sizes {
+            $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+            estimate_parasitics -placement
+            set earlier [kcf_arrival [get_pins $name/$pin]]
+            if {$earlier >= $earliest} {
+                set kept [expr {$earlier < $arrival}]
+                break
+            }
+        }
+        if {$kept} {
+            set arrival $earlier
+            set choice "one level up, $size"
+        } else {
+            $input disconnect
+            $input connect $feed
+            $buffer swapMaster [$db findMaster [lindex $sram_clock_sizes 0]_ASAP7_75t_L]
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "kcf tree: %s/%s at %.1f ps %s, its writers at %.1f ps, earliest register at %.1f ps" \
+        $name $pin $arrival $choice $writers $earliest]
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew 60
