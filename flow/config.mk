@@ -36,6 +36,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export KCF_UTILIZATION     = 54
 export KCF_CORE_MARGIN     = 1.08
+
+# Release 1.0's outline, 366.66 x 183.33 um, is held by its 671 core rows.
+export KCF_CORE_ROWS       = 671
 export PRE_FLOORPLAN_TCL   = $(KCF_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(KCF_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS      = $(KCF_ROOT)/flow/pins.tcl

@@ -58,6 +58,15 @@ set core_height [core_height_for [expr {$used_area / $utilization}] $margin]
 # which is also more than a row above the 166.6 um template banks.
 set least_height 168.3
 set height_rows  [expr {max(int(round($core_height / $row_um)), int(ceil($least_height / $row_um)))}]
+
+# A released outline is held by its row count, so that the SoC floorplan
+# keeps the macro's size while the netlist changes.
+if {[info exists ::env(KCF_CORE_ROWS)] && $::env(KCF_CORE_ROWS) ne ""} {
+    if {$height_rows > $::env(KCF_CORE_ROWS) + 2} {
+        error "kcf floorplan: the netlist needs $height_rows rows, the held outline has $::env(KCF_CORE_ROWS)"
+    }
+    set height_rows $::env(KCF_CORE_ROWS)
+}
 set core_height  [expr {$height_rows * $row_um}]
 
 # The outline is exactly 2:1, so the core is the die less the margin.
