@@ -6,7 +6,10 @@
 # detailed routing, where the clock wires take their vias. The routed
 # design is therefore repaired on extracted wires, routed and extracted
 # again, before fill.
-repair_routed_timing -hold_margin 5 -setup_margin 2 \
+# The reset input reaches the unit clock gates, whose clock pins lie early in
+# the tree, and sign-off's extraction read one such path 1.7 ps short of a
+# 2 ps setup margin here, so setup keeps 6 ps.
+repair_routed_timing -hold_margin 5 -setup_margin 6 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 report_worst_slack -max
