@@ -133,7 +133,8 @@ def main():
             continue
         row = rows[unit]
         row["flops"] += 1
-        row["behind_bank_gate"] += len(gates) >= 2
+        row["behind_unit_gate"] += any(gate.endswith("u_icg") for gate in gates)
+        row["behind_bank_gate"] += any(not gate.endswith("u_icg") for gate in gates)
         row["ungated"] += len(gates) == 0
         row["clocked"] += min(1.0, toggles / activity[root])
         row["flop_power"] += power[name]
@@ -173,17 +174,18 @@ def main():
 
     # Each flop is measured against the clock port at the root of its tree.
     print(f"{args.title}: {sum(r['flops'] for r in rows.values())} flops, {gate_count} clock gates")
-    print(f"{'unit':24s} {'flops':>6s} {'behind bank gate':>17s} {'ungated':>8s} {'gate closed':>12s} "
-          f"{'flop mW':>8s}")
+    # Unit gates are the RTL's gate wrappers, bank gates those of synthesis.
+    print(f"{'unit':24s} {'flops':>6s} {'unit gate':>10s} {'bank gate':>10s} {'ungated':>8s} "
+          f"{'gate closed':>12s} {'flop mW':>8s}")
     totals = collections.Counter()
     for unit in sorted(rows, key=lambda u: -rows[u]["flop_power"]):
         row = rows[unit]
         closed = 100.0 * (1.0 - row["clocked"] / row["flops"])
-        print(f"{unit:24s} {row['flops']:6d} {row['behind_bank_gate']:17d} {row['ungated']:8d} "
+        print(f"{unit:24s} {row['flops']:6d} {row['behind_unit_gate']:10d} {row['behind_bank_gate']:10d} {row['ungated']:8d} "
               f"{closed:11.1f}% {1e3 * row['flop_power']:8.2f}")
         totals.update(row)
     closed = 100.0 * (1.0 - totals["clocked"] / totals["flops"])
-    print(f"{'total':24s} {totals['flops']:6d} {totals['behind_bank_gate']:17d} {totals['ungated']:8d} "
+    print(f"{'total':24s} {totals['flops']:6d} {totals['behind_unit_gate']:10d} {totals['behind_bank_gate']:10d} {totals['ungated']:8d} "
           f"{closed:11.1f}% {1e3 * totals['flop_power']:8.2f}")
     print(f"{args.title}: logic {1e3 * sum(groups.values()):.2f} mW = " +
           ", ".join(f"{group} {1e3 * watts:.2f}" for group, watts in groups.items()) +
