@@ -234,15 +234,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # ----------------------------------------------------------------------------
-# Setup repair at both corners
+# Timing repair at both corners
 # ----------------------------------------------------------------------------
 
-# Hold is repaired once, on the extracted routed wires (the router stage's
-# repair). The estimates of this stage and of global routing put the SRAM
-# clock pins 30 to 35 ps later than extraction does, so hold repaired on
-# them left the SRAM inputs 35 to 55 ps above the margin, four or five
-# buffers too many on each input bit.
-repair_timing_helper -setup
+repair_timing_helper
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
