@@ -1,8 +1,14 @@
 # ============================================================================
-# cts_pre.tcl : SRAM clock pins off the tree builder
+# cts_pre.tcl : gate clones, SRAM clock pins off the tree builder
 # ============================================================================
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Unit clock gates beside their registers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] gate_clone.tcl]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins

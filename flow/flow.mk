@@ -63,7 +63,7 @@ STAMP_DIR = $(FLOW_DIR)/stamps
 INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
                 flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_flow.tcl \
                 constraints/kcf_func.sdc
-INPUTS_cts    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
+INPUTS_cts    = flow/cts_pre.tcl flow/gate_clone.tcl flow/cts_post.tcl flow/scan_restitch.tcl
 INPUTS_grt    = flow/route_pre.tcl
 INPUTS_route  = $(ROUTE_ECO)
 INPUTS_finish = flow/final_pre.tcl
