@@ -143,8 +143,14 @@ layout-picture: $(FLOW_DIR)/kcf_placed.def
 equiv: $(FLOW_DIR)/kcf_placed.def
 	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/kcf_placed.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 
-final-equiv: $(FINAL_DIR)/kcf.v
-	$(EQUIV_RUN) $(FLOW_DIR)/final_equiv $(FINAL_DIR)/kcf.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+# The proof does not pair the clones of a unit gate, which the RTL lacks, so
+# it reads a copy in which each clone's loads hang on its gate. The copy is
+# written only if every clone computes its gate's enable and test enable and
+# is clocked from clk through buffers alone.
+final-equiv: $(FINAL_DIR)/kcf.v scripts/merge_gate_clones.py
+	mkdir -p $(FLOW_DIR)/final_merged
+	$(PYTHON) scripts/merge_gate_clones.py $(FINAL_DIR)/kcf.v $(FLOW_DIR)/final_merged/kcf.v $(CELL_LIBERTY)
+	$(EQUIV_RUN) $(FLOW_DIR)/final_equiv $(FLOW_DIR)/final_merged/kcf.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 
 # ----------------------------------------------------------------------------
 # Hand-off views
