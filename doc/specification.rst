@@ -31,6 +31,10 @@ The number of FFT lanes is the parameter ``LANES``. The block is built with
 ``LANES`` = 2; the choice is recorded with the first synthesis in the run
 records.
 
+Release 1.0 was built from the RTL of commit a38ac0f. Release 1.1 adds the
+clock gating of section 12.2 and is built from the RTL of commit 38d181f,
+with the same ports, registers, function and cycle timing at the ports.
+
 2 Units
 =======
 
@@ -408,13 +412,16 @@ frame, limit 44,000                                about 38,000
 last detection beat to peak record, limit 14,000   about 12,300
 =================================================  ============
 
-12 Stall
-========
+12 Stall and clock gating
+=========================
+
+12.1 Stall
+----------
 
 ``m_axis_tready`` is sampled at the east port by the stall register, which
 is set when tready is low and the output skid buffer holds a beat after the
-edge. Every pipeline register of the block is behind a clock gate whose
-enable is its local enable and not the stall, or reset, so a synchronous
+edge. Every pipeline register of the block is behind a unit clock gate whose
+enable is the unit's activity and not the stall, or reset, so a synchronous
 reset still reaches a frozen register. Every SRAM enable is the local
 enable and not the stall and not ``scan_en``. The stall therefore freezes
 the whole datapath one cycle after tready falls, and two beats of output
@@ -425,6 +432,64 @@ The input and output skid buffers, the stall register, the SRAM wrappers'
 ``ce_q`` and hold registers and the AXI4-Lite side are not frozen. A
 receiver that waits for TVALID never deadlocks the block, and an idle
 receiver holds nothing up.
+
+12.2 Clock gates
+----------------
+
+Each unit has one unit gate (``kcf_clock_gate``, an ICG with its test
+enable on ``scan_en``). Its enable is ``(active && !stall) || !rst_n``,
+where ``active`` is 1 in every cycle in which a register behind the gate
+must change. The term is a register computed a cycle ahead, ORed with at
+most one input valid, because the enable is timed to the gate's clock pin,
+early in the tree. Between passes and between frames a unit's whole clock
+subtree stops. The following table gives the term of each unit.
+
+==================  ============================================================
+Unit gate           ``active``
+==================  ============================================================
+kcf_lane (two),     ``lane_active`` from the sequencer, from the cycle in which
+kcf_twiddle         the lane input register loads the first sample of a pass to
+                    the cycle after the last bin of the pass has left the lane
+kcf_turn            ``pass_active`` from the sequencer (launch of a pass to its
+                    last bin), or a tile write still pending
+kcf_control         any sequencer state other than idle, or a request, return,
+                    capture, select, lane or bin stream stage holding a valid;
+                    a second unit gate with the plain stall term keeps the
+                    phase count and the hand-shake flags running
+kcf_spectral        an F2 bin taken from the bin stream, or a bin in stages 1
+                    to 10
+kcf_kernel          a K1 to K4 bin on the bin stream, a bin in stages 1 to 14,
+                    or a done flag to clear
+kcf_feature         a window in flight (first beat to last feature write), a
+                    beat taken in the last cycle, or a beat that may be taken
+kcf_peak            a K6 bin, a refused start, or any stage of the response
+                    buffer, read-out or record holding a valid
+==================  ============================================================
+
+Behind the unit gates every register bank loads only on its own enable: each
+pipeline stage on that stage's valid, and each coefficient, address,
+accumulator and skid register on its load. The RTL writes these as plain
+register enables, and synthesis turns each into an ICG behind the unit gate,
+with the enable ``load || !rst_n`` for a register with a reset. The scan
+step of the layout moves the test enable of these gates to ``scan_en``.
+Because the stall stops a unit's clock at the unit gate, upstream of every
+bank gate, it freezes every register behind a bank gate in the same cycle
+without entering the bank gate's enable.
+
+Before the clock tree is built, the layout splits each unit gate into
+clones of at most 48 loads, each placed among its loads and each with the
+unit gate's enable. A single unit gate would sit near the root of the tree,
+where its clock pin arrives about 230 ps before the registers at SS, and
+its enable, which carries the stall and the reset input, would then have
+only about 110 ps after the input delay of ``rst_n``. The stall check of the layout
+counts the gates that the stall reaches, the gates behind them, and the
+gates on registers that the stall never freezes, and fails on any other.
+
+Only data that is never read keeps an old value where it took a new value
+before, so the ports are cycle for cycle those of the ungated design.
+Registers without a reset may now hold an unknown value until their first
+load, and every reader of such a register is qualified by a valid that has
+a reset.
 
 13 Floorplan
 ============
@@ -479,7 +544,11 @@ of the north edge.
 ========================
 
 Each clock has one tree from its north pin. The SRAM clock pins hang on the
-register tree. The skew of ``clk`` is at most 80 ps over all its sinks,
+register tree, each behind a buffer of its own that is placed one level up
+the tree and sized so that the SRAM is clocked near the mean arrival of the
+registers that write it, but never ahead of the earliest register. The SRAM
+views ask for 50 ps of hold on every input, so an SRAM clocked after its
+writers needs several hold buffers on each input bit. The skew of ``clk`` is at most 80 ps over all its sinks,
 macro clock pins included, and the ``s_axil_aclk`` tree is balanced to
 ``clk`` at the registers that exchange data. Clock wires run on M5 to M7
 with a non-default rule. Clock gates are ICG cells with their test enable on
@@ -539,37 +608,40 @@ records). The placed cell area with scan flops is 12,686 um2 and the taps
 277 um2, so 54% gives a core of
 ``(22,660 + 12,686 + 277) / 0.54 = 65,969 um2``. The floorplan script
 solves the 2:1 outline for it: a die of 366.66 x 183.33 um (67,220 um2)
-with a core of 364.50 x 181.17 um at 53.9%. The core is 14.6 um taller than
+with a core of 364.50 x 181.17 um at 53.9%. Release 1.1 holds that outline
+by its 671 core rows, because its netlist is smaller, and starts at 53.8%. The core is 14.6 um taller than
 the template banks and 13.2 um taller than two stacked 84 um memories, so
 both fit, and the gap between a stacked pair holds a hard placement
 blockage. The template wall is ``4 x 20.33 + 8.7 = 90.0 um``.
 
 The cells of each unit are given in the following table from ``make
-synth-units``. It synthesizes the same RTL with the same settings, but keeps
-every unit instance of the top module as a module with the ports of its
-text, so no logic is optimized across a unit border and each lane is counted
-on its own. Its total of 78,198 cells is 1,011 more than that of the flat
-netlist. The top level holds the SRAM wrappers and the logic between the
-units. Areas are those of the synthesized cells before the scan flops are
-swapped in, and the macros count with the area of their Liberty views,
+synth-units``, for release 1.1. It synthesizes the same RTL with the same
+settings, clock gating included, but keeps every unit instance of the top
+module as a module with the ports of its text, so no logic is optimized
+across a unit border and each lane is counted on its own. Its total of
+75,979 cells is 745 more than the 75,234 of the flat netlist (release 1.0:
+78,198 and 77,187, before the clock gates replaced the feedback
+multiplexers). The top level holds the SRAM wrappers and the logic between
+the units. Areas are those of the synthesized cells before the scan flops
+are swapped in, and the macros count with the area of their Liberty views,
 which is smaller than their footprint.
 
 ==================  ==============  ========  ==========
 Instance            Module          Cells     Area (um2)
 ==================  ==============  ========  ==========
-u_input             kcf_input          1,058       153.9
-u_feature           kcf_feature        7,724     1,168.0
-u_control           kcf_control        2,186       391.1
-u_twiddle           kcf_twiddle          233        30.9
-g_lane[0].u_lane    kcf_lane          13,159     1,926.0
-g_lane[1].u_lane    kcf_lane          13,068     1,919.7
-u_turn              kcf_turn           1,625       262.5
-u_spectral          kcf_spectral      19,158     2,748.8
-u_kernel            kcf_kernel        12,055     1,720.8
-u_peak              kcf_peak           2,497       359.4
-u_output            kcf_output           492        71.9
-u_csr               kcf_csr            1,871       257.6
-Top level           kcf                3,062       458.9
+u_input             kcf_input            490       117.0
+u_feature           kcf_feature        6,991     1,116.1
+u_control           kcf_control        2,231       397.6
+u_twiddle           kcf_twiddle          233        31.0
+g_lane[0].u_lane    kcf_lane          13,173     1,924.9
+g_lane[1].u_lane    kcf_lane          13,250     1,924.3
+u_turn              kcf_turn           1,461       246.0
+u_spectral          kcf_spectral      19,151     2,798.9
+u_kernel            kcf_kernel        11,901     1,750.1
+u_peak              kcf_peak           1,721       300.6
+u_output            kcf_output           370        58.9
+u_csr               kcf_csr            1,765       249.1
+Top level           kcf                3,232       481.5
 SRAM macros         fakeram               10    22,359.0
-Total                                 78,198    33,828.8
+Total                                 75,979    33,754.9
 ==================  ==============  ========  ==========
