@@ -49,7 +49,7 @@ gatesyn ref --top kcf "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
     $(ls "$rtl_dir"/*_pkg.sv) $(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
 
-perl -0pe 's/,\s*\n\s*scan_out\);/);/; s/\n\s*scan_out,//; s/output \[16:0\] scan_out;/wire [16:0] scan_out;/' \
+perl -0pe 's/,\s*scan_out\);/);/; s/\n\s*scan_out,//; s/output \[16:0\] scan_out;/wire [16:0] scan_out;/' \
     "$netlist" > "$work/in/net.v"
 if grep -q "output \[16:0\] scan_out" "$work/in/net.v"; then
     echo "equiv: scan_out is still a port of the netlist copy" >&2

@@ -16,6 +16,7 @@ LAYOUT_EXE      = /usr/local/bin/laypnr
 LAYOUT_RUN      = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -no_init -exit
 VIEW_RUN        = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -exit
 EQUIV_RUN       = tools/equiv.sh
+MUTANT_EQUIV_RUN = env FLOW_HOME=$(FLOW_HOME) TOOL_THREADS=$(TOOL_THREADS) tools/mutant_equiv.sh
 
 # ----------------------------------------------------------------------------
 # Layout flow
