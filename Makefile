@@ -42,6 +42,7 @@ ci:
 -include scripts/idle.mk
 -include tb/formal/formal.mk
 -include tb/unit/unit.mk
+-include tb/mutants.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
