@@ -12,6 +12,7 @@ GATE_CELL = re.compile(r"^ICG")
 FLOP_CELL = re.compile(r"^(SDF|DFF)")
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 UNIT = re.compile(r"^(g_lane\[\d+\]\.u_lane|u_[a-z_]+)")
+UNIT_GATE = re.compile(r"u_icg(_clone\d+)?$")
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
@@ -133,8 +134,8 @@ def main():
             continue
         row = rows[unit]
         row["flops"] += 1
-        row["behind_unit_gate"] += any(gate.endswith("u_icg") for gate in gates)
-        row["behind_bank_gate"] += any(not gate.endswith("u_icg") for gate in gates)
+        row["behind_unit_gate"] += any(UNIT_GATE.search(gate) for gate in gates)
+        row["behind_bank_gate"] += any(not UNIT_GATE.search(gate) for gate in gates)
         row["ungated"] += len(gates) == 0
         row["clocked"] += min(1.0, toggles / activity[root])
         row["flop_power"] += power[name]
@@ -174,7 +175,8 @@ def main():
 
     # Each flop is measured against the clock port at the root of its tree.
     print(f"{args.title}: {sum(r['flops'] for r in rows.values())} flops, {gate_count} clock gates")
-    # Unit gates are the RTL's gate wrappers, bank gates those of synthesis.
+    # Unit gates are the RTL's gate wrappers and their clones in the layout,
+    # bank gates those of synthesis.
     print(f"{'unit':24s} {'flops':>6s} {'unit gate':>10s} {'bank gate':>10s} {'ungated':>8s} "
           f"{'gate closed':>12s} {'flop mW':>8s}")
     totals = collections.Counter()
