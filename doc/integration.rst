@@ -44,12 +44,12 @@ stands in for the arrival at the port registers in section 8.2.
 ===========  ======  =============  ===========  =========
 Clock        Corner  Earliest (ps)  Latest (ps)  Mean (ps)
 ===========  ======  =============  ===========  =========
-clk          SS      229.8          283.3        256.6
-s_axil_aclk  SS      282.0          291.5        286.8
-clk          TT      172.9          217.5        195.2
-s_axil_aclk  TT      208.2          215.2        211.7
-clk          FF      140.9          181.3        161.1
-s_axil_aclk  FF      164.5          170.1        167.3
+clk          SS      251.6          307.7        279.7
+s_axil_aclk  SS      281.9          293.2        287.5
+clk          TT      189.9          229.2        209.5
+s_axil_aclk  TT      209.1          218.0        213.5
+clk          FF      150.3          184.7        167.5
+s_axil_aclk  FF      166.2          174.8        170.5
 ===========  ======  =============  ===========  =========
 
 2 Resets
@@ -143,25 +143,34 @@ points are assumed and the SRAM views are typical only.
 =========================================  ========  ========  ===============
 SoC connection                             VDD drop  VSS drop  Run
 =========================================  ========  ========  ===============
-Pad straps 40 um apart, five feeds a pin   1.61%     1.33%     sign-off ir
-feeds at both ends of each pin only        3.42%     3.79%     ``make ir-ends``
+Pad straps 40 um apart, five feeds a pin   1.39%     1.22%     sign-off ir
+feeds at both ends of each pin only        2.37%     2.74%     ``make ir-ends``
 limit                                      2%        2%
 =========================================  ========  ========  ===============
 
 A grid that joins the M9 pins only at the north and south edges of the die
 therefore breaks the limit, and the block's grid was not strengthened for
 it. Where the SoC can offer no Pad straps over the block, the block's grid
-must be revised before integration. The drop counts the SRAM power figures
-in the following table.
+must be revised before integration.
 
-==================  =====  ========
-Macro               Count  mW each
-==================  =====  ========
-fakeram7_2048x39    4      4.0
-fakeram7_256x256    1      6.0
-fakeram_256x128     4      4.0
-fakeram_256x64      1      2.5
-==================  =====  ========
+The drop is computed at the power of the sign-off workload at TT. That power
+adds the specification's figure of each SRAM to the SRAM's own Liberty power,
+so each SRAM is counted twice, and the drop is pessimistic by the Liberty
+share. The split of the release 1.1 sign-off run is given in the following
+table. The hand-off file ``kcf_sram_power.csv`` gives each instance.
+
+==================  =====  ==============  ===========  ==============
+Macro               Count  Specification   Liberty      Counted, each
+                           (mW each)       (mW each)    (mW)
+==================  =====  ==============  ===========  ==============
+fakeram7_2048x39    4      4.0             3.33         7.33      
+fakeram7_256x256    1      6.0             3.35         9.35      
+fakeram_256x128     4      4.0             3.34         7.34      
+fakeram_256x64      1      2.5             3.33         5.83      
+==================  =====  ==============  ===========  ==============
+
+Of the workload's 97.6 mW, 23.7 mW are the logic, 40.5 mW the SRAM
+figures and 33.4 mW the SRAMs' Liberty power.
 
 6 Pins
 ======
@@ -172,7 +181,7 @@ straps of section 5, which lie over the die rather than on an edge (edge
 ``area`` in the tables). The
 tables of this section were printed by ``make read-views`` from the abstract
 and the routed DEF of the layout in ``build/flow/final`` (DEF SHA-256
-beginning bdf76e500864, 245,984 components). The abstract matches that DEF in
+beginning 9b94d59f1348, 246,411 components). The abstract matches that DEF in
 the layer and position of each pin shape.
 
 The pins are counted by edge and layer in the following table.
@@ -194,42 +203,42 @@ centres from the south-west corner of the die.
 Edge   Layer  Port                 Pins  Axis  From (um)  To (um)
 =====  =====  ===================  ====  ====  =========  =======
 north  M5     scan_out[16:0]       17    x     122.316    244.428
-north  M5     scan_in[16:0]        17    x     122.412    244.236
-north  M5     scan_en              1     x     142.284    142.284
-north  M5     clk                  1     x     142.860    142.860
-north  M5     s_axil_bresp[1:0]    2     x     179.244    188.460
-north  M5     s_axil_rresp[1:0]    2     x     180.012    180.396
-north  M5     rst_n                1     x     210.828    210.828
-north  M5     s_axil_rdata[31:0]   32    x     216.204    222.636
-north  M5     s_axil_aclk          1     x     220.428    220.428
-north  M5     s_axil_rready        1     x     220.812    220.812
-north  M5     s_axil_rvalid        1     x     220.908    220.908
-north  M5     s_axil_wdata[31:0]   32    x     221.004    242.892
-north  M5     s_axil_arvalid       1     x     221.676    221.676
-north  M5     s_axil_aresetn       1     x     221.772    221.772
-north  M5     s_axil_arready       1     x     221.868    221.868
-north  M5     s_axil_bvalid        1     x     222.732    222.732
-north  M5     s_axil_bready        1     x     222.828    222.828
-north  M5     s_axil_wready        1     x     223.020    223.020
-north  M5     s_axil_awready       1     x     223.116    223.116
-north  M5     s_axil_wvalid        1     x     223.308    223.308
-north  M5     s_axil_araddr[11:0]  12    x     223.404    243.948
-north  M5     s_axil_awvalid       1     x     223.500    223.500
-north  M5     irq                  1     x     223.788    223.788
-north  M5     s_axil_awaddr[11:0]  12    x     224.556    243.372
-north  M5     s_axil_wstrb[3:0]    4     x     225.036    225.804
-north  M5     s_axil_awprot[2:0]   3     x     242.988    243.180
-north  M5     s_axil_arprot[2:0]   3     x     243.468    243.756
-west   M4     s_axis_tdata[143:0]  144   y     64.332     115.884
-west   M4     s_axis_tuser[1:0]    2     y     95.628     96.396
-west   M4     s_axis_tready        1     y     96.588     96.588
-west   M4     s_axis_tvalid        1     y     96.684     96.684
-west   M4     s_axis_tlast         1     y     97.452     97.452
-east   M4     m_axis_tdata[63:0]   64    y     163.788    177.420
-east   M4     m_axis_tlast         1     y     166.092    166.092
-east   M4     m_axis_tuser         1     y     167.724    167.724
-east   M4     m_axis_tvalid        1     y     168.396    168.396
-east   M4     m_axis_tready        1     y     170.700    170.700
+north  M5     scan_in[16:0]        17    x     122.412    244.332
+north  M5     scan_en              1     x     140.652    140.652
+north  M5     rst_n                1     x     167.148    167.148
+north  M5     s_axil_rresp[1:0]    2     x     178.860    188.460
+north  M5     clk                  1     x     186.924    186.924
+north  M5     s_axil_bresp[1:0]    2     x     187.980    189.420
+north  M5     s_axil_rdata[31:0]   32    x     217.932    225.612
+north  M5     s_axil_rready        1     x     221.484    221.484
+north  M5     s_axil_aclk          1     x     221.580    221.580
+north  M5     s_axil_arvalid       1     x     221.868    221.868
+north  M5     s_axil_rvalid        1     x     222.060    222.060
+north  M5     s_axil_wdata[31:0]   32    x     222.156    243.180
+north  M5     s_axil_arready       1     x     222.732    222.732
+north  M5     s_axil_aresetn       1     x     226.476    226.476
+north  M5     s_axil_araddr[11:0]  12    x     227.148    244.140
+north  M5     s_axil_wready        1     x     228.492    228.492
+north  M5     s_axil_bvalid        1     x     228.588    228.588
+north  M5     s_axil_bready        1     x     228.684    228.684
+north  M5     s_axil_wvalid        1     x     228.780    228.780
+north  M5     irq                  1     x     228.876    228.876
+north  M5     s_axil_awready       1     x     229.068    229.068
+north  M5     s_axil_awvalid       1     x     229.356    229.356
+north  M5     s_axil_awaddr[11:0]  12    x     231.084    243.660
+north  M5     s_axil_wstrb[3:0]    4     x     231.756    232.140
+north  M5     s_axil_awprot[2:0]   3     x     243.276    243.468
+north  M5     s_axil_arprot[2:0]   3     x     243.756    243.948
+west   M4     s_axis_tdata[143:0]  144   y     94.668     134.508
+west   M4     s_axis_tready        1     y     100.812    100.812
+west   M4     s_axis_tvalid        1     y     101.100    101.100
+west   M4     s_axis_tuser[1:0]    2     y     102.348    102.444
+west   M4     s_axis_tlast         1     y     103.404    103.404
+east   M4     m_axis_tdata[63:0]   64    y     162.828    177.228
+east   M4     m_axis_tlast         1     y     167.244    167.244
+east   M4     m_axis_tuser         1     y     167.628    167.628
+east   M4     m_axis_tready        1     y     167.724    167.724
+east   M4     m_axis_tvalid        1     y     169.452    169.452
 area   M9     VSS                  34    x     3.080      359.480
 area   M9     VDD                  34    x     6.280      362.680
 =====  =====  ===================  ====  ====  =========  =======
@@ -354,69 +363,67 @@ given below.
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          87.7      269.4      25                337          122.9        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          183.8     243.7      8                 0            52.0         s_axis_tvalid
-m_axis_tready                       SS      setup  clk          36.8      269.4      25                421          89.9         m_axis_tready
-m_axis_tready                       SS      hold   clk          135.5     243.7      8                 0            100.2        m_axis_tready
-s_axil_* inputs                     SS      setup  s_axil_aclk  366.2     301.1      25                758          233.7        s_axil_araddr[9]
-s_axil_* inputs                     SS      hold   s_axil_aclk  238.3     272.4      8                 0            26.2         s_axil_wdata[7]
-rst_n                               SS      setup  s_axil_aclk  87.8      269.4      45                421          18.8         rst_n
-rst_n                               SS      hold   clk          180.9     243.7      8                 0            54.8         rst_n
-s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          51.4      204.9      25                337          223.7        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          143.4     185.4      8                 0            34.0         s_axis_tvalid
-m_axis_tready                       TT      setup  clk          14.2      204.9      25                421          176.9        m_axis_tready
-m_axis_tready                       TT      hold   clk          109.8     185.4      8                 0            67.6         m_axis_tready
-s_axil_* inputs                     TT      setup  s_axil_aclk  243.1     222.3      25                758          435.6        s_axil_araddr[9]
-s_axil_* inputs                     TT      hold   s_axil_aclk  181.3     201.1      8                 0            11.9         s_axil_wdata[7]
-rst_n                               TT      setup  s_axil_aclk  58.6      204.9      45                421          112.5        rst_n
-rst_n                               TT      hold   clk          137.6     185.4      8                 0            39.8         rst_n
-s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          40.6      169.2      25                337          270.2        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          119.3     153.1      8                 0            25.7         s_axis_tvalid
-m_axis_tready                       FF      setup  clk          2.8       169.2      25                421          224.0        m_axis_tready
-m_axis_tready                       FF      hold   clk          97.6      153.1      8                 0            47.5         m_axis_tready
-s_axil_* inputs                     FF      setup  s_axil_aclk  177.6     175.7      25                758          547.7        s_axil_araddr[9]
-s_axil_* inputs                     FF      hold   s_axil_aclk  145.2     158.9      8                 0            5.7          s_axil_wdata[6]
-rst_n                               FF      setup  s_axil_aclk  51.2      169.2      45                421          155.6        rst_n
-rst_n                               FF      hold   clk          115.0     153.1      8                 0            30.1         rst_n
+s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          40.0      293.6      25                337          146.4        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          195.0     265.7      8                 0            62.6         s_axis_tvalid
+m_axis_tready                       SS      setup  clk          9.6       293.6      25                421          92.7         m_axis_tready
+m_axis_tready                       SS      hold   clk          200.6     265.7      8                 0            57.1         m_axis_tready
+s_axil_* inputs                     SS      setup  s_axil_aclk  395.9     301.9      25                758          203.1        s_axil_araddr[9]
+s_axil_* inputs                     SS      hold   s_axil_aclk  229.9     273.2      8                 0            35.3         s_axil_aresetn
+rst_n                               SS      setup  s_axil_aclk  46.8      293.6      45                421          35.6         rst_n
+rst_n                               SS      hold   s_axil_aclk  175.5     265.7      28                0            62.2         rst_n
+s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          13.6      220.0      25                337          246.4        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          151.1     199.0      8                 0            39.9         s_axis_tvalid
+m_axis_tready                       TT      setup  clk          0.0       220.0      25                421          176.0        m_axis_tready
+m_axis_tready                       TT      hold   clk          151.1     199.0      8                 0            40.0         m_axis_tready
+s_axil_* inputs                     TT      setup  s_axil_aclk  270.2     224.2      25                758          406.6        s_axil_araddr[9]
+s_axil_* inputs                     TT      hold   s_axil_aclk  171.1     202.8      8                 0            23.7         s_axil_aresetn
+rst_n                               TT      setup  s_axil_aclk  30.7      220.0      45                421          125.3        rst_n
+rst_n                               TT      hold   s_axil_aclk  129.1     199.0      28                0            42.0         rst_n
+s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          1.1       175.9      25                337          303.0        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          129.4     159.1      8                 0            21.8         s_axis_tvalid
+m_axis_tready                       FF      setup  clk          -2.6      175.9      25                421          222.7        m_axis_tready
+m_axis_tready                       FF      hold   clk          125.2     159.1      8                 0            25.9         m_axis_tready
+s_axil_* inputs                     FF      setup  s_axil_aclk  198.0     179.0      25                758          524.0        s_axil_araddr[9]
+s_axil_* inputs                     FF      hold   s_axil_aclk  139.9     162.0      8                 0            14.0         s_axil_bready
+rst_n                               FF      setup  s_axil_aclk  27.1      175.9      45                421          173.0        rst_n
+rst_n                               FF      hold   s_axil_aclk  101.8     159.1      28                0            29.4         rst_n
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
 The worst arc of each output group, and of the path from
 ``s_axil_aresetn`` to the AXI4-Lite ready and valid outputs, is given below.
 
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =============
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =============
-m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          468.7     243.7      25                421          171.0        m_axis_tuser
-m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          407.3     269.4      8                 0            129.9        m_axis_tvalid
-s_axis_tready                       SS      setup  clk          397.6     243.7      25                421          242.1        s_axis_tready
-s_axis_tready                       SS      hold   clk          372.6     269.4      8                 0            95.2         s_axis_tready
-s_axil_* outputs, irq               SS      setup  s_axil_aclk  483.5     272.4      25                758          689.9        s_axil_wready
-s_axil_* outputs, irq               SS      hold   s_axil_aclk  396.5     301.1      8                 0            87.4         irq
-s_axil_aresetn to outputs           SS      setup  s_axil_aclk  85.9                 25                1516         57.1         s_axil_rvalid
-s_axil_aresetn to outputs           SS      hold   s_axil_aclk  73.4                 8                 0            65.4         s_axil_rvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          339.8     185.4      25                421          241.6        m_axis_tuser
-m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          307.0     204.9      8                 0            94.1         m_axis_tvalid
-s_axis_tready                       TT      setup  clk          287.7     185.4      25                421          293.7        s_axis_tready
-s_axis_tready                       TT      hold   clk          273.8     204.9      8                 0            60.9         s_axis_tready
-s_axil_* outputs, irq               TT      setup  s_axil_aclk  349.2     201.1      25                758          753.0        s_axil_wready
-s_axil_* outputs, irq               TT      hold   s_axil_aclk  289.4     222.3      8                 0            59.1         irq
-s_axil_aresetn to outputs           TT      setup  s_axil_aclk  61.2                 25                1516         81.8         s_axil_rvalid
-s_axil_aresetn to outputs           TT      hold   s_axil_aclk  52.9                 8                 0            44.9         s_axil_wready
-m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          270.4     153.1      25                421          278.7        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          250.1     169.2      8                 0            72.9         m_axis_tvalid
-s_axis_tready                       FF      setup  clk          226.3     153.1      25                421          322.7        s_axis_tready
-s_axis_tready                       FF      hold   clk          217.3     169.2      8                 0            40.1         s_axis_tready
-s_axil_* outputs, irq               FF      setup  s_axil_aclk  270.6     158.9      25                758          789.3        s_axil_wready
-s_axil_* outputs, irq               FF      hold   s_axil_aclk  225.8     175.7      8                 0            42.1         irq
-s_axil_aresetn to outputs           FF      setup  s_axil_aclk  47.6                 25                1516         95.4         s_axil_rvalid
-s_axil_aresetn to outputs           FF      hold   s_axil_aclk  41.1                 8                 0            33.1         s_axil_wready
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =============
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          522.6     265.7      25                421          139.1        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          423.7     293.6      8                 0            122.1        m_axis_tlast
+s_axis_tready                       SS      setup  clk          415.2     265.7      25                421          246.5        s_axis_tready
+s_axis_tready                       SS      hold   clk          392.5     293.6      8                 0            90.9         s_axis_tready
+s_axil_* outputs, irq               SS      setup  s_axil_aclk  467.2     273.2      25                758          707.0        s_axil_awready
+s_axil_* outputs, irq               SS      hold   s_axil_aclk  395.5     301.9      8                 0            85.6         s_axil_rdata[26]
+s_axil_aresetn to outputs           SS      setup  s_axil_aclk  77.1                 25                1516         65.9         s_axil_rvalid
+s_axil_aresetn to outputs           SS      hold   s_axil_aclk  72.6                 8                 0            64.6         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          377.9     199.0      25                421          217.1        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          314.8     220.0      8                 0            86.8         m_axis_tlast
+s_axis_tready                       TT      setup  clk          304.7     199.0      25                421          290.3        s_axis_tready
+s_axis_tready                       TT      hold   clk          290.1     220.0      8                 0            62.1         s_axis_tready
+s_axil_* outputs, irq               TT      setup  s_axil_aclk  338.1     202.8      25                758          765.7        s_axil_awready
+s_axil_* outputs, irq               TT      hold   s_axil_aclk  290.5     224.2      8                 0            58.3         s_axil_rdata[26]
+s_axil_aresetn to outputs           TT      setup  s_axil_aclk  55.0                 25                1516         88.0         s_axil_rvalid
+s_axil_aresetn to outputs           TT      hold   s_axil_aclk  51.8                 8                 0            43.8         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          295.0     159.1      25                421          260.1        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          252.1     175.9      8                 0            68.2         m_axis_tlast
+s_axis_tready                       FF      setup  clk          241.9     159.1      25                421          313.2        s_axis_tready
+s_axis_tready                       FF      hold   clk          231.0     175.9      8                 0            47.1         s_axis_tready
+s_axil_* outputs, irq               FF      setup  s_axil_aclk  263.1     162.0      25                758          799.9        s_axil_awready
+s_axil_* outputs, irq               FF      hold   s_axil_aclk  227.5     179.0      8                 0            40.5         irq
+s_axil_aresetn to outputs           FF      setup  s_axil_aclk  42.6                 25                1516         100.4        s_axil_rvalid
+s_axil_aresetn to outputs           FF      hold   s_axil_aclk  40.0                 8                 0            32.0         s_axil_bvalid
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
-All margins are positive. The smallest are the hold of the AXI4-Lite write
-data at FF (5.7 ps) and the setup of ``rst_n`` into the ``s_axil_aclk``
-registers at SS (18.8 ps). The latter is also the worst setup path of the
-block in the sign-off of run 12 (+11.9 ps with the block's own clock
-arrivals in place of the mean used here).
+All margins are positive. The smallest are the hold of the AXI4-Lite
+inputs at FF (14.0 ps, ``s_axil_bready``) and the setup of ``rst_n`` into
+the ``s_axil_aclk`` registers at SS (35.6 ps).
 
 8.3 Not in the views
 --------------------
@@ -449,9 +456,9 @@ Check                                       Command                             
 abstract against the routed DEF, pin edges  ``make read-views``                       371 pins, 0 faults
 port arcs against the budgets, SS, TT, FF   ``make read-views``                       48 rows, 0 faults
 committed views against the built ones      sign-off, rebuilt check                   4 of 4 equal
-scan shift through the 17 chains            ``make own-checks``                       0 of 37,044 bits wrong
-static drop, pins fed at their ends only    ``make ir-ends``                          3.42% VDD, 3.79% VSS
-whole sign-off of the block                 ``make signoff``                          SIGNOFF PASS
+scan shift through the 17 chains            ``make own-checks``                       0 of 37,080 bits wrong
+static drop, pins fed at their ends only    ``make ir-ends``                          2.37% on VDD and 2.74% on VSS
+whole sign-off of the block                 ``make signoff``                          SIGNOFF OPEN
 ==========================================  ========================================  ===========================
 
 The check of the views failed, as it must, on a copy of the abstract with

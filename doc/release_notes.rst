@@ -99,3 +99,70 @@ The following items stay open. None is a sign-off item.
   sign-off mutant check counts two survivors that only unit benches catch.
 - No SoC-level timing was run with the views.
 - The schedule with four lanes was not built.
+
+5 Release 1.1
+=============
+
+Release 1.1 is commit @RELEASE_COMMIT@. It holds the same hard macro as
+release 1.0, with the same ports, registers, function, cycle timing at the
+ports, clock, outline and limits, and cuts the power by clock gating by
+register bank. The RTL is that of commit 38d181f. Its parts lie where
+section 1 gives them, and ``make handoff`` builds the same hand-off files.
+
+The changes are the following.
+
+- Each unit gate stops while its unit has no work, and every register bank
+  behind it loads only on its own enable, which synthesis turns into a bank
+  gate (specification section 12.2). The block has 988 clock gates
+  against 13.
+- The layout splits each unit gate into clones placed among their
+  registers, hangs each SRAM clock near the arrival of the SRAM's writers,
+  and repairs hold at the tree and on the extracted routed wires but not
+  after global routing.
+- The floorplan holds the outline of release 1.0 by its row count.
+- The pins lie on the same edges and layers, at positions that the pin
+  placer chose again: the committed LEF abstract gives them.
+- New own checks: the idle power run (``make idle-power``), the gating
+  report (``make gating-report``), the hold buffer trace (``make
+  hold-classes``) and the proofs of the mutant survivors (``make
+  mutant-equiv``). The stall check counts the gates behind the unit gates.
+- The hand-off's SRAM power table gives, for each instance, the
+  specification's figure, the Liberty power and their sum, which the
+  sign-off power counts.
+
+6 Release 1.1 run
+=================
+
+The release run started from a fresh clone with an empty build folder. It
+ran ``make signoff``, which rebuilt the layout and ended in ``SIGNOFF OPEN``,
+then ``signoff run signoff/kcf.toml --release``, which ended in
+``@RELEASE_VERDICT@``, and then ``make handoff``. The run record gives each
+step with its wall time (``runs/21_release_1_1.rst``). The main figures are
+given below beside those of release 1.0.
+
+====================================  ===================  ===================  ==========================
+Figure                                Limit                Release 1.0          Release 1.1
+====================================  ===================  ===================  ==========================
+logic power on the workload, TT       40.9 mW (goal)       51.1 mW              23.7 mW
+idle logic power                      5.1 mW               38.40 mW             2.73 mW
+power on the workload, TT             recorded             125.0 mW             97.6 mW (estimate)
+frame, detect and update              44,000 cycles        36,218 cycles        36,218 cycles
+last detection beat to peak record    14,000 cycles        12,356 cycles        12,356 cycles
+setup slack, SS, both modes           >= 0                 +11.9 ps             +10.1 ps
+hold slack, FF, both modes            >= 0                 +10.5 ps             +9.8 ps
+skew of clk, SS and FF                80 ps                46.7, 37.6 ps        45.7, 31.6 ps
+static IR drop, VDD and VSS           2%                   1.61%, 1.33%         1.39% VDD, 1.22% VSS (estimate)
+SLVT share                            32%                  12.5%                13.9%
+placed cells, cell area               recorded             90,191, 13,898 um2   89,029, 13,859 um2
+mutants caught                        26 of 30, 14 of 20   29 of 30, 19 of 20   25 of 30, 18 of 20
+coverage, lines and branches          90%                  99.8%, 98.8%         99.8%, 99.0%
+====================================  ===================  ===================  ==========================
+
+7 Open items of release 1.1
+===========================
+
+The mutant bar is missed, so release 1.1 is not signed off. The bench
+catches 25 of 30 mutants against the bar of 26, and the five new
+survivors change no output (testbench description, section 8.1). The
+other open items of release 1.0 stand, with the drop fed at the ends of
+the M9 pins now 2.37% on VDD and 2.74% on VSS.

@@ -30,6 +30,15 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 11     a38ac0f   GDS, sign-off       +18.0      0          +9.7      0         0    14,698        `11_sram_clock_buffers.rst`_
 12     a38ac0f   GDS, sign-off       +11.9      0          +10.5     0         0    13,898        `12_scan_restitch.rst`_
 13     a38ac0f   release sign-off    +11.9      0          +10.5     0         0    13,898        `13_release.rst`_
+14     a38ac0f   GDS, power only     n/k        n/k        n/k       n/k       n/k  n/k           `14_power_recovery.rst`_
+15     52cfa2b   GDS, power only     n/k        n/k        n/k       n/k       n/k  n/k           `14_power_recovery.rst`_
+16     38d181f   GDS, slack, power   -1.7       -1.7       +10.3     n/k       n/k  n/k           `14_power_recovery.rst`_
+17     38d181f   GDS, slack, power   -5.1       -6.6       +10.2     n/k       n/k  n/k           `14_power_recovery.rst`_
+18     38d181f   GDS, flow only      -17.2      -17.2      +5.6      n/k       n/k  n/k           `14_power_recovery.rst`_
+19     38d181f   GDS, flow only      +2.2       0          +10.4     n/k       n/k  n/k           `14_power_recovery.rst`_
+20     38d181f   GDS, slack, power   +10.1      0          +9.8      n/k       n/k  n/k           `14_power_recovery.rst`_
+21     38d181f   GDS, sign-off       +10.1      0          +9.8      0         0    13,859        `21_release_1_1.rst`_
+22     38d181f   release sign-off    +10.1      0          +9.8      0         0    13,859        `21_release_1_1.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -37,6 +46,11 @@ commit 3b78514 holds, run 9 those of commit 868652d, run 10 those of
 commit 8299e12, run 11 those of commit d129462 and run 12 those of
 commit 941caed, built from a clean checkout. Run 13 is the release run on
 the layout of run 12, at commit 71b977c. Run 3 times only the paths between the two clocks.
+Runs 14 to 20 changed the RTL and the layout scripts for the clock gating
+of release 1.1; runs 18 and 19 give the flow's own slack on extracted
+wires after its routed repair, the others sign-off's. Run 21 is the
+closing run of release 1.1 from a clean checkout of commit 1210b1e, and
+run 22 the release run on its layout at commit RUN22_COMMIT.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -54,3 +68,5 @@ counts the router's markers.
 .. _11_sram_clock_buffers.rst: 11_sram_clock_buffers.rst
 .. _12_scan_restitch.rst: 12_scan_restitch.rst
 .. _13_release.rst: 13_release.rst
+.. _14_power_recovery.rst: 14_power_recovery.rst
+.. _21_release_1_1.rst: 21_release_1_1.rst
