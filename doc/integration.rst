@@ -163,10 +163,10 @@ table. The hand-off file ``kcf_sram_power.csv`` gives each instance.
 Macro               Count  Specification   Liberty      Counted, each
                            (mW each)       (mW each)    (mW)
 ==================  =====  ==============  ===========  ==============
-fakeram7_2048x39    4      4.0             3.33         7.33      
-fakeram7_256x256    1      6.0             3.35         9.35      
-fakeram_256x128     4      4.0             3.34         7.34      
-fakeram_256x64      1      2.5             3.33         5.83      
+fakeram7_2048x39    4      4.0             3.33         7.33
+fakeram7_256x256    1      6.0             3.35         9.35
+fakeram_256x128     4      4.0             3.34         7.34
+fakeram_256x64      1      2.5             3.33         5.83
 ==================  =====  ==============  ===========  ==============
 
 Of the workload's 97.6 mW, 23.7 mW are the logic, 40.5 mW the SRAM

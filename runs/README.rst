@@ -47,8 +47,9 @@ commit 8299e12, run 11 those of commit d129462 and run 12 those of
 commit 941caed, built from a clean checkout. Run 13 is the release run on
 the layout of run 12, at commit 71b977c. Run 3 times only the paths between the two clocks.
 Runs 14 to 20 changed the RTL and the layout scripts for the clock gating
-of release 1.1; runs 18 and 19 give the flow's own slack on extracted
-wires after its routed repair, the others sign-off's. Run 21 is the
+of release 1.1. Runs 18 and 19 give the flow's own slack on extracted
+wires after its routed repair, and the other runs give sign-off's where
+they give one. Run 21 is the
 closing run of release 1.1 from a clean checkout of commit 1210b1e, and
 run 22 the release run on its layout at commit RUN22_COMMIT.
 From run 5 on, slacks
