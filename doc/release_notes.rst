@@ -103,7 +103,7 @@ The following items stay open. None is a sign-off item.
 5 Release 1.1
 =============
 
-Release 1.1 is commit @RELEASE_COMMIT@. It holds the same hard macro as
+Release 1.1 is commit aee9f12. It holds the same hard macro as
 release 1.0, with the same ports, registers, function, cycle timing at the
 ports, clock, outline and limits, and cuts the power by clock gating by
 register bank. The RTL is that of commit 38d181f. Its parts lie where
@@ -136,7 +136,7 @@ The changes are the following.
 The release run started from a fresh clone with an empty build folder. It
 ran ``make signoff``, which rebuilt the layout and ended in ``SIGNOFF OPEN``,
 then ``signoff run signoff/kcf.toml --release``, which ended in
-``@RELEASE_VERDICT@``, and then ``make handoff``. The run record gives each
+``SIGNOFF FAIL``, and then ``make handoff``. The run record gives each
 step with its wall time (``runs/21_release_1_1.rst``). The main figures are
 given below beside those of release 1.0.
 

@@ -123,7 +123,27 @@ given in the run record of runs 14 to 20 (section 3).
 4 Release run
 =============
 
-@RELEASE_SECTION@
+The release run ran ``signoff run signoff/kcf.toml --release`` at commit
+aee9f12 in the same clone, on the layout of run 21, in 47 min 44 s. Its
+commit adds the recorded figures of run 21 and documents, which sign-off
+does not read. The release bars allow no open item, so the mutant bar
+fails there and nothing else does.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1325 s
+   PASS  ir           2 of 2 items passed, 2466 s
+   PASS  drc          3 of 3 items passed, 2812 s
+   FAIL  mutants      1 of 2 items passed, 2852 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kcf (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+``make handoff`` then wrote the GDS, the netlist, the SPEF, the LEF, the
+three Liberty views, both constraint files and the SRAM power table into
+``build/handoff``. The table gives 40.50 mW of specification figures and
+33.38 mW of Liberty power for the ten SRAMs, 73.88 mW in all.
 
 5 Not checked
 =============

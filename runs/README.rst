@@ -51,7 +51,7 @@ of release 1.1. Runs 18 and 19 give the flow's own slack on extracted
 wires after its routed repair, and the other runs give sign-off's where
 they give one. Run 21 is the
 closing run of release 1.1 from a clean checkout of commit 1210b1e, and
-run 22 the release run on its layout at commit RUN22_COMMIT.
+run 22 the release run on its layout at commit aee9f12.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
