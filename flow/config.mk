@@ -41,7 +41,6 @@ export KCF_CORE_MARGIN     = 1.08
 export KCF_CORE_ROWS       = 671
 export PRE_FLOORPLAN_TCL   = $(KCF_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(KCF_ROOT)/flow/scan_swap.tcl
-export IO_CONSTRAINTS      = $(KCF_ROOT)/flow/pins.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -exclude bottom:*
@@ -61,6 +60,7 @@ export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KCF_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(KCF_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(KCF_ROOT)/flow/check_flow.tcl
 export DETAIL_PLACEMENT_ARGS         = -max_displacement {500 100}
 

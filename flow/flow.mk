@@ -60,7 +60,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 # changes, and a changed sum clears the stage before it is run again.
 STAMP_DIR = $(FLOW_DIR)/stamps
 
-INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
+INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/kcf_pins.csv flow/taps.tcl \
                 flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_flow.tcl \
                 constraints/kcf_func.sdc
 INPUTS_cts    = flow/cts_pre.tcl flow/gate_clone.tcl flow/cts_post.tcl flow/scan_restitch.tcl
@@ -132,6 +132,23 @@ $(FLOW_DIR)/kcf_placed.def: $(FLOW_RESULTS)/3_place.odb
 check-floorplan: $(FLOW_DIR)/kcf_placed.def
 	FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(FLOW_DIR)/kcf_placed.def KCF_CONFIG=flow/config.mk \
 	    KCF_FLOORPLAN_RECORD=$(FLOW_REPORTS)/kcf_floorplan.txt $(LAYOUT_RUN) scripts/check_targets.tcl
+	$(PYTHON) scripts/check_pins.py $(PIN_CONTRACT) $(FLOW_DIR)/kcf_placed.def
+
+# ----------------------------------------------------------------------------
+# Pin contract
+# ----------------------------------------------------------------------------
+
+# The pins of release 1.0 are the block's contract. The file is written from
+# that release's abstract and committed, and the flow places every pin from it.
+PIN_CONTRACT        = flow/kcf_pins.csv
+PIN_CONTRACT_COMMIT = 71b977c
+
+.PHONY: pin-contract
+pin-contract:
+	set -o pipefail; git show $(PIN_CONTRACT_COMMIT):views/kcf.lef | \
+	    $(PYTHON) scripts/pin_contract.py - --source "views/kcf.lef of release 1.0 (commit $(PIN_CONTRACT_COMMIT))" \
+	    > $(PIN_CONTRACT).new
+	mv $(PIN_CONTRACT).new $(PIN_CONTRACT)
 
 layout-picture: $(FLOW_DIR)/kcf_placed.def
 	FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(FLOW_DIR)/kcf_placed.def KCF_OUT=$(FLOW_DIR) $(VIEW_RUN) scripts/layout_picture.tcl

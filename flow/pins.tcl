@@ -1,35 +1,49 @@
 # ============================================================================
-# pins.tcl : port regions by edge
+# pins.tcl : pin positions from the block's pin contract
 # ============================================================================
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+# Every signal pin keeps the layer and rectangle of release 1.0, so the
+# block stays a drop-in replacement. The supply pins come from the grid.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set contract [file join [file dirname [info script]] kcf_pins.csv]
 
-# ----------------------------------------------------------------------------
-# West: patch input
-# ----------------------------------------------------------------------------
+set placed [dict create]
+set handle [open $contract]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin,*" $line]} {
+        continue
+    }
+    lassign [split $line ,] name direction edge layer x0 y0 x1 y1
+    if {$edge eq "grid"} {
+        continue
+    }
 
-set_io_pin_constraint -region left:* -pin_names {
-    s_axis_tvalid s_axis_tready s_axis_tdata* s_axis_tlast s_axis_tuser*
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pins: contract pin $name is not a port of the design"
+    }
+    if {[$bterm getIoType] ne $direction} {
+        error "pins: $name is [$bterm getIoType] in the design and $direction in the contract"
+    }
+
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict set placed $name $edge
 }
+close $handle
 
 # ----------------------------------------------------------------------------
-# East: response output
+# Ports outside the contract
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -region right:* -pin_names {
-    m_axis_tvalid m_axis_tready m_axis_tdata* m_axis_tlast m_axis_tuser
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $placed [$bterm getName]]} {
+        error "pins: port [$bterm getName] has no position in the contract"
+    }
 }
-
-# ----------------------------------------------------------------------------
-# North: clocks, resets, register interface, interrupt and scan
-# ----------------------------------------------------------------------------
-
-set north_x0 [expr {$die_width / 3.0}]
-set north_x1 [expr {2.0 * $die_width / 3.0}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $north_x0 $north_x1] -pin_names {
-    clk rst_n s_axil_* irq scan_en scan_in* scan_out*
-}
+puts "pins: [dict size $placed] signal pins placed from the contract"

@@ -34,11 +34,11 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(CHECK_DEF) KCF_SDC=$(CHECK_SDC) \
              KCF_CLOCKS=$(CHECK_CLOCKS)
 
 .PHONY: own-checks check-outline check-slvt check-scan-shift check-netlist-x \
-        check-stall check-skew hold-classes
+        check-stall check-skew check-pins hold-classes
 
 # Run with -k to see every miss in one pass. The corners run one at a time to
 # keep within the thread budget of the machine.
-own-checks: check-outline check-slvt check-scan-shift check-netlist-x check-stall check-skew
+own-checks: check-outline check-pins check-slvt check-scan-shift check-netlist-x check-stall check-skew
 
 .NOTPARALLEL: own-checks check-stall check-skew
 
@@ -52,6 +52,10 @@ check-outline:
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_NETLIST)
+
+# The abstract built from the routed layout keeps every pin of the contract.
+check-pins: $(VIEWS_DIR)/kcf.lef
+	$(PYTHON) scripts/check_pins.py flow/kcf_pins.csv $(VIEWS_DIR)/kcf.lef
 
 # ----------------------------------------------------------------------------
 # Netlist simulation
@@ -146,3 +150,25 @@ gating-report:
 	mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/gating_report.py $(CHECK_NETLIST) $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
 	    $(SIGNOFF_RUN_DIR)/power/instances.tsv --title "kcf gating" | tee $(CHECK_DIR)/gating.txt
+
+# ----------------------------------------------------------------------------
+# Port paths by edge, SS
+# ----------------------------------------------------------------------------
+
+.PHONY: port-paths
+port-paths:
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) KCF_CORNER=SS KCF_PARASITICS=$(CHECK_SPEF_SS) KCF_PIN_CONTRACT=flow/kcf_pins.csv \
+	    $(LAYOUT_CHECK) scripts/port_paths.tcl > $(CHECK_DIR)/port_paths.log 2>&1; \
+	status=$$?; \
+	grep -E "^kcf ports|^Error" $(CHECK_DIR)/port_paths.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Routing track usage near the west edge
+# ----------------------------------------------------------------------------
+
+.PHONY: edge-usage
+edge-usage:
+	$(PYTHON) scripts/edge_usage.py $(CHECK_DEF) $(CHECK_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --congestion $(FLOW_REPORTS)/congestion.rpt
