@@ -335,6 +335,25 @@ def pin_tables(placed, units):
     return counts, detail
 
 
+def read_contract(path, units):
+    # The pin contract, in the form that compare_pins returns
+    placed = {}
+    for line in require(path).read_text().splitlines():
+        if not line or line.startswith("#") or line.startswith("pin,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 8:
+            raise SystemExit(f"read views: {path}: unread line {line}")
+        name, _, edge, layer = fields[:4]
+        box = tuple(round(float(value) * units) for value in fields[4:])
+        edge = "area" if edge == "grid" else edge
+        _, layers, shapes = placed.setdefault(name, (edge, [], []))
+        if layer not in layers:
+            layers.append(layer)
+        shapes.append((layer, box))
+    return placed
+
+
 def obstruction_rows(obstructions, units):
     rows = []
     for layer, boxes in sorted(obstructions.items(), key=lambda item: (layer_number(item[0]) or 0, item[0])):
@@ -687,6 +706,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/kcf_func.sdc")
     parser.add_argument("--limits", default="signoff/kcf.limits.toml")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--contract", default="flow/kcf_pins.csv")
     arguments = parser.parse_args()
 
     handoff = Path(arguments.handoff)
@@ -713,8 +733,11 @@ def main():
         print(f"views: every view in {handoff} is newer than the DEF")
 
     # Pins and obstructions
+    # The pin tables are printed from the contract, which the own checks hold
+    # the abstract and the layout to.
     placed = compare_pins(layout, abstract, limits)
-    summary, detail = pin_tables(placed, layout["units"])
+    summary, detail = pin_tables(read_contract(arguments.contract, layout["units"]), layout["units"])
+    print(f"\nPin tables from the contract {arguments.contract}.")
     print("\nPins by edge and layer:\n")
     print(rst_table(["Edge", "Layer", "Pins"], summary))
     print("\nPorts by edge, with the span of their pin centres along the edge:\n")
