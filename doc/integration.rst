@@ -44,12 +44,12 @@ stands in for the arrival at the port registers in section 8.2.
 ===========  ======  =============  ===========  =========
 Clock        Corner  Earliest (ps)  Latest (ps)  Mean (ps)
 ===========  ======  =============  ===========  =========
-clk          SS      251.6          307.7        279.7
-s_axil_aclk  SS      281.9          293.2        287.5
-clk          TT      189.9          229.2        209.5
-s_axil_aclk  TT      209.1          218.0        213.5
-clk          FF      150.3          184.7        167.5
-s_axil_aclk  FF      166.2          174.8        170.5
+clk          SS      266.0          322.2        294.1
+s_axil_aclk  SS      294.3          306.5        300.4
+clk          TT      199.1          236.7        217.9
+s_axil_aclk  TT      216.8          225.8        221.3
+clk          FF      159.3          193.1        176.2
+s_axil_aclk  FF      170.7          178.7        174.7
 ===========  ======  =============  ===========  =========
 
 2 Resets
@@ -143,8 +143,8 @@ points are assumed and the SRAM views are typical only.
 =========================================  ========  ========  ===============
 SoC connection                             VDD drop  VSS drop  Run
 =========================================  ========  ========  ===============
-Pad straps 40 um apart, five feeds a pin   1.39%     1.22%     sign-off ir
-feeds at both ends of each pin only        2.37%     2.74%     ``make ir-ends``
+Pad straps 40 um apart, five feeds a pin   1.38%     1.22%     sign-off ir
+feeds at both ends of each pin only        2.51%     2.76%     ``make ir-ends``
 limit                                      2%        2%
 =========================================  ========  ========  ===============
 
@@ -156,7 +156,7 @@ must be revised before integration.
 The drop is computed at the power of the sign-off workload at TT. That power
 adds the specification's figure of each SRAM to the SRAM's own Liberty power,
 so each SRAM is counted twice, and the drop is pessimistic by the Liberty
-share. The split of the release 1.1 sign-off run is given in the following
+share. The split of the release 1.2 closing run (run 23) is given in the following
 table. The hand-off file ``kcf_sram_power.csv`` gives each instance.
 
 ==================  =====  ==============  ===========  ==============
@@ -169,7 +169,7 @@ fakeram_256x128     4      4.0             3.34         7.34
 fakeram_256x64      1      2.5             3.33         5.83
 ==================  =====  ==============  ===========  ==============
 
-Of the workload's 97.6 mW, 23.7 mW are the logic, 40.5 mW the SRAM
+Of the workload's 97.8 mW, 23.9 mW are the logic, 40.5 mW the SRAM
 figures and 33.4 mW the SRAMs' Liberty power.
 
 6 Pins
@@ -178,11 +178,18 @@ figures and 33.4 mW the SRAMs' Liberty power.
 The signal pins lie on the north, west and east edges, on M5 along the north
 edge and on M4 along the west and east edges. The supply pins are the M9
 straps of section 5, which lie over the die rather than on an edge (edge
-``area`` in the tables). The
-tables of this section were printed by ``make read-views`` from the abstract
-and the routed DEF of the layout in ``build/flow/final`` (DEF SHA-256
-beginning 9b94d59f1348, 246,411 components). The abstract matches that DEF in
-the layer and position of each pin shape.
+``area`` in the tables).
+
+The pins of release 1.2 are those of release 1.0. Every signal pin keeps
+the layer and rectangle of the release 1.0 abstract, which the pin contract
+``flow/kcf_pins.csv`` holds, and the flow places each pin from it. The pins
+of release 1.1 are not those of release 1.0: 358 of its 371 pins lie
+elsewhere, by up to 53.3 um, so an SoC routed to release 1.0 can take
+release 1.2 in its place but not release 1.1. ``make own-checks`` holds the
+built abstract to the contract pin by pin. The tables of this section were
+printed by ``make read-views`` from the contract, with the views and the
+routed DEF of run 23 (DEF SHA-256 beginning 8c5a99db74ed, 245,167
+components).
 
 The pins are counted by edge and layer in the following table.
 
@@ -203,42 +210,42 @@ centres from the south-west corner of the die.
 Edge   Layer  Port                 Pins  Axis  From (um)  To (um)
 =====  =====  ===================  ====  ====  =========  =======
 north  M5     scan_out[16:0]       17    x     122.316    244.428
-north  M5     scan_in[16:0]        17    x     122.412    244.332
-north  M5     scan_en              1     x     140.652    140.652
-north  M5     rst_n                1     x     167.148    167.148
-north  M5     s_axil_rresp[1:0]    2     x     178.860    188.460
-north  M5     clk                  1     x     186.924    186.924
-north  M5     s_axil_bresp[1:0]    2     x     187.980    189.420
-north  M5     s_axil_rdata[31:0]   32    x     217.932    225.612
-north  M5     s_axil_rready        1     x     221.484    221.484
-north  M5     s_axil_aclk          1     x     221.580    221.580
-north  M5     s_axil_arvalid       1     x     221.868    221.868
-north  M5     s_axil_rvalid        1     x     222.060    222.060
-north  M5     s_axil_wdata[31:0]   32    x     222.156    243.180
-north  M5     s_axil_arready       1     x     222.732    222.732
-north  M5     s_axil_aresetn       1     x     226.476    226.476
-north  M5     s_axil_araddr[11:0]  12    x     227.148    244.140
-north  M5     s_axil_wready        1     x     228.492    228.492
-north  M5     s_axil_bvalid        1     x     228.588    228.588
-north  M5     s_axil_bready        1     x     228.684    228.684
-north  M5     s_axil_wvalid        1     x     228.780    228.780
-north  M5     irq                  1     x     228.876    228.876
-north  M5     s_axil_awready       1     x     229.068    229.068
-north  M5     s_axil_awvalid       1     x     229.356    229.356
-north  M5     s_axil_awaddr[11:0]  12    x     231.084    243.660
-north  M5     s_axil_wstrb[3:0]    4     x     231.756    232.140
-north  M5     s_axil_awprot[2:0]   3     x     243.276    243.468
-north  M5     s_axil_arprot[2:0]   3     x     243.756    243.948
-west   M4     s_axis_tdata[143:0]  144   y     94.668     134.508
-west   M4     s_axis_tready        1     y     100.812    100.812
-west   M4     s_axis_tvalid        1     y     101.100    101.100
-west   M4     s_axis_tuser[1:0]    2     y     102.348    102.444
-west   M4     s_axis_tlast         1     y     103.404    103.404
-east   M4     m_axis_tdata[63:0]   64    y     162.828    177.228
-east   M4     m_axis_tlast         1     y     167.244    167.244
-east   M4     m_axis_tuser         1     y     167.628    167.628
-east   M4     m_axis_tready        1     y     167.724    167.724
-east   M4     m_axis_tvalid        1     y     169.452    169.452
+north  M5     scan_in[16:0]        17    x     122.412    244.236
+north  M5     scan_en              1     x     142.284    142.284
+north  M5     clk                  1     x     142.860    142.860
+north  M5     s_axil_bresp[1:0]    2     x     179.244    188.460
+north  M5     s_axil_rresp[1:0]    2     x     180.012    180.396
+north  M5     rst_n                1     x     210.828    210.828
+north  M5     s_axil_rdata[31:0]   32    x     216.204    222.636
+north  M5     s_axil_aclk          1     x     220.428    220.428
+north  M5     s_axil_rready        1     x     220.812    220.812
+north  M5     s_axil_rvalid        1     x     220.908    220.908
+north  M5     s_axil_wdata[31:0]   32    x     221.004    242.892
+north  M5     s_axil_arvalid       1     x     221.676    221.676
+north  M5     s_axil_aresetn       1     x     221.772    221.772
+north  M5     s_axil_arready       1     x     221.868    221.868
+north  M5     s_axil_bvalid        1     x     222.732    222.732
+north  M5     s_axil_bready        1     x     222.828    222.828
+north  M5     s_axil_wready        1     x     223.020    223.020
+north  M5     s_axil_awready       1     x     223.116    223.116
+north  M5     s_axil_wvalid        1     x     223.308    223.308
+north  M5     s_axil_araddr[11:0]  12    x     223.404    243.948
+north  M5     s_axil_awvalid       1     x     223.500    223.500
+north  M5     irq                  1     x     223.788    223.788
+north  M5     s_axil_awaddr[11:0]  12    x     224.556    243.372
+north  M5     s_axil_wstrb[3:0]    4     x     225.036    225.804
+north  M5     s_axil_awprot[2:0]   3     x     242.988    243.180
+north  M5     s_axil_arprot[2:0]   3     x     243.468    243.756
+west   M4     s_axis_tdata[143:0]  144   y     64.332     115.884
+west   M4     s_axis_tuser[1:0]    2     y     95.628     96.396
+west   M4     s_axis_tready        1     y     96.588     96.588
+west   M4     s_axis_tvalid        1     y     96.684     96.684
+west   M4     s_axis_tlast         1     y     97.452     97.452
+east   M4     m_axis_tdata[63:0]   64    y     163.788    177.420
+east   M4     m_axis_tlast         1     y     166.092    166.092
+east   M4     m_axis_tuser         1     y     167.724    167.724
+east   M4     m_axis_tvalid        1     y     168.396    168.396
+east   M4     m_axis_tready        1     y     170.700    170.700
 area   M9     VSS                  34    x     3.080      359.480
 area   M9     VDD                  34    x     6.280      362.680
 =====  =====  ===================  ====  ====  =========  =======
@@ -277,10 +284,10 @@ the final netlist of the layout in section 6.
 ========  ===============  ==================
 Chains    Clock            Flops
 ========  ===============  ==================
-0 to 14   ``clk``          1,064 in each
+0 to 14   ``clk``          1,065 in each
 15        ``clk``          1,058
 16        ``s_axil_aclk``  202
-all                        17,220
+all                        17,235
 ========  ===============  ==================
 
 For a shift, ``scan_en`` is held high throughout and both clocks run in
@@ -363,30 +370,30 @@ given below.
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          40.0      293.6      25                337          146.4        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          195.0     265.7      8                 0            62.6         s_axis_tvalid
-m_axis_tready                       SS      setup  clk          9.6       293.6      25                421          92.7         m_axis_tready
-m_axis_tready                       SS      hold   clk          200.6     265.7      8                 0            57.1         m_axis_tready
-s_axil_* inputs                     SS      setup  s_axil_aclk  395.9     301.9      25                758          203.1        s_axil_araddr[9]
-s_axil_* inputs                     SS      hold   s_axil_aclk  229.9     273.2      8                 0            35.3         s_axil_aresetn
-rst_n                               SS      setup  s_axil_aclk  46.8      293.6      45                421          35.6         rst_n
-rst_n                               SS      hold   s_axil_aclk  175.5     265.7      28                0            62.2         rst_n
-s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          13.6      220.0      25                337          246.4        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          151.1     199.0      8                 0            39.9         s_axis_tvalid
-m_axis_tready                       TT      setup  clk          0.0       220.0      25                421          176.0        m_axis_tready
-m_axis_tready                       TT      hold   clk          151.1     199.0      8                 0            40.0         m_axis_tready
-s_axil_* inputs                     TT      setup  s_axil_aclk  270.2     224.2      25                758          406.6        s_axil_araddr[9]
-s_axil_* inputs                     TT      hold   s_axil_aclk  171.1     202.8      8                 0            23.7         s_axil_aresetn
-rst_n                               TT      setup  s_axil_aclk  30.7      220.0      45                421          125.3        rst_n
-rst_n                               TT      hold   s_axil_aclk  129.1     199.0      28                0            42.0         rst_n
-s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          1.1       175.9      25                337          303.0        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          129.4     159.1      8                 0            21.8         s_axis_tvalid
-m_axis_tready                       FF      setup  clk          -2.6      175.9      25                421          222.7        m_axis_tready
-m_axis_tready                       FF      hold   clk          125.2     159.1      8                 0            25.9         m_axis_tready
-s_axil_* inputs                     FF      setup  s_axil_aclk  198.0     179.0      25                758          524.0        s_axil_araddr[9]
-s_axil_* inputs                     FF      hold   s_axil_aclk  139.9     162.0      8                 0            14.0         s_axil_bready
-rst_n                               FF      setup  s_axil_aclk  27.1      175.9      45                421          173.0        rst_n
-rst_n                               FF      hold   s_axil_aclk  101.8     159.1      28                0            29.4         rst_n
+s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          20.5      308.8      25                337          150.6        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          206.8     279.4      8                 0            64.6         s_axis_tvalid
+m_axis_tready                       SS      setup  clk          -15.0     308.8      25                421          102.2        m_axis_tready
+m_axis_tready                       SS      hold   clk          225.0     279.4      8                 0            46.4         m_axis_tready
+s_axil_* inputs                     SS      setup  s_axil_aclk  394.1     315.4      25                758          191.5        s_axil_araddr[9]
+s_axil_* inputs                     SS      hold   s_axil_aclk  241.3     285.4      8                 0            36.1         s_axil_wdata[13]
+rst_n                               SS      setup  s_axil_aclk  29.9      308.8      45                421          37.3         rst_n
+rst_n                               SS      hold   s_axil_aclk  196.8     279.4      28                0            54.6         rst_n
+s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          3.8       228.8      25                337          247.5        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          159.5     207.0      8                 0            39.5         s_axis_tlast
+m_axis_tready                       TT      setup  clk          -12.7     228.8      25                421          179.9        m_axis_tready
+m_axis_tready                       TT      hold   clk          165.7     207.0      8                 0            33.3         m_axis_tready
+s_axil_* inputs                     TT      setup  s_axil_aclk  268.3     232.3      25                758          400.4        s_axil_araddr[9]
+s_axil_* inputs                     TT      hold   s_axil_aclk  180.1     210.2      8                 0            22.1         s_axil_wdata[13]
+rst_n                               TT      setup  s_axil_aclk  18.6      228.8      45                421          128.7        rst_n
+rst_n                               TT      hold   s_axil_aclk  146.1     207.0      28                0            32.9         rst_n
+s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          -5.4      185.0      25                337          300.5        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          136.2     167.4      8                 0            23.1         s_axis_tlast
+m_axis_tready                       FF      setup  clk          -10.4     185.0      25                421          221.4        m_axis_tready
+m_axis_tready                       FF      hold   clk          135.1     167.4      8                 0            24.3         m_axis_tready
+s_axil_* inputs                     FF      setup  s_axil_aclk  197.4     183.4      25                758          520.2        s_axil_araddr[9]
+s_axil_* inputs                     FF      hold   s_axil_aclk  146.4     166.0      8                 0            11.6         s_axil_wdata[13]
+rst_n                               FF      setup  s_axil_aclk  16.6      185.0      45                421          174.4        rst_n
+rst_n                               FF      hold   s_axil_aclk  112.6     167.4      28                0            26.8         rst_n
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
 The worst arc of each output group, and of the path from
@@ -395,30 +402,30 @@ The worst arc of each output group, and of the path from
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          522.6     265.7      25                421          139.1        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          423.7     293.6      8                 0            122.1        m_axis_tlast
-s_axis_tready                       SS      setup  clk          415.2     265.7      25                421          246.5        s_axis_tready
-s_axis_tready                       SS      hold   clk          392.5     293.6      8                 0            90.9         s_axis_tready
-s_axil_* outputs, irq               SS      setup  s_axil_aclk  467.2     273.2      25                758          707.0        s_axil_awready
-s_axil_* outputs, irq               SS      hold   s_axil_aclk  395.5     301.9      8                 0            85.6         s_axil_rdata[26]
-s_axil_aresetn to outputs           SS      setup  s_axil_aclk  77.1                 25                1516         65.9         s_axil_rvalid
-s_axil_aresetn to outputs           SS      hold   s_axil_aclk  72.6                 8                 0            64.6         s_axil_bvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          377.9     199.0      25                421          217.1        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          314.8     220.0      8                 0            86.8         m_axis_tlast
-s_axis_tready                       TT      setup  clk          304.7     199.0      25                421          290.3        s_axis_tready
-s_axis_tready                       TT      hold   clk          290.1     220.0      8                 0            62.1         s_axis_tready
-s_axil_* outputs, irq               TT      setup  s_axil_aclk  338.1     202.8      25                758          765.7        s_axil_awready
-s_axil_* outputs, irq               TT      hold   s_axil_aclk  290.5     224.2      8                 0            58.3         s_axil_rdata[26]
-s_axil_aresetn to outputs           TT      setup  s_axil_aclk  55.0                 25                1516         88.0         s_axil_rvalid
-s_axil_aresetn to outputs           TT      hold   s_axil_aclk  51.8                 8                 0            43.8         s_axil_bvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          295.0     159.1      25                421          260.1        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          252.1     175.9      8                 0            68.2         m_axis_tlast
-s_axis_tready                       FF      setup  clk          241.9     159.1      25                421          313.2        s_axis_tready
-s_axis_tready                       FF      hold   clk          231.0     175.9      8                 0            47.1         s_axis_tready
-s_axil_* outputs, irq               FF      setup  s_axil_aclk  263.1     162.0      25                758          799.9        s_axil_awready
-s_axil_* outputs, irq               FF      hold   s_axil_aclk  227.5     179.0      8                 0            40.5         irq
-s_axil_aresetn to outputs           FF      setup  s_axil_aclk  42.6                 25                1516         100.4        s_axil_rvalid
-s_axil_aresetn to outputs           FF      hold   s_axil_aclk  40.0                 8                 0            32.0         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          560.7     279.4      25                421          114.7        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          459.8     308.8      8                 0            143.0        m_axis_tlast
+s_axis_tready                       SS      setup  clk          441.9     279.4      25                421          233.5        s_axis_tready
+s_axis_tready                       SS      hold   clk          419.9     308.8      8                 0            103.0        s_axis_tready
+s_axil_* outputs, irq               SS      setup  s_axil_aclk  471.3     285.4      25                758          715.1        s_axil_awready
+s_axil_* outputs, irq               SS      hold   s_axil_aclk  415.3     315.4      8                 0            91.9         s_axil_rdata[31]
+s_axil_aresetn to outputs           SS      setup  s_axil_aclk  76.0                 25                1516         67.0         s_axil_rvalid
+s_axil_aresetn to outputs           SS      hold   s_axil_aclk  72.0                 8                 0            64.0         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          403.9     207.0      25                421          199.1        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          340.6     228.8      8                 0            103.8        m_axis_tlast
+s_axis_tready                       TT      setup  clk          322.0     207.0      25                421          281.0        s_axis_tready
+s_axis_tready                       TT      hold   clk          307.2     228.8      8                 0            70.4         s_axis_tready
+s_axil_* outputs, irq               TT      setup  s_axil_aclk  340.9     210.2      25                758          770.3        s_axil_awready
+s_axil_* outputs, irq               TT      hold   s_axil_aclk  303.6     232.3      8                 0            63.2         s_axil_rdata[18]
+s_axil_aresetn to outputs           TT      setup  s_axil_aclk  54.3                 25                1516         88.7         s_axil_rvalid
+s_axil_aresetn to outputs           TT      hold   s_axil_aclk  51.3                 8                 0            43.3         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          315.3     167.4      25                421          248.0        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          271.9     185.0      8                 0            78.9         m_axis_tlast
+s_axis_tready                       FF      setup  clk          253.7     167.4      25                421          309.7        s_axis_tready
+s_axis_tready                       FF      hold   clk          242.9     185.0      8                 0            50.0         s_axis_tready
+s_axil_* outputs, irq               FF      setup  s_axil_aclk  264.8     166.0      25                758          802.1        s_axil_awready
+s_axil_* outputs, irq               FF      hold   s_axil_aclk  238.0     183.4      8                 0            46.6         s_axil_rdata[18]
+s_axil_aresetn to outputs           FF      setup  s_axil_aclk  42.1                 25                1516         100.9        s_axil_rvalid
+s_axil_aresetn to outputs           FF      hold   s_axil_aclk  39.7                 8                 0            31.7         s_axil_bvalid
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
 All margins are positive. The smallest are the hold of the AXI4-Lite
