@@ -20,7 +20,7 @@ all: ci
 CI_FUNCTION = test-model test-memory test-memory-mutants test-peak test-peak-mutants test-csr test-csr-mutants \
               check-vectors formal \
               bench-mutants
-CI_LAYOUT   = place equiv early
+CI_LAYOUT   = place equiv early survivor-proofs
 
 # The two groups share no files, so they run side by side.
 ci:
