@@ -253,3 +253,51 @@ otherwise. No requirement and no limit was eased.
      - ``make ir-ends`` was run again on the release 1.1 layout, and the
        integration notes give its figure.
      - Run 21 (2.37% on VDD and 2.74% on VSS), integration notes section 5.
+
+4 Findings on release 1.1
+=========================
+
+Release 1.1 (commit aee9f12) was reviewed in the same way after its release
+run. The findings are listed below with the change that they led to in
+release 1.2 and the run that shows it. Neither changed the RTL, a
+requirement or a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Between the abstracts of release 1.0 and 1.1, 358 of the 371 pins
+       moved, by up to 53.3 um (``s_axis_tdata[131]``). The pin script gave
+       each group of ports an edge region only, so the IO placer set the
+       positions from each run's placement. An SoC routed to release 1.0
+       could not take release 1.1 in its place.
+     - high
+     - The pins of release 1.0 are the block's contract
+       (``flow/kcf_pins.csv``, written by ``make pin-contract`` from the
+       abstract of commit 71b977c), and the flow places every signal pin
+       from it by port name.
+     - ``make own-checks`` and ``make place`` compare the built abstract
+       and the placed DEF with the contract pin by pin. Run 23: the
+       abstract equals release 1.0's, setup +11.7 ps and hold +10.2 ps.
+   * - 23
+     - The mutant bar's pending row rested on survivors that change no
+       output, but ``make mutant-equiv`` left 3 (``feature_stripe_hold``),
+       26 (``spectral_cross_hold``) and 97 (``turn_read_im_load``)
+       undecided after 300 s each, and its check mutant was undecided too,
+       so for three survivors the claim rested on reasoning alone and the
+       stand-in check had never been seen to fail.
+     - medium
+     - Each of the three is proved at the unit that reads the mutated
+       register, by k-induction on a miter of the unit as written and the
+       patched unit with shared free inputs, with the relation of the valid
+       to its data asserted as a lemma (``make survivor-proofs``, testbench
+       description section 8.1). The mutant bar itself stays open.
+     - CI (``survivor-proofs``): 3 proofs, and 3 counterexamples on patches
+       of the same units that change an output. For 97 the sequencer's
+       lane 1 output is proved equal from the first reset on.
