@@ -166,3 +166,72 @@ catches 25 of 30 mutants against the bar of 26, and the five new
 survivors change no output (testbench description, section 8.1). The
 other open items of release 1.0 stand, with the drop fed at the ends of
 the M9 pins now 2.37% on VDD and 2.74% on VSS.
+
+8 Release 1.2
+=============
+
+Release 1.2 is commit 0fefed3. It holds the hard macro of release 1.1,
+with the same RTL (commit 38d181f), function, cycle timing at the ports,
+clock, outline and limits, on the pins of release 1.0. An SoC that was
+routed to release 1.0 can take release 1.2 in its place, which it cannot do
+with release 1.1. Its parts lie where section 1 gives them, and ``make
+handoff`` builds the same hand-off files.
+
+The changes are the following.
+
+- The pins of release 1.0 are the block's contract. ``flow/kcf_pins.csv``
+  holds each port's layer and rectangle, written by ``make pin-contract``
+  from the abstract of commit 71b977c, and the flow places every signal pin
+  from it. The committed abstract equals that of release 1.0.
+- A new own check compares the built abstract and the placed DEF with the
+  contract pin by pin, in ``make own-checks`` and in CI.
+- Survivors 3, 26 and 97 of the mutant draw are proved to change no output
+  by unit proofs (``make survivor-proofs``, in CI), each of which also
+  reports a counterexample on a patch of the same unit that the testbench
+  catches.
+- New reports give the worst port path of each edge (``make port-paths``)
+  and the routing track usage near the west edge (``make edge-usage``).
+- ``make read-views`` prints the pin tables of the integration notes from
+  the contract.
+
+9 Release 1.2 run
+=================
+
+The closing run started from a fresh clone with an empty build folder and
+ran ``make signoff``, which rebuilt the layout and ended in ``SIGNOFF
+OPEN``. The release run then ran ``signoff run signoff/kcf.toml --release``
+on the same layout, which ended in ``SIGNOFF FAIL`` on the mutant bar alone,
+and ``make handoff`` followed. The run record gives each step
+(``runs/23_release_1_2.rst``). The main figures are given below beside
+those of release 1.1.
+
+====================================  ===================  ==========================  ==========================
+Figure                                Limit                Release 1.1                 Release 1.2
+====================================  ===================  ==========================  ==========================
+logic power on the workload, TT       40.9 mW (goal)       23.7 mW                     23.9 mW
+idle logic power                      5.1 mW               2.73 mW                     2.69 mW
+power on the workload, TT             recorded             97.6 mW                     97.8 mW (estimate)
+signal pins at release 1.0's place    all 369              11                          369
+frame, detect and update              44,000 cycles        36,218 cycles               36,218 cycles
+last detection beat to peak record    14,000 cycles        12,356 cycles               12,356 cycles
+setup slack, SS, both modes           >= 0                 +10.1 ps                    +11.7 ps
+hold slack, FF, both modes            >= 0                 +9.8 ps                     +10.2 ps
+skew of clk, SS and FF                80 ps                45.7, 31.6 ps               46.2, 30.3 ps
+static IR drop, VDD and VSS           2%                   1.39%, 1.22%                1.38%, 1.22% (estimate)
+SLVT share                            32%                  13.9%                       12.1%
+placed cells, cell area               recorded             89,029, 13,859 um2          88,347, 13,820 um2
+mutants caught                        26 of 30, 14 of 20   25 of 30, 18 of 20          25 of 30, 18 of 20
+survivors proved to change no output  5 of 5               2 of 5                      5 of 5
+coverage, lines and branches          90%                  99.8%, 99.0%                99.8%, 99.0%
+====================================  ===================  ==========================  ==========================
+
+10 Open items of release 1.2
+============================
+
+The mutant bar is missed, so release 1.2 is not signed off. The bench
+catches 25 of 30 mutants against the bar of 26. All five new survivors are
+proved to change no output (survivor 97 from the first reset on), but the
+sign-off command's own proof does not set them aside at this size
+(testbench description, section 8.1). The other open items of release 1.1
+stand, with the drop fed at the ends of the M9 pins now 2.51% on VDD and
+2.76% on VSS.

@@ -211,3 +211,68 @@ between the clocks      361          350
 other                   43           28
 all                     6,135        6,320
 ======================  ===========  ===========
+
+6 Mutant survivors
+==================
+
+``make survivor-proofs`` decides survivors 3, 26 and 97, which ``make
+mutant-equiv`` had left undecided, at the unit that reads each mutated
+register (``tb/formal/README.rst``, section 3). Each job proves the
+survivor by k-induction and reports a counterexample on a patch of the same
+unit that changes an output. Its last run gave the following lines.
+
+.. code-block:: text
+
+   survivor-proofs: feature_stripe_hold  mutant  PASS        7 s  -                          expected
+   survivor-proofs: feature_stripe_hold  differs FAIL        4 s  stripe_equal_when_valid    expected
+   survivor-proofs: spectral_cross_hold  mutant  PASS       22 s  -                          expected
+   survivor-proofs: spectral_cross_hold  differs FAIL        8 s  cross_equal_when_valid     expected
+   survivor-proofs: turn_read_im_load    mutant  PASS      199 s  -                          expected
+   survivor-proofs: turn_read_im_load    differs FAIL       89 s  read_im_1_selected         expected
+   survivor-proofs: 6 of 6 jobs as expected in 214 s
+
+The sign-off bench, run on a clone with each differs patch applied, failed
+12, 11 and 11 of its 12 runs, so each differs patch changes an output of
+``kcf``. The pending row of the mutant bar cites these proofs and the
+command's own note, and the row of ``make mutant-equiv`` was removed.
+
+7 Release run
+=============
+
+Run 24 ran ``signoff run signoff/kcf.toml --release`` at commit 0fefed3 in
+the clone of run 23, on its layout, in 46 min 49 s. The commit adds the
+recorded figures of run 23, the survivor proofs, the pending rows and
+documents, and changes nothing that the layout reads. The release bars
+allow no open item, so the mutant bar fails there and nothing else does.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1311 s
+   PASS  power        4 of 4 items passed, 1961 s
+   PASS  ir           2 of 2 items passed, 2286 s
+   PASS  gatesim      24 of 24 items passed, 2335 s
+   PASS  drc          3 of 3 items passed, 2780 s
+   FAIL  mutants      1 of 2 items passed, 2796 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kcf (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+``make handoff`` then wrote the GDS, the netlist, the SPEF, the LEF, the
+three Liberty views, both constraint files and the SRAM power table into
+``build/handoff``. The four views equal those in ``views/``, and the built
+abstract passes the pin check. The table gives 40.50 mW of specification
+figures and 33.41 mW of Liberty power for the ten SRAMs, 73.91 mW in all.
+
+8 Not checked
+=============
+
+- ``make mutant-equiv`` was not run again. Its last run, on the RTL of
+  release 1.1, left survivors 3, 26 and 97 and its check mutant undecided.
+- For survivor 97 the sequencer's lane 1 output is proved equal only from
+  the first reset on. Whether the start of zeros that the command's own
+  proof takes meets the proof's lemmas was not settled.
+- ``make busy-power`` was not run on the release 1.2 layout.
+- The port paths and the track usage are those of the router's timer and
+  of the routed DEF, not of the sign-off command.
+- No SoC-level timing or drop analysis was run with the views.

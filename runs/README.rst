@@ -39,6 +39,8 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 20     38d181f   GDS, slack, power   +10.1      0          +9.8      n/k       n/k  n/k           `14_power_recovery.rst`_
 21     38d181f   GDS, sign-off       +10.1      0          +9.8      0         0    13,859        `21_release_1_1.rst`_
 22     38d181f   release sign-off    +10.1      0          +9.8      0         0    13,859        `21_release_1_1.rst`_
+23     38d181f   GDS, sign-off       +11.7      0          +10.2     0         0    13,820        `23_release_1_2.rst`_
+24     38d181f   release sign-off    +11.7      0          +10.2     0         0    13,820        `23_release_1_2.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -51,7 +53,10 @@ of release 1.1. Runs 18 and 19 give the flow's own slack on extracted
 wires after its routed repair, and the other runs give sign-off's where
 they give one. Run 21 is the
 closing run of release 1.1 from a clean checkout of commit 1210b1e, and
-run 22 the release run on its layout at commit aee9f12.
+run 22 the release run on its layout at commit aee9f12. Run 23 is the
+closing run of release 1.2, with the pins of release 1.0, from a clean
+checkout of commit 18d435c, and run 24 the release run on its layout at
+commit 0fefed3.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -71,3 +76,4 @@ counts the router's markers.
 .. _13_release.rst: 13_release.rst
 .. _14_power_recovery.rst: 14_power_recovery.rst
 .. _21_release_1_1.rst: 21_release_1_1.rst
+.. _23_release_1_2.rst: 23_release_1_2.rst
