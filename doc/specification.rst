@@ -538,7 +538,11 @@ north-south, so east-west wires over the wall use M6: the response data
 stall, which crosses as part of its one tree.
 
 The AXI4-Lite, interrupt, clock, reset and scan pins lie on the middle third
-of the north edge.
+of the north edge. Every signal pin has the layer and rectangle that the
+pin contract ``flow/kcf_pins.csv`` gives, which are those of release 1.0,
+so that the block's abstract stays the same from one release to the next.
+The west pins span 64.3 to 115.9 um of the west edge and the east pins
+163.8 to 177.4 um of the east edge.
 
 14 Clock, scan and power
 ========================
