@@ -186,7 +186,9 @@ total                   17,235  70.0%           11.31                 11.34
 The logic total splits into 11.34 mW of flops, 5.40 mW of 1,595 clock
 buffers, 0.80 mW of clock gates and 6.33 mW of other cells (release 1.1:
 11.31, 5.31 with 1,696 buffers, 0.79 and 6.28). The idle run gives 2.69 mW
-(release 1.1: 2.73 mW).
+(release 1.1: 2.73 mW), and the same bench inside the frame (``make
+busy-power``, run on the layout of run 23 after the release run) gives
+24.39 mW (release 1.1: 24.19 mW on the layout of run 20).
 
 5 Layout
 ========
@@ -272,7 +274,6 @@ figures and 33.41 mW of Liberty power for the ten SRAMs, 73.91 mW in all.
 - For survivor 97 the sequencer's lane 1 output is proved equal only from
   the first reset on. Whether the start of zeros that the command's own
   proof takes meets the proof's lemmas was not settled.
-- ``make busy-power`` was not run on the release 1.2 layout.
 - The port paths and the track usage are those of the router's timer and
   of the routed DEF, not of the sign-off command.
 - No SoC-level timing or drop analysis was run with the views.
