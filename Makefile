@@ -9,7 +9,7 @@ CONFIG  := signoff/kcf.toml
 JOBS    ?= 4
 
 .PHONY: all ci vectors check-vectors test-model test-memory bench bench-mutants early \
-        signoff slack power-sources ir-ends clean
+        mutants-patience signoff slack power-sources ir-ends clean
 
 all: ci
 
@@ -85,6 +85,16 @@ BENCH_JOBS ?= 8
 
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench-mutants -j $(BENCH_JOBS)
+
+# The mutant check alone, with every time-out of the command multiplied by
+# PATIENCE, so that its proof of each mutant gets more than its default time
+PATIENCE      ?= 30
+MUTANTS_JOBS  ?= 6
+
+mutants-patience:
+	mkdir -p build/mutants_patience
+	{ echo "patience = $(PATIENCE)"; cat $(CONFIG); } > build/mutants_patience/kcf.toml
+	$(SIGNOFF) run build/mutants_patience/kcf.toml --only mutants --out build/signoff/mutants_patience -j $(MUTANTS_JOBS)
 
 # Constraints and taps of the placed design
 early: place
