@@ -52,6 +52,10 @@ SURVIVOR_JOBS     := $(sort $(wildcard tb/formal/survivors/*.sby))
 SURVIVOR_NAMES    := $(basename $(notdir $(SURVIVOR_JOBS)))
 SURVIVOR_RESULTS  := $(foreach name,$(SURVIVOR_NAMES),$(SURVIVOR_DIR)/$(name).mutant.result $(SURVIVOR_DIR)/$(name).differs.result)
 
+# A job named NAME_from_zero proves survivor NAME from a start of zeros, so
+# it takes the patch of NAME and a differs patch of its own.
+survivor_patch    = tests/mutants/$(patsubst %_from_zero,%,$(1)).patch
+
 # Each job runs its base case and induction side by side, and two jobs run at
 # once, so the proofs take four threads. A job is cut off at the limit, which
 # counts as a failure.
@@ -71,7 +75,7 @@ survivor-proofs:
 	    exit 1; \
 	fi
 	@for name in $(SURVIVOR_NAMES); do \
-	    for patch in tests/mutants/$$name.patch tb/formal/survivors/$${name}_differs.patch; do \
+	    for patch in tests/mutants/$${name%_from_zero}.patch tb/formal/survivors/$${name}_differs.patch; do \
 	        if [ ! -f $$patch ]; then \
 	            echo "survivor-proofs: $$name.sby has no $$patch"; \
 	            exit 1; \
@@ -118,11 +122,11 @@ define survivor_job
 	else \
 	    outcome=UNEXPECTED; \
 	fi; \
-	printf 'survivor-proofs: %-20s %-7s %-9s %3d s  %-26s %s\n' $(1) $(2) "$${verdict:-ERROR}" $$seconds "$${failed:--}" $$outcome > $@
+	printf 'survivor-proofs: %-27s %-7s %-9s %3d s  %-26s %s\n' $(1) $(2) "$${verdict:-ERROR}" $$seconds "$${failed:--}" $$outcome > $@
 endef
 
 $(SURVIVOR_DIR)/%.mutant.result:
-	$(call survivor_job,$*,mutant,tests/mutants/$*.patch,PASS,successful proof by k-induction)
+	$(call survivor_job,$*,mutant,$(call survivor_patch,$*),PASS,successful proof by k-induction)
 
 $(SURVIVOR_DIR)/%.differs.result:
 	$(call survivor_job,$*,differs,tb/formal/survivors/$*_differs.patch,FAIL,counterexample trace)

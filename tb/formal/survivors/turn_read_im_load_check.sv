@@ -2,7 +2,9 @@
 // turn_read_im_load_check.sv : miter for survivor 97 with its lemmas
 // ============================================================================
 
-module turn_read_im_load_check (
+module turn_read_im_load_check #(
+  parameter bit ZERO_START = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         stall,
@@ -344,10 +346,16 @@ module turn_read_im_load_check (
 
   // The two copies start equal, either before any reset or in a state
   // after one that meets the lemmas, such as in the middle of a pass.
+  // A start of zeros is held to the lemmas and to lane 1 of lane_im from
+  // the first step, as a state after a reset is.
   always @(*) begin
     if ($initstate) begin
-      assume (reference_state == mutant_state);
-      assume (!reset_taken || lemmas_hold);
+      if (ZERO_START) begin
+        assume (reset_taken);
+      end else begin
+        assume (reference_state == mutant_state);
+        assume (!reset_taken || lemmas_hold);
+      end
     end
   end
 
