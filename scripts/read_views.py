@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import fnmatch
 import hashlib
 import json
 import re
@@ -65,6 +64,18 @@ def bit_range(pins):
     if not bits:
         return ""
     return f"[{bits[-1]}:{bits[0]}]" if len(bits) > 1 else f"[{bits[0]}]"
+
+
+# Port patterns are read as the constraints read them. Brackets belong to the
+# name, [*] stands for any bit of a bus and * for any text.
+def port_pattern(pattern):
+    pieces = re.split(r"(\[\*\]|\*|\?)", pattern)
+    wildcards = {"[*]": r"\[\d+\]", "*": ".*", "?": "."}
+    return re.compile("".join(wildcards.get(piece, re.escape(piece)) for piece in pieces))
+
+
+def port_match(name, pattern):
+    return port_pattern(pattern).fullmatch(name) is not None
 
 
 def layer_number(layer):
@@ -251,7 +262,7 @@ def edges_of(box, die):
 
 def expected_edge(pin):
     for pattern, edge in EDGES:
-        if fnmatch.fnmatchcase(pin, pattern):
+        if port_match(pin, pattern):
             return edge
     return None
 
@@ -304,6 +315,9 @@ def compare_pins(layout, abstract, limits):
     for name in SUPPLIES:
         if name not in layout["pins"]:
             fault(f"supply pin {name} is missing from the DEF")
+    for pattern, _ in EDGES:
+        if not any(port_match(name, pattern) for name in layout["pins"]):
+            fault(f"edge pattern {pattern} matches no pin of the DEF")
     return placed
 
 
@@ -504,13 +518,16 @@ def read_sdc(path):
             pair = (fields[fields.index("-from") + 1], fields[fields.index("-to") + 1]) if "-from" in fields else "*"
             sdc["uncertainty"][(check, pair)] = value
 
-        # Cell derates, without those of the SRAM macros
-        elif fields[0] == "set_timing_derate" and len(fields) == 4 and fields[2] == "-cell_delay":
-            sdc["derate"][fields[1].lstrip("-")] = float(fields[3])
+        # Cell and net derates, without those of the SRAM macros
+        elif fields[0] == "set_timing_derate" and len(fields) == 4 and fields[2] in ("-cell_delay", "-net_delay"):
+            sdc["derate"].setdefault(fields[2], {})[fields[1].lstrip("-")] = float(fields[3])
         elif fields[0] == "set_load":
             sdc["load"] = float(fields[1])
-    if set(sdc["derate"]) != {"early", "late"}:
-        raise SystemExit(f"read views: {path} gives no early and late cell derate")
+    # One factor scales each arc of cells and wires, so the two must agree.
+    cells, nets = sdc["derate"].get("-cell_delay", {}), sdc["derate"].get("-net_delay", {})
+    if set(cells) != {"early", "late"} or cells != nets:
+        raise SystemExit(f"read views: {path} gives no early and late derate common to cells and nets")
+    sdc["derate"] = cells
     return sdc
 
 
@@ -524,13 +541,26 @@ def uncertainty_of(sdc, check, launch, capture):
 
 def budget(limits, pin, key):
     for entry in limits["timing"]["port"]:
-        if "func" in entry.get("modes", ["func"]) and key in entry and fnmatch.fnmatchcase(pin, entry["name"]):
+        if "func" in entry.get("modes", ["func"]) and key in entry and port_match(pin, entry["name"]):
             return [value * 1000.0 for value in entry[key]]
     raise SystemExit(f"read views: no {key} for {pin} in the limits")
 
 
 def member(pin, patterns):
-    return any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns)
+    return any(port_match(pin, pattern) for pattern in patterns)
+
+
+# A budget entry that matches no port would leave its ports to a later one.
+def check_budget_names(limits, view, corner):
+    for entry in limits["timing"]["port"]:
+        if "func" in entry.get("modes", ["func"]) and not any(port_match(pin, entry["name"]) for pin in view["pins"]):
+            fault(f"{corner}: budget entry {entry['name']} matches no pin of the view")
+
+
+def check_group_patterns(label, corner, patterns, selected):
+    for pattern in patterns:
+        if not any(port_match(pin, pattern) for pin in selected):
+            fault(f"{corner}: pattern {pattern} of {label} matches no pin of the view")
 
 
 # ----------------------------------------------------------------------------
@@ -579,9 +609,11 @@ def input_checks(view, corner, periods, limits, sdc):
         tree = tree_delay(view, clock)
         late_tree, early_tree = tree * sdc["derate"]["late"], tree * sdc["derate"]["early"]
         worst = {}
+        selected = []
         for pin, group in view["pins"].items():
             if group.first("direction") != "input" or pin in periods or not member(pin, patterns):
                 continue
+            selected.append(pin)
             low, high = budget(limits, pin, "input_ns")
             for timing in group.children("timing"):
                 related = timing.first("related_pin")
@@ -600,19 +632,25 @@ def input_checks(view, corner, periods, limits, sdc):
                     skew = uncertainty_of(sdc, "hold", clock, related)
                     margin = early_tree + low - arc - skew
                     keep_worst(worst, "hold", (margin, arc, early_tree, skew, low, pin, related))
+        check_group_patterns(label, corner, patterns, selected)
         rows += report_rows(label, corner, worst)
     return rows
 
 
+# The clock-to-output arcs, unlike the setup and hold arcs of the inputs, are
+# written without the derates, so they are derated here, late for setup and
+# early for hold.
 def output_checks(view, corner, periods, limits, sdc):
     rows = []
     for label, clock, patterns in OUTPUT_GROUPS:
         tree = tree_delay(view, clock)
         late_tree, early_tree = tree * sdc["derate"]["late"], tree * sdc["derate"]["early"]
         worst = {}
+        selected = []
         for pin, group in view["pins"].items():
             if group.first("direction") != "output" or not member(pin, patterns):
                 continue
+            selected.append(pin)
             low, high = budget(limits, pin, "output_ns")
             point = operating_point(float(group.first("capacitance", 0.0)) + sdc["load"])
             timings = [timing for timing in group.children("timing")
@@ -628,19 +666,24 @@ def output_checks(view, corner, periods, limits, sdc):
                     continue
                 skew = uncertainty_of(sdc, check, clock, clock)
                 if check == "setup":
-                    arc = max(delays)
+                    arc = max(delays) * sdc["derate"]["late"]
                     margin = periods[clock] + early_tree - arc - high - skew
                     keep_worst(worst, check, (margin, arc, early_tree, skew, high, pin, clock))
                 else:
-                    arc = min(delays)
+                    arc = min(delays) * sdc["derate"]["early"]
                     margin = arc + low - late_tree - skew
                     keep_worst(worst, check, (margin, arc, late_tree, skew, low, pin, clock))
+        check_group_patterns(label, corner, patterns, selected)
         rows += report_rows(label, corner, worst)
     return rows
 
 
 # An input that reaches an output without a register spends both budgets in
-# one period of its clock, and the tree delay drops out.
+# one period of its clock, both counted from the arrival at one register. The
+# tree is the latest arrival derated late less the earliest derated early,
+# which bounds the spread that flat timing finds at that register. The mean
+# would miss the part of it that comes before the derates. The arc is derated
+# as a clock-to-output arc is.
 def through_checks(view, corner, periods, limits, sdc):
     worst = {}
     for pin, group in view["pins"].items():
@@ -656,16 +699,18 @@ def through_checks(view, corner, periods, limits, sdc):
             out_low, out_high = budget(limits, pin, "output_ns")
             delays = [Table(timing.children(kind)[0], view["templates"]).at(point) * view["scale"]
                       for kind in ("cell_rise", "cell_fall")]
+            earliest, latest = tree_range(view, clock)
+            spread = latest * sdc["derate"]["late"] - earliest * sdc["derate"]["early"]
             if timing.first("sdf_cond") is not None:
-                arc = min(delays)
+                arc = min(delays) * sdc["derate"]["early"]
                 skew = uncertainty_of(sdc, "hold", clock, clock)
-                margin = in_low + arc + out_low - skew
-                keep_worst(worst, (source, "hold"), (margin, arc, None, skew, in_low + out_low, pin, clock))
+                margin = in_low + arc + out_low - spread - skew
+                keep_worst(worst, (source, "hold"), (margin, arc, spread, skew, in_low + out_low, pin, clock))
             else:
-                arc = max(delays)
+                arc = max(delays) * sdc["derate"]["late"]
                 skew = uncertainty_of(sdc, "setup", clock, clock)
-                margin = periods[clock] - in_high - arc - out_high - skew
-                keep_worst(worst, (source, "setup"), (margin, arc, None, skew, in_high + out_high, pin, clock))
+                margin = periods[clock] - in_high - arc - out_high - spread - skew
+                keep_worst(worst, (source, "setup"), (margin, arc, spread, skew, in_high + out_high, pin, clock))
     rows = []
     for source in sorted({source for source, _ in worst}):
         rows += report_rows(f"{source} to outputs", corner,
@@ -752,6 +797,7 @@ def main():
     input_rows, output_rows, tree_rows = [], [], []
     for corner in CORNERS:
         view = read_view(view_paths[corner])
+        check_budget_names(limits, view, corner)
         for clock in periods:
             earliest, latest = tree_range(view, clock)
             tree_rows.append((clock, corner, f"{earliest:.1f}", f"{latest:.1f}", f"{(earliest + latest) / 2:.1f}"))
@@ -760,12 +806,15 @@ def main():
         output_rows += through_checks(view, corner, periods, limits, sdc)
 
     # A view written with the uncertainty at 0 and at 100 ps differed only in
-    # its minimum_period, and one written without derates in every arc.
+    # its minimum_period. One written with every derate at 1 differed in the
+    # setup, hold, pulse width and period checks and in no delay arc.
     clocks = ", ".join(f"{name} {period:.0f} ps" for name, period in periods.items())
     print(f"\nPort timing against the budgets of {arguments.limits}, with {clocks}.")
-    print("The arcs carry the derates but not the clock uncertainty, which is taken from the constraints and")
-    print(f"added here. Tables are read at {TRANSITION_PS:g} ps transitions, and outputs at the pin capacitance plus "
-          f"{sdc['load']:g} fF.")
+    print("The setup and hold arcs carry the derates, and the clock-to-output and through arcs are derated here,")
+    print(f"late ({sdc['derate']['late']:g}) for setup and early ({sdc['derate']['early']:g}) for hold. "
+          "The clock uncertainty is taken from the constraints")
+    print(f"and added here. Tables are read at {TRANSITION_PS:g} ps transitions, and outputs at the pin capacitance "
+          f"plus {sdc['load']:g} fF.")
     print("Tree is the mean of the view's min_clock_tree_path and max_clock_tree_path of the budget's clock,")
     print(f"times the late derate ({sdc['derate']['late']:g}) where it launches and the early one "
           f"({sdc['derate']['early']:g}) where it captures.\n")
@@ -777,7 +826,9 @@ def main():
     print(rst_table(headers, input_rows))
     print("\nOutput setup: clock-to-output + budget + uncertainty <= period + tree.")
     print("Output hold: tree + uncertainty <= minimum clock-to-output + minimum budget.")
-    print("Through paths: input budget + arc + output budget + uncertainty <= period.\n")
+    print("Through setup: input budget + arc + output budget + tree + uncertainty <= period.")
+    print("Through hold: tree + uncertainty <= minimum budgets + minimum arc.")
+    print("The tree of a through path is the latest tree derated late less the earliest one derated early.\n")
     print(rst_table(headers, output_rows))
 
     print()
