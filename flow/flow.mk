@@ -184,7 +184,7 @@ HANDOFF_FILES = $(foreach ext,gds v spef,$(HANDOFF_DIR)/kcf.$(ext)) \
                 $(HANDOFF_DIR)/kcf_func.sdc $(HANDOFF_DIR)/kcf_shift.sdc $(HANDOFF_DIR)/kcf_sram_power.csv
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) compare-views
 
 $(foreach ext,gds v spef,$(HANDOFF_DIR)/kcf.$(ext)): $(HANDOFF_DIR)/kcf.%: $(FINAL_DIR)/kcf.%
 	mkdir -p $(HANDOFF_DIR)
@@ -219,6 +219,35 @@ $(HANDOFF_DIR)/kcf_%.lib: $(FINAL_DIR)/kcf.odb $(FINAL_DIR)/kcf.spef $(HANDOFF_D
 	sed -i '1s|^/\*.*\*/$$|/* $(VIEW_HEADER) */|' $@
 	if [ $* = SS ]; then sed -i '1s|^#.*$$|# $(VIEW_HEADER)|' $(HANDOFF_DIR)/kcf.lef; fi
 	head -1 $@ | grep -qF '$(VIEW_HEADER)'
+
+# ----------------------------------------------------------------------------
+# Views against flat timing
+# ----------------------------------------------------------------------------
+
+# The ports are timed with the view as a cell of a generated top and flat,
+# setup at SS and hold at FF, each session with one corner alone. Both read
+# the constraints that the views were written from.
+COMPARE_DIR     = build/compare_views
+COMPARE_SDC     = $(HANDOFF_DIR)/kcf_views.sdc
+COMPARE_VIEW_SS = $(HANDOFF_DIR)/kcf_SS.lib
+COMPARE_VIEW_FF = $(HANDOFF_DIR)/kcf_FF.lib
+
+compare_session = KCF_TIMING=$(1) KCF_CORNER=$(2) KCF_LIBS="$(call corner_libs,$(2))" KCF_SDC=$(COMPARE_SDC) \
+    KCF_VIEW_LIB=$(COMPARE_VIEW_$(2)) KCF_TOP=$(COMPARE_DIR)/kcf_top.v \
+    KCF_ODB=$(FINAL_DIR)/kcf.odb KCF_SPEF=$(FINAL_DIR)/kcf.spef \
+    $(LAYOUT_CHECK) scripts/view_timing.tcl > $(COMPARE_DIR)/$(1)_$(2).log 2>&1 || status=1;
+
+.PHONY: compare-views
+compare-views: $(COMPARE_VIEW_SS) $(COMPARE_VIEW_FF) $(COMPARE_SDC) $(FINAL_DIR)/kcf.odb $(FINAL_DIR)/kcf.spef
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)
+	$(PYTHON) scripts/compare_views.py top $(COMPARE_VIEW_SS) $(COMPARE_VIEW_FF) > $(COMPARE_DIR)/kcf_top.v
+	status=0; \
+	$(call compare_session,view,SS) $(call compare_session,flat,SS) \
+	$(call compare_session,view,FF) $(call compare_session,flat,FF) \
+	$(PYTHON) scripts/compare_views.py compare $(COMPARE_DIR) --sdc $(COMPARE_SDC) | tee $(COMPARE_DIR)/compare.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Committed views

@@ -1,0 +1,189 @@
+# ============================================================================
+# view_timing.tcl : port timing of the view or flat layout
+# ============================================================================
+
+set timing $::env(KCF_TIMING)
+set corner $::env(KCF_CORNER)
+
+if {$timing ni {view flat}} {
+    error "kcf views: timing $timing is neither view nor flat"
+}
+if {$corner ni {SS FF}} {
+    error "kcf views: corner $corner is neither SS nor FF"
+}
+set inputs [list KCF_SDC]
+if {$timing eq "view"} {
+    lappend inputs KCF_VIEW_LIB KCF_TOP
+} else {
+    lappend inputs KCF_ODB KCF_SPEF
+}
+foreach name $inputs {
+    if {![file readable $::env($name)]} { error "kcf views: $name $::env($name) is not readable" }
+}
+
+# ----------------------------------------------------------------------------
+# Design of one corner
+# ----------------------------------------------------------------------------
+
+# The cell and SRAM libraries are read in both timings, so that the
+# constraints find the same library cells.
+foreach lib $::env(KCF_LIBS) {
+    read_liberty $lib
+}
+
+if {$timing eq "view"} {
+    read_liberty $::env(KCF_VIEW_LIB)
+    read_verilog $::env(KCF_TOP)
+    link_design kcf_top
+} else {
+    read_db   $::env(KCF_ODB)
+    read_spef $::env(KCF_SPEF)
+}
+
+# The port budgets refer to the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(KCF_SDC)
+set_propagated_clock [all_clocks]
+
+puts "kcf views: session $timing $corner"
+if {$timing eq "view"} {
+    puts "kcf views: view $::env(KCF_VIEW_LIB)"
+} else {
+    foreach clock {clk s_axil_aclk} {
+        puts [format "kcf views: mean arrival %s %.3f" $clock [mean_clock_arrival $clock]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+set clock_ports {clk s_axil_aclk}
+set reset_ports {rst_n s_axil_aresetn}
+
+proc ports_of {direction patterns {skip {}}} {
+    set found {}
+    foreach port [get_ports $patterns] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] eq $direction && $name ni $skip} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+set groups [dict create]
+dict set groups west_in  [ports_of input  {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
+dict set groups west_out [ports_of output {s_axis_tready}]
+dict set groups east_in  [ports_of input  {m_axis_tready}]
+dict set groups east_out [ports_of output {m_axis_*}]
+dict set groups axil_in  [ports_of input  {s_axil_*} [concat $clock_ports $reset_ports]]
+dict set groups axil_out [ports_of output {s_axil_*}]
+dict set groups irq      [ports_of output {irq}]
+dict set groups resets   [ports_of input  $reset_ports]
+
+# Every signal port outside the clocks and scan must fall in one group.
+set grouped [concat {*}[dict values $groups]]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [string match scan_* $name] || $name in {VDD VSS}} continue
+    set count [llength [lsearch -all -exact $grouped $name]]
+    if {$count != 1} {
+        puts "kcf views: port $name in $count groups"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at the fast one
+set delay [expr {$corner eq "SS" ? "max" : "min"}]
+set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+
+proc worst_path {delay arguments} {
+    set worst {}
+    foreach path [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
+proc is_port {pin} {
+    expr {[get_property $pin is_port] == 1}
+}
+
+proc path_line {path} {
+    format "%.3f %s %s %s %s" [get_property $path slack] \
+        [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+# The path is reported again from its two ends, for the reader of the log
+# and for its clock reconvergence pessimism.
+proc report_row {group kind check delay path} {
+    puts "kcf views: row $group $kind $check [path_line $path]"
+    puts "kcf views: path begin"
+    report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] \
+        -path_delay $delay -format full_clock_expanded -digits 3
+    puts "kcf views: path end"
+}
+
+set register_clock [all_registers -clock_pins]
+
+set rows 0
+dict for {group names} $groups {
+    if {[llength $names] == 0} {
+        puts "kcf views: group $group has no ports"
+        continue
+    }
+    set ports [get_ports $names]
+    set direction [get_property [lindex $ports 0] direction]
+
+    # From inputs, the worst path to each endpoint. Those that end at an
+    # output are through paths, the rest end at a register or a clock gate.
+    set register {}
+    set through  {}
+    if {$direction eq "input"} {
+        foreach path [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+            set kind [expr {[is_port [get_property $path endpoint]] ? "through" : "register"}]
+            if {[set $kind] eq "" || [get_property $path slack] < [get_property [set $kind] slack]} {
+                set $kind $path
+            }
+        }
+    } else {
+        set register [worst_path $delay [list -from $register_clock -to $ports]]
+        set any      [worst_path $delay [list -to $ports]]
+        if {$any ne "" && ![is_port [get_property $any startpoint]]
+                && ($register eq "" || [get_property $any slack] < [get_property $register slack] - 0.001)} {
+            puts "kcf views: unclassified $group $check [path_line $any]"
+        }
+    }
+
+    if {$register eq ""} {
+        puts "kcf views: group $group has no register path"
+    } else {
+        report_row $group register $check $delay $register
+        incr rows
+    }
+    if {$through ne ""} {
+        report_row $group through $check $delay $through
+        incr rows
+    }
+}
+
+# Every grouped port, timed or not, so that an arc missing from the view
+# shows even where it is not the worst of its group
+foreach port [get_ports $grouped] {
+    if {[get_property $port direction] eq "input"} {
+        set path [worst_path $delay [list -from $port]]
+    } else {
+        set path [worst_path $delay [list -to $port]]
+    }
+    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    puts "kcf views: timed [get_full_name $port] $slack"
+}
+
+puts "kcf views: done $timing $corner $rows rows"
