@@ -237,6 +237,57 @@ receiver must be reset with it. A response that a core reset cuts short is
 not completed; ``m_axis_tuser`` marks the first beat of the next one, so a
 receiver can drop the cut packet.
 
+6.1 Outputs before the first reset
+----------------------------------
+
+No flip-flop of the block is initialised at power-up, so every register
+holds an unknown value until the first reset of its clock domain, and the
+SRAM contents stay undefined after it. An output driven by a register or by
+logic on registers is therefore unknown until that reset. The two domains
+also read each other: the core takes its parameters and requests from the
+AXI4-Lite registers, and the registers report the core's status, events,
+counters and peak record. No output can be trusted until both ``rst_n`` and
+``s_axil_aresetn`` have been asserted for their minimum lengths, so the SoC
+must assert both resets after power-up, in any order or overlap, before it
+uses the block.
+
+The table below gives each output before and after the first reset of its
+domain.
+
+=====================================  ===============  ======================  ========================================
+Output                                 Domain           Before the first reset  From the first reset on
+=====================================  ===============  ======================  ========================================
+``s_axis_tready``                      ``clk``          unknown                 0 from the first edge that samples
+                                                                                ``rst_n`` low
+``m_axis_tvalid``                      ``clk``          unknown                 0 from the first edge that samples
+                                                                                ``rst_n`` low
+``m_axis_tlast``, ``m_axis_tuser``     ``clk``          unknown                 0 from that edge until the first beat
+``m_axis_tdata``                       ``clk``          unknown                 unknown until the first beat, not reset,
+                                                                                meaningful only with ``m_axis_tvalid``
+``s_axil_awready``, ``s_axil_wready``  ``s_axil_aclk``  unknown while           0 in every cycle with ``s_axil_aresetn``
+``s_axil_arready``, ``s_axil_bvalid``                   ``s_axil_aresetn`` is   low, before any edge
+``s_axil_rvalid``                                       high
+``s_axil_bresp``, ``s_axil_rresp``     ``s_axil_aclk``  0 (OKAY)                0 (OKAY)
+``s_axil_rdata``                       ``s_axil_aclk``  unknown                 unknown until the first read, not reset,
+                                                                                meaningful only with ``s_axil_rvalid``
+``irq``                                ``s_axil_aclk``  unknown                 0 from the first edge that samples
+                                                                                ``s_axil_aresetn`` low, and 0 until
+                                                                                ``CTRL.IRQ_EN`` is set
+``scan_out``                           both             the last flop of each   the last flop of each chain, with no
+                                                        chain in the netlist    function outside shift mode
+=====================================  ===============  ======================  ========================================
+
+A reset of one domain alone does not define what that domain reads from the
+other. After ``s_axil_aresetn`` alone, ``STATUS``, ``PEAK_LO``, ``PEAK_HI``,
+``FRAME_COUNT``, ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and
+``REFUSED_COUNT`` read values that depend on core registers not yet reset,
+and so does ``irq`` once ``IRQ_EN`` is set. After
+``rst_n`` alone the stream ports follow the table and no ``INIT`` or ``ARM``
+request is open, because the register side copies the cleared acknowledges
+during that reset. ``LEARN_RATE``, ``LAMBDA``, ``KERNEL_WIDTH`` and
+``CTRL.IRQ_EN`` are still unknown, however, so a frame computes with unknown
+parameters until ``s_axil_aresetn`` has also been asserted.
+
 7 Transfers between the clocks
 ==============================
 
