@@ -9,7 +9,7 @@ CONFIG  := signoff/kcf.toml
 JOBS    ?= 4
 
 .PHONY: all ci vectors check-vectors test-model test-memory bench bench-mutants early \
-        mutants-patience signoff slack power-sources ir-ends clean
+        mutants-patience signoff slack power-sources ir-feeds ir-pads ir-contract clean
 
 all: ci
 
@@ -104,16 +104,23 @@ slack:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
 # Feed points of the power sources in the sign-off configuration, printed
-# for the routed layout
+# for the routed layout: the two ends of each M9 pin
 power-sources: build/flow/final/kcf.def
 	$(PYTHON) scripts/power_sources.py $<
 
-# Static drop with the SoC grid joining each M9 pin at its two ends only, in
-# place of the assumed straps above M9
-ir-ends: build/flow/final/kcf.def
-	mkdir -p build/ir_ends
-	$(PYTHON) scripts/power_sources.py --ends --config $(CONFIG) $< > build/ir_ends/kcf.toml
-	$(SIGNOFF) run build/ir_ends/kcf.toml --only ir --out build/signoff/ir_ends -j $(JOBS)
+# Static drop under two other feeds: SoC straps on the Pad layer 40 um apart
+# crossing every M9 pin (the sign-off feed of release 1.2), and the two ends
+# of only those M9 pins that release 1.0's abstract has
+IR_FEEDS = pads contract
+ir_feed_flags_pads     = --pads
+ir_feed_flags_contract = --contract $(PIN_CONTRACT)
+
+ir-feeds: $(addprefix ir-,$(IR_FEEDS))
+
+$(addprefix ir-,$(IR_FEEDS)): ir-%: build/flow/final/kcf.def
+	mkdir -p build/ir_$*
+	$(PYTHON) scripts/power_sources.py $(ir_feed_flags_$*) --config $(CONFIG) $< > build/ir_$*/kcf.toml
+	$(SIGNOFF) run build/ir_$*/kcf.toml --only ir --out build/signoff/ir_$* -j $(JOBS)
 
 # From a clean checkout to GDS, then the sign-off command and the own checks.
 # SIGNOFF_FLAGS can add --record or --release.

@@ -115,6 +115,11 @@ def read_def(path):
     return pins
 
 
+def covers(outer, inner):
+    return (outer[:2] == inner[:2] and outer[2] <= inner[2] and outer[3] <= inner[3]
+            and outer[4] >= inner[4] and outer[5] >= inner[5])
+
+
 def describe(shapes):
     return "; ".join(f"{d} {l} {x0 / DBU:g} {y0 / DBU:g} {x1 / DBU:g} {y1 / DBU:g}"
                      for d, l, x0, y0, x1, y1 in sorted(shapes))
@@ -141,20 +146,31 @@ def main():
             misses.append(f"missing  {name}: contract {describe(contract[name])}")
         elif name not in contract:
             misses.append(f"extra    {name}: built {describe(built[name])}")
-        elif built[name] != contract[name]:
-            layers = {shape[1] for shape in built[name]} != {shape[1] for shape in contract[name]}
-            kind = "layer   " if layers else "moved   "
-            misses.append(f"{kind} {name}: built {describe(built[name])}, contract {describe(contract[name])}")
+        elif signals[name]:
+            if built[name] != contract[name]:
+                layers = {shape[1] for shape in built[name]} != {shape[1] for shape in contract[name]}
+                kind = "layer   " if layers else "moved   "
+                misses.append(f"{kind} {name}: built {describe(built[name])}, contract {describe(contract[name])}")
+        else:
+            # A supply pin may widen or be joined by new ones, but each
+            # rectangle of the contract must lie inside a pin of its net.
+            for shape in sorted(contract[name]):
+                if not any(covers(pin, shape) for pin in built[name]):
+                    misses.append(f"uncovered {name}: contract {describe([shape])} lies in no built pin")
 
     for line in misses:
         print(f"check_pins: {line}")
     signal_count = sum(1 for name in contract if signals[name])
     shapes = sum(len(contract[name]) for name in contract if not signals[name])
     if misses:
-        print(f"check_pins: FAIL, {len(misses)} of {len(set(contract) | set(built))} pins differ from the contract")
+        noun = "difference" if len(misses) == 1 else "differences"
+        print(f"check_pins: FAIL, {len(misses)} {noun} from the contract")
         sys.exit(1)
-    print(f"check_pins: {signal_count} signal pins and {shapes} supply rectangles of {layout_path} "
-          f"equal the contract")
+    if shapes:
+        print(f"check_pins: {signal_count} signal pins of {layout_path} equal the contract, and its supply "
+              f"pins cover the {shapes} supply rectangles of the contract")
+    else:
+        print(f"check_pins: {signal_count} signal pins of {layout_path} equal the contract")
 
 
 if __name__ == "__main__":

@@ -34,11 +34,12 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(CHECK_DEF) KCF_SDC=$(CHECK_SDC) \
              KCF_CLOCKS=$(CHECK_CLOCKS)
 
 .PHONY: own-checks check-outline check-slvt check-scan-shift check-netlist-x \
-        check-stall check-skew check-pins hold-classes
+        check-stall check-skew check-pins check-power-sources check-clock-spacing hold-classes
 
 # Run with -k to see every miss in one pass. The corners run one at a time to
 # keep within the thread budget of the machine.
-own-checks: check-outline check-pins check-slvt check-scan-shift check-netlist-x check-stall check-skew
+own-checks: check-outline check-pins check-power-sources check-clock-spacing check-slvt check-scan-shift \
+            check-netlist-x check-stall check-skew
 
 .NOTPARALLEL: own-checks check-stall check-skew
 
@@ -53,9 +54,37 @@ check-outline:
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_NETLIST)
 
+# ----------------------------------------------------------------------------
+# Clock routing rule
+# ----------------------------------------------------------------------------
+
+CLOCK_RULE  = kcf_clock
+LAYOUT_LEFS = $(CHECK_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L SL,$(CHECK_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram_256x64, \
+                  $(CHECK_KIT_DIR)/lef/$(macro).lef)
+
+# The sign-off routing check holds clock nets to the LEF's spacing only, so
+# the doubled spacing of the clock rule is measured here.
+check-clock-spacing:
+	$(PYTHON) scripts/check_clock_spacing.py --rule $(CLOCK_RULE) $(CHECK_DEF) $(LAYOUT_LEFS)
+
 # The abstract built from the routed layout keeps every pin of the contract.
 check-pins: $(VIEWS_DIR)/kcf.lef
 	$(PYTHON) scripts/check_pins.py flow/kcf_pins.csv $(VIEWS_DIR)/kcf.lef
+
+# The sign-off configuration feeds the grid at the two ends of every M9 pin
+# of the routed layout.
+check-power-sources: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/power_sources.py --config signoff/kcf.toml $(CHECK_DEF) > $(CHECK_DIR)/kcf_sources.toml
+	@if diff -u signoff/kcf.toml $(CHECK_DIR)/kcf_sources.toml > $(CHECK_DIR)/kcf_sources.diff; then \
+	    echo "check-power-sources: the sources of signoff/kcf.toml are the M9 pin ends of $(CHECK_DEF)"; \
+	else \
+	    head -20 $(CHECK_DIR)/kcf_sources.diff; \
+	    echo "check-power-sources: FAIL, signoff/kcf.toml does not feed the M9 pin ends of $(CHECK_DEF) (make power-sources)"; \
+	    exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Netlist simulation

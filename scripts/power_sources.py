@@ -41,6 +41,18 @@ def ends(bottom, top):
     return [bottom, top]
 
 
+def contract_centres(path):
+    centres = {}
+    for line in open(path):
+        fields = line.strip().split(",")
+        if len(fields) == 8 and fields[2] == "grid" and fields[3] == "M9":
+            x0, x1 = float(fields[4]), float(fields[6])
+            centres.setdefault(fields[0], set()).add(round((x0 + x1) / 2, 3))
+    if not centres:
+        sys.exit(f"power sources: {path} holds no M9 supply rectangles")
+    return centres
+
+
 def sources_text(straps, points):
     lines = []
     for net in ("VDD", "VSS"):
@@ -55,14 +67,27 @@ def sources_text(straps, points):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
-    parser.add_argument("--ends", action="store_true",
-                        help="feed each pin at its two ends only")
+    parser.add_argument("--pads", action="store_true",
+                        help="feed each pin where SoC straps 40 um apart cross it")
+    parser.add_argument("--contract",
+                        help="feed only the pins that hold a supply rectangle of this pin contract")
     parser.add_argument("--config",
                         help="write this configuration with its sources replaced")
     arguments = parser.parse_args()
 
     straps = m9_straps(arguments.def_path)
-    points = ends if arguments.ends else crossings
+    for net in ("VDD", "VSS"):
+        if not straps.get(net):
+            sys.exit(f"power sources: {arguments.def_path} has no M9 strap of {net}")
+    if arguments.contract:
+        centres = contract_centres(arguments.contract)
+        for net in ("VDD", "VSS"):
+            kept = [strap for strap in straps[net] if round(strap[0], 3) in centres.get(net, set())]
+            if len(kept) != len(centres.get(net, set())):
+                sys.exit(f"power sources: {len(kept)} M9 straps of {net} hold the "
+                         f"{len(centres.get(net, set()))} contract centres")
+            straps[net] = kept
+    points = crossings if arguments.pads else ends
     header = "# Written by scripts/power_sources.py from the routed DEF."
     text = header + "\n" + sources_text(straps, points)
     if not arguments.config:
