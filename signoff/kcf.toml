@@ -111,350 +111,278 @@ max    = 40.9
 [power]
 workload = "test=workload"
 
-# The SoC grid crosses the block on east-west straps 40 um apart, centred
-# on the die, and joins every M9 pin where it crosses it.
+# The SoC grid joins each M9 pin at its two ends alone, the least that an
+# SoC can offer. make ir-feeds gives the drop under two other feeds.
 # Written by scripts/power_sources.py from the routed DEF.
 sources.VDD = [
-    ["M9",   6.280,  11.665],
-    ["M9",   6.280,  51.665],
-    ["M9",   6.280,  91.665],
-    ["M9",   6.280, 131.665],
-    ["M9",   6.280, 171.665],
-    ["M9",  17.080,  11.665],
-    ["M9",  17.080,  51.665],
-    ["M9",  17.080,  91.665],
-    ["M9",  17.080, 131.665],
-    ["M9",  17.080, 171.665],
-    ["M9",  27.880,  11.665],
-    ["M9",  27.880,  51.665],
-    ["M9",  27.880,  91.665],
-    ["M9",  27.880, 131.665],
-    ["M9",  27.880, 171.665],
-    ["M9",  38.680,  11.665],
-    ["M9",  38.680,  51.665],
-    ["M9",  38.680,  91.665],
-    ["M9",  38.680, 131.665],
-    ["M9",  38.680, 171.665],
-    ["M9",  49.480,  11.665],
-    ["M9",  49.480,  51.665],
-    ["M9",  49.480,  91.665],
-    ["M9",  49.480, 131.665],
-    ["M9",  49.480, 171.665],
-    ["M9",  60.280,  11.665],
-    ["M9",  60.280,  51.665],
-    ["M9",  60.280,  91.665],
-    ["M9",  60.280, 131.665],
-    ["M9",  60.280, 171.665],
-    ["M9",  71.080,  11.665],
-    ["M9",  71.080,  51.665],
-    ["M9",  71.080,  91.665],
-    ["M9",  71.080, 131.665],
-    ["M9",  71.080, 171.665],
-    ["M9",  81.880,  11.665],
-    ["M9",  81.880,  51.665],
-    ["M9",  81.880,  91.665],
-    ["M9",  81.880, 131.665],
-    ["M9",  81.880, 171.665],
-    ["M9",  92.680,  11.665],
-    ["M9",  92.680,  51.665],
-    ["M9",  92.680,  91.665],
-    ["M9",  92.680, 131.665],
-    ["M9",  92.680, 171.665],
-    ["M9", 103.480,  11.665],
-    ["M9", 103.480,  51.665],
-    ["M9", 103.480,  91.665],
-    ["M9", 103.480, 131.665],
-    ["M9", 103.480, 171.665],
-    ["M9", 114.280,  11.665],
-    ["M9", 114.280,  51.665],
-    ["M9", 114.280,  91.665],
-    ["M9", 114.280, 131.665],
-    ["M9", 114.280, 171.665],
-    ["M9", 125.080,  11.665],
-    ["M9", 125.080,  51.665],
-    ["M9", 125.080,  91.665],
-    ["M9", 125.080, 131.665],
-    ["M9", 125.080, 171.665],
-    ["M9", 135.880,  11.665],
-    ["M9", 135.880,  51.665],
-    ["M9", 135.880,  91.665],
-    ["M9", 135.880, 131.665],
-    ["M9", 135.880, 171.665],
-    ["M9", 146.680,  11.665],
-    ["M9", 146.680,  51.665],
-    ["M9", 146.680,  91.665],
-    ["M9", 146.680, 131.665],
-    ["M9", 146.680, 171.665],
-    ["M9", 157.480,  11.665],
-    ["M9", 157.480,  51.665],
-    ["M9", 157.480,  91.665],
-    ["M9", 157.480, 131.665],
-    ["M9", 157.480, 171.665],
-    ["M9", 168.280,  11.665],
-    ["M9", 168.280,  51.665],
-    ["M9", 168.280,  91.665],
-    ["M9", 168.280, 131.665],
-    ["M9", 168.280, 171.665],
-    ["M9", 179.080,  11.665],
-    ["M9", 179.080,  51.665],
-    ["M9", 179.080,  91.665],
-    ["M9", 179.080, 131.665],
-    ["M9", 179.080, 171.665],
-    ["M9", 189.880,  11.665],
-    ["M9", 189.880,  51.665],
-    ["M9", 189.880,  91.665],
-    ["M9", 189.880, 131.665],
-    ["M9", 189.880, 171.665],
-    ["M9", 200.680,  11.665],
-    ["M9", 200.680,  51.665],
-    ["M9", 200.680,  91.665],
-    ["M9", 200.680, 131.665],
-    ["M9", 200.680, 171.665],
-    ["M9", 211.480,  11.665],
-    ["M9", 211.480,  51.665],
-    ["M9", 211.480,  91.665],
-    ["M9", 211.480, 131.665],
-    ["M9", 211.480, 171.665],
-    ["M9", 222.280,  11.665],
-    ["M9", 222.280,  51.665],
-    ["M9", 222.280,  91.665],
-    ["M9", 222.280, 131.665],
-    ["M9", 222.280, 171.665],
-    ["M9", 233.080,  11.665],
-    ["M9", 233.080,  51.665],
-    ["M9", 233.080,  91.665],
-    ["M9", 233.080, 131.665],
-    ["M9", 233.080, 171.665],
-    ["M9", 243.880,  11.665],
-    ["M9", 243.880,  51.665],
-    ["M9", 243.880,  91.665],
-    ["M9", 243.880, 131.665],
-    ["M9", 243.880, 171.665],
-    ["M9", 254.680,  11.665],
-    ["M9", 254.680,  51.665],
-    ["M9", 254.680,  91.665],
-    ["M9", 254.680, 131.665],
-    ["M9", 254.680, 171.665],
-    ["M9", 265.480,  11.665],
-    ["M9", 265.480,  51.665],
-    ["M9", 265.480,  91.665],
-    ["M9", 265.480, 131.665],
-    ["M9", 265.480, 171.665],
-    ["M9", 276.280,  11.665],
-    ["M9", 276.280,  51.665],
-    ["M9", 276.280,  91.665],
-    ["M9", 276.280, 131.665],
-    ["M9", 276.280, 171.665],
-    ["M9", 287.080,  11.665],
-    ["M9", 287.080,  51.665],
-    ["M9", 287.080,  91.665],
-    ["M9", 287.080, 131.665],
-    ["M9", 287.080, 171.665],
-    ["M9", 297.880,  11.665],
-    ["M9", 297.880,  51.665],
-    ["M9", 297.880,  91.665],
-    ["M9", 297.880, 131.665],
-    ["M9", 297.880, 171.665],
-    ["M9", 308.680,  11.665],
-    ["M9", 308.680,  51.665],
-    ["M9", 308.680,  91.665],
-    ["M9", 308.680, 131.665],
-    ["M9", 308.680, 171.665],
-    ["M9", 319.480,  11.665],
-    ["M9", 319.480,  51.665],
-    ["M9", 319.480,  91.665],
-    ["M9", 319.480, 131.665],
-    ["M9", 319.480, 171.665],
-    ["M9", 330.280,  11.665],
-    ["M9", 330.280,  51.665],
-    ["M9", 330.280,  91.665],
-    ["M9", 330.280, 131.665],
-    ["M9", 330.280, 171.665],
-    ["M9", 341.080,  11.665],
-    ["M9", 341.080,  51.665],
-    ["M9", 341.080,  91.665],
-    ["M9", 341.080, 131.665],
-    ["M9", 341.080, 171.665],
-    ["M9", 351.880,  11.665],
-    ["M9", 351.880,  51.665],
-    ["M9", 351.880,  91.665],
-    ["M9", 351.880, 131.665],
-    ["M9", 351.880, 171.665],
-    ["M9", 362.680,  11.665],
-    ["M9", 362.680,  51.665],
-    ["M9", 362.680,  91.665],
-    ["M9", 362.680, 131.665],
-    ["M9", 362.680, 171.665],
+    ["M9",   6.280,   1.071],
+    ["M9",   6.280, 182.259],
+    ["M9",   9.205,   1.071],
+    ["M9",   9.205, 182.259],
+    ["M9",  17.080,   1.071],
+    ["M9",  17.080, 182.259],
+    ["M9",  20.005,   1.071],
+    ["M9",  20.005, 182.259],
+    ["M9",  27.880,   1.071],
+    ["M9",  27.880, 182.259],
+    ["M9",  30.805,   1.071],
+    ["M9",  30.805, 182.259],
+    ["M9",  38.680,   1.071],
+    ["M9",  38.680, 182.259],
+    ["M9",  41.605,   1.071],
+    ["M9",  41.605, 182.259],
+    ["M9",  49.480,   1.071],
+    ["M9",  49.480, 182.259],
+    ["M9",  52.405,   1.071],
+    ["M9",  52.405, 182.259],
+    ["M9",  60.280,   1.071],
+    ["M9",  60.280, 182.259],
+    ["M9",  63.205,   1.071],
+    ["M9",  63.205, 182.259],
+    ["M9",  71.080,   1.071],
+    ["M9",  71.080, 182.259],
+    ["M9",  74.005,   1.071],
+    ["M9",  74.005, 182.259],
+    ["M9",  81.880,   1.071],
+    ["M9",  81.880, 182.259],
+    ["M9",  84.805,   1.071],
+    ["M9",  84.805, 182.259],
+    ["M9",  92.680,   1.071],
+    ["M9",  92.680, 182.259],
+    ["M9",  95.605,   1.071],
+    ["M9",  95.605, 182.259],
+    ["M9", 103.480,   1.071],
+    ["M9", 103.480, 182.259],
+    ["M9", 106.405,   1.071],
+    ["M9", 106.405, 182.259],
+    ["M9", 114.280,   1.071],
+    ["M9", 114.280, 182.259],
+    ["M9", 117.205,   1.071],
+    ["M9", 117.205, 182.259],
+    ["M9", 125.080,   1.071],
+    ["M9", 125.080, 182.259],
+    ["M9", 128.005,   1.071],
+    ["M9", 128.005, 182.259],
+    ["M9", 135.880,   1.071],
+    ["M9", 135.880, 182.259],
+    ["M9", 138.805,   1.071],
+    ["M9", 138.805, 182.259],
+    ["M9", 146.680,   1.071],
+    ["M9", 146.680, 182.259],
+    ["M9", 149.605,   1.071],
+    ["M9", 149.605, 182.259],
+    ["M9", 157.480,   1.071],
+    ["M9", 157.480, 182.259],
+    ["M9", 160.405,   1.071],
+    ["M9", 160.405, 182.259],
+    ["M9", 168.280,   1.071],
+    ["M9", 168.280, 182.259],
+    ["M9", 171.205,   1.071],
+    ["M9", 171.205, 182.259],
+    ["M9", 179.080,   1.071],
+    ["M9", 179.080, 182.259],
+    ["M9", 182.005,   1.071],
+    ["M9", 182.005, 182.259],
+    ["M9", 189.880,   1.071],
+    ["M9", 189.880, 182.259],
+    ["M9", 192.805,   1.071],
+    ["M9", 192.805, 182.259],
+    ["M9", 200.680,   1.071],
+    ["M9", 200.680, 182.259],
+    ["M9", 203.605,   1.071],
+    ["M9", 203.605, 182.259],
+    ["M9", 211.480,   1.071],
+    ["M9", 211.480, 182.259],
+    ["M9", 214.405,   1.071],
+    ["M9", 214.405, 182.259],
+    ["M9", 222.280,   1.071],
+    ["M9", 222.280, 182.259],
+    ["M9", 225.205,   1.071],
+    ["M9", 225.205, 182.259],
+    ["M9", 233.080,   1.071],
+    ["M9", 233.080, 182.259],
+    ["M9", 236.005,   1.071],
+    ["M9", 236.005, 182.259],
+    ["M9", 243.880,   1.071],
+    ["M9", 243.880, 182.259],
+    ["M9", 246.805,   1.071],
+    ["M9", 246.805, 182.259],
+    ["M9", 254.680,   1.071],
+    ["M9", 254.680, 182.259],
+    ["M9", 257.605,   1.071],
+    ["M9", 257.605, 182.259],
+    ["M9", 265.480,   1.071],
+    ["M9", 265.480, 182.259],
+    ["M9", 268.405,   1.071],
+    ["M9", 268.405, 182.259],
+    ["M9", 276.280,   1.071],
+    ["M9", 276.280, 182.259],
+    ["M9", 279.205,   1.071],
+    ["M9", 279.205, 182.259],
+    ["M9", 287.080,   1.071],
+    ["M9", 287.080, 182.259],
+    ["M9", 290.005,   1.071],
+    ["M9", 290.005, 182.259],
+    ["M9", 297.880,   1.071],
+    ["M9", 297.880, 182.259],
+    ["M9", 300.805,   1.071],
+    ["M9", 300.805, 182.259],
+    ["M9", 308.680,   1.071],
+    ["M9", 308.680, 182.259],
+    ["M9", 311.605,   1.071],
+    ["M9", 311.605, 182.259],
+    ["M9", 319.480,   1.071],
+    ["M9", 319.480, 182.259],
+    ["M9", 322.405,   1.071],
+    ["M9", 322.405, 182.259],
+    ["M9", 330.280,   1.071],
+    ["M9", 330.280, 182.259],
+    ["M9", 333.205,   1.071],
+    ["M9", 333.205, 182.259],
+    ["M9", 341.080,   1.071],
+    ["M9", 341.080, 182.259],
+    ["M9", 344.005,   1.071],
+    ["M9", 344.005, 182.259],
+    ["M9", 351.880,   1.071],
+    ["M9", 351.880, 182.259],
+    ["M9", 354.805,   1.071],
+    ["M9", 354.805, 182.259],
+    ["M9", 362.680,   1.071],
+    ["M9", 362.680, 182.259],
 ]
 sources.VSS = [
-    ["M9",   3.080,  11.665],
-    ["M9",   3.080,  51.665],
-    ["M9",   3.080,  91.665],
-    ["M9",   3.080, 131.665],
-    ["M9",   3.080, 171.665],
-    ["M9",  13.880,  11.665],
-    ["M9",  13.880,  51.665],
-    ["M9",  13.880,  91.665],
-    ["M9",  13.880, 131.665],
-    ["M9",  13.880, 171.665],
-    ["M9",  24.680,  11.665],
-    ["M9",  24.680,  51.665],
-    ["M9",  24.680,  91.665],
-    ["M9",  24.680, 131.665],
-    ["M9",  24.680, 171.665],
-    ["M9",  35.480,  11.665],
-    ["M9",  35.480,  51.665],
-    ["M9",  35.480,  91.665],
-    ["M9",  35.480, 131.665],
-    ["M9",  35.480, 171.665],
-    ["M9",  46.280,  11.665],
-    ["M9",  46.280,  51.665],
-    ["M9",  46.280,  91.665],
-    ["M9",  46.280, 131.665],
-    ["M9",  46.280, 171.665],
-    ["M9",  57.080,  11.665],
-    ["M9",  57.080,  51.665],
-    ["M9",  57.080,  91.665],
-    ["M9",  57.080, 131.665],
-    ["M9",  57.080, 171.665],
-    ["M9",  67.880,  11.665],
-    ["M9",  67.880,  51.665],
-    ["M9",  67.880,  91.665],
-    ["M9",  67.880, 131.665],
-    ["M9",  67.880, 171.665],
-    ["M9",  78.680,  11.665],
-    ["M9",  78.680,  51.665],
-    ["M9",  78.680,  91.665],
-    ["M9",  78.680, 131.665],
-    ["M9",  78.680, 171.665],
-    ["M9",  89.480,  11.665],
-    ["M9",  89.480,  51.665],
-    ["M9",  89.480,  91.665],
-    ["M9",  89.480, 131.665],
-    ["M9",  89.480, 171.665],
-    ["M9", 100.280,  11.665],
-    ["M9", 100.280,  51.665],
-    ["M9", 100.280,  91.665],
-    ["M9", 100.280, 131.665],
-    ["M9", 100.280, 171.665],
-    ["M9", 111.080,  11.665],
-    ["M9", 111.080,  51.665],
-    ["M9", 111.080,  91.665],
-    ["M9", 111.080, 131.665],
-    ["M9", 111.080, 171.665],
-    ["M9", 121.880,  11.665],
-    ["M9", 121.880,  51.665],
-    ["M9", 121.880,  91.665],
-    ["M9", 121.880, 131.665],
-    ["M9", 121.880, 171.665],
-    ["M9", 132.680,  11.665],
-    ["M9", 132.680,  51.665],
-    ["M9", 132.680,  91.665],
-    ["M9", 132.680, 131.665],
-    ["M9", 132.680, 171.665],
-    ["M9", 143.480,  11.665],
-    ["M9", 143.480,  51.665],
-    ["M9", 143.480,  91.665],
-    ["M9", 143.480, 131.665],
-    ["M9", 143.480, 171.665],
-    ["M9", 154.280,  11.665],
-    ["M9", 154.280,  51.665],
-    ["M9", 154.280,  91.665],
-    ["M9", 154.280, 131.665],
-    ["M9", 154.280, 171.665],
-    ["M9", 165.080,  11.665],
-    ["M9", 165.080,  51.665],
-    ["M9", 165.080,  91.665],
-    ["M9", 165.080, 131.665],
-    ["M9", 165.080, 171.665],
-    ["M9", 175.880,  11.665],
-    ["M9", 175.880,  51.665],
-    ["M9", 175.880,  91.665],
-    ["M9", 175.880, 131.665],
-    ["M9", 175.880, 171.665],
-    ["M9", 186.680,  11.665],
-    ["M9", 186.680,  51.665],
-    ["M9", 186.680,  91.665],
-    ["M9", 186.680, 131.665],
-    ["M9", 186.680, 171.665],
-    ["M9", 197.480,  11.665],
-    ["M9", 197.480,  51.665],
-    ["M9", 197.480,  91.665],
-    ["M9", 197.480, 131.665],
-    ["M9", 197.480, 171.665],
-    ["M9", 208.280,  11.665],
-    ["M9", 208.280,  51.665],
-    ["M9", 208.280,  91.665],
-    ["M9", 208.280, 131.665],
-    ["M9", 208.280, 171.665],
-    ["M9", 219.080,  11.665],
-    ["M9", 219.080,  51.665],
-    ["M9", 219.080,  91.665],
-    ["M9", 219.080, 131.665],
-    ["M9", 219.080, 171.665],
-    ["M9", 229.880,  11.665],
-    ["M9", 229.880,  51.665],
-    ["M9", 229.880,  91.665],
-    ["M9", 229.880, 131.665],
-    ["M9", 229.880, 171.665],
-    ["M9", 240.680,  11.665],
-    ["M9", 240.680,  51.665],
-    ["M9", 240.680,  91.665],
-    ["M9", 240.680, 131.665],
-    ["M9", 240.680, 171.665],
-    ["M9", 251.480,  11.665],
-    ["M9", 251.480,  51.665],
-    ["M9", 251.480,  91.665],
-    ["M9", 251.480, 131.665],
-    ["M9", 251.480, 171.665],
-    ["M9", 262.280,  11.665],
-    ["M9", 262.280,  51.665],
-    ["M9", 262.280,  91.665],
-    ["M9", 262.280, 131.665],
-    ["M9", 262.280, 171.665],
-    ["M9", 273.080,  11.665],
-    ["M9", 273.080,  51.665],
-    ["M9", 273.080,  91.665],
-    ["M9", 273.080, 131.665],
-    ["M9", 273.080, 171.665],
-    ["M9", 283.880,  11.665],
-    ["M9", 283.880,  51.665],
-    ["M9", 283.880,  91.665],
-    ["M9", 283.880, 131.665],
-    ["M9", 283.880, 171.665],
-    ["M9", 294.680,  11.665],
-    ["M9", 294.680,  51.665],
-    ["M9", 294.680,  91.665],
-    ["M9", 294.680, 131.665],
-    ["M9", 294.680, 171.665],
-    ["M9", 305.480,  11.665],
-    ["M9", 305.480,  51.665],
-    ["M9", 305.480,  91.665],
-    ["M9", 305.480, 131.665],
-    ["M9", 305.480, 171.665],
-    ["M9", 316.280,  11.665],
-    ["M9", 316.280,  51.665],
-    ["M9", 316.280,  91.665],
-    ["M9", 316.280, 131.665],
-    ["M9", 316.280, 171.665],
-    ["M9", 327.080,  11.665],
-    ["M9", 327.080,  51.665],
-    ["M9", 327.080,  91.665],
-    ["M9", 327.080, 131.665],
-    ["M9", 327.080, 171.665],
-    ["M9", 337.880,  11.665],
-    ["M9", 337.880,  51.665],
-    ["M9", 337.880,  91.665],
-    ["M9", 337.880, 131.665],
-    ["M9", 337.880, 171.665],
-    ["M9", 348.680,  11.665],
-    ["M9", 348.680,  51.665],
-    ["M9", 348.680,  91.665],
-    ["M9", 348.680, 131.665],
-    ["M9", 348.680, 171.665],
-    ["M9", 359.480,  11.665],
-    ["M9", 359.480,  51.665],
-    ["M9", 359.480,  91.665],
-    ["M9", 359.480, 131.665],
-    ["M9", 359.480, 171.665],
+    ["M9",   3.080,   1.071],
+    ["M9",   3.080, 182.259],
+    ["M9",  10.955,   1.071],
+    ["M9",  10.955, 182.259],
+    ["M9",  13.880,   1.071],
+    ["M9",  13.880, 182.259],
+    ["M9",  21.755,   1.071],
+    ["M9",  21.755, 182.259],
+    ["M9",  24.680,   1.071],
+    ["M9",  24.680, 182.259],
+    ["M9",  32.555,   1.071],
+    ["M9",  32.555, 182.259],
+    ["M9",  35.480,   1.071],
+    ["M9",  35.480, 182.259],
+    ["M9",  43.355,   1.071],
+    ["M9",  43.355, 182.259],
+    ["M9",  46.280,   1.071],
+    ["M9",  46.280, 182.259],
+    ["M9",  54.155,   1.071],
+    ["M9",  54.155, 182.259],
+    ["M9",  57.080,   1.071],
+    ["M9",  57.080, 182.259],
+    ["M9",  64.955,   1.071],
+    ["M9",  64.955, 182.259],
+    ["M9",  67.880,   1.071],
+    ["M9",  67.880, 182.259],
+    ["M9",  75.755,   1.071],
+    ["M9",  75.755, 182.259],
+    ["M9",  78.680,   1.071],
+    ["M9",  78.680, 182.259],
+    ["M9",  86.555,   1.071],
+    ["M9",  86.555, 182.259],
+    ["M9",  89.480,   1.071],
+    ["M9",  89.480, 182.259],
+    ["M9",  97.355,   1.071],
+    ["M9",  97.355, 182.259],
+    ["M9", 100.280,   1.071],
+    ["M9", 100.280, 182.259],
+    ["M9", 108.155,   1.071],
+    ["M9", 108.155, 182.259],
+    ["M9", 111.080,   1.071],
+    ["M9", 111.080, 182.259],
+    ["M9", 118.955,   1.071],
+    ["M9", 118.955, 182.259],
+    ["M9", 121.880,   1.071],
+    ["M9", 121.880, 182.259],
+    ["M9", 129.755,   1.071],
+    ["M9", 129.755, 182.259],
+    ["M9", 132.680,   1.071],
+    ["M9", 132.680, 182.259],
+    ["M9", 140.555,   1.071],
+    ["M9", 140.555, 182.259],
+    ["M9", 143.480,   1.071],
+    ["M9", 143.480, 182.259],
+    ["M9", 151.355,   1.071],
+    ["M9", 151.355, 182.259],
+    ["M9", 154.280,   1.071],
+    ["M9", 154.280, 182.259],
+    ["M9", 162.155,   1.071],
+    ["M9", 162.155, 182.259],
+    ["M9", 165.080,   1.071],
+    ["M9", 165.080, 182.259],
+    ["M9", 172.955,   1.071],
+    ["M9", 172.955, 182.259],
+    ["M9", 175.880,   1.071],
+    ["M9", 175.880, 182.259],
+    ["M9", 183.755,   1.071],
+    ["M9", 183.755, 182.259],
+    ["M9", 186.680,   1.071],
+    ["M9", 186.680, 182.259],
+    ["M9", 194.555,   1.071],
+    ["M9", 194.555, 182.259],
+    ["M9", 197.480,   1.071],
+    ["M9", 197.480, 182.259],
+    ["M9", 205.355,   1.071],
+    ["M9", 205.355, 182.259],
+    ["M9", 208.280,   1.071],
+    ["M9", 208.280, 182.259],
+    ["M9", 216.155,   1.071],
+    ["M9", 216.155, 182.259],
+    ["M9", 219.080,   1.071],
+    ["M9", 219.080, 182.259],
+    ["M9", 226.955,   1.071],
+    ["M9", 226.955, 182.259],
+    ["M9", 229.880,   1.071],
+    ["M9", 229.880, 182.259],
+    ["M9", 237.755,   1.071],
+    ["M9", 237.755, 182.259],
+    ["M9", 240.680,   1.071],
+    ["M9", 240.680, 182.259],
+    ["M9", 248.555,   1.071],
+    ["M9", 248.555, 182.259],
+    ["M9", 251.480,   1.071],
+    ["M9", 251.480, 182.259],
+    ["M9", 259.355,   1.071],
+    ["M9", 259.355, 182.259],
+    ["M9", 262.280,   1.071],
+    ["M9", 262.280, 182.259],
+    ["M9", 270.155,   1.071],
+    ["M9", 270.155, 182.259],
+    ["M9", 273.080,   1.071],
+    ["M9", 273.080, 182.259],
+    ["M9", 280.955,   1.071],
+    ["M9", 280.955, 182.259],
+    ["M9", 283.880,   1.071],
+    ["M9", 283.880, 182.259],
+    ["M9", 291.755,   1.071],
+    ["M9", 291.755, 182.259],
+    ["M9", 294.680,   1.071],
+    ["M9", 294.680, 182.259],
+    ["M9", 302.555,   1.071],
+    ["M9", 302.555, 182.259],
+    ["M9", 305.480,   1.071],
+    ["M9", 305.480, 182.259],
+    ["M9", 313.355,   1.071],
+    ["M9", 313.355, 182.259],
+    ["M9", 316.280,   1.071],
+    ["M9", 316.280, 182.259],
+    ["M9", 324.155,   1.071],
+    ["M9", 324.155, 182.259],
+    ["M9", 327.080,   1.071],
+    ["M9", 327.080, 182.259],
+    ["M9", 334.955,   1.071],
+    ["M9", 334.955, 182.259],
+    ["M9", 337.880,   1.071],
+    ["M9", 337.880, 182.259],
+    ["M9", 345.755,   1.071],
+    ["M9", 345.755, 182.259],
+    ["M9", 348.680,   1.071],
+    ["M9", 348.680, 182.259],
+    ["M9", 356.555,   1.071],
+    ["M9", 356.555, 182.259],
+    ["M9", 359.480,   1.071],
+    ["M9", 359.480, 182.259],
 ]
