@@ -119,12 +119,14 @@ def clock_pins(lines):
 def read_path(text, where):
     lines = text.splitlines()
     path = {"crpr": None, "slack": None, "shared": 0.0}
+    # A report can hold one path for each path group; the first is the row's.
     for line in lines:
         match = VALUE_LINE.match(line)
         if match and match.group(3).startswith("clock reconvergence"):
             path["crpr"] = float(match.group(1))
         elif match:
             path["slack"] = float(match.group(1))
+            break
     arrival = next((index for index, line in enumerate(lines) if line.strip().endswith("data arrival time")), None)
     if path["slack"] is None or path["crpr"] is None or arrival is None:
         fault(f"{where}: path report not parsed")
