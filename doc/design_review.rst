@@ -301,3 +301,80 @@ requirement or a limit.
      - CI (``survivor-proofs``): 3 proofs, and 3 counterexamples on patches
        of the same units that change an output. For 97 the sequencer's
        lane 1 output is proved equal from the first reset on.
+
+5 Findings on release 1.2
+=========================
+
+Release 1.2 (commit 0fefed3) was read again after its release run, without
+a new layout. The findings are listed below with the change that they led
+to in release 1.3 and the run that shows it. None changed the RTL, the
+bench, a requirement or a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Fed at the two ends of each M9 pin alone, which is all that an SoC
+       grid stopping at the block's edge can offer, the drop of release 1.2
+       was 2.51% on VDD and 2.76% on VSS against 2%. The block met its
+       limit only under Pad straps 40 um apart, which the integration notes
+       therefore required, and the straps left most of M9 unused.
+     - high
+     - M9 straps of 2 um on the release 1.0 centres and a second pair of
+       0.75 um in each gap, M8 straps of 2 um, and M5 straps every 2.7 um,
+       where the drop near the SRAMs lay (specification, section 14).
+       Sign-off now feeds the grid at the two ends of every M9 pin.
+     - Sign-off ``ir`` at the pin ends, ``make ir-feeds`` for the Pad
+       straps and for release 1.0's pins alone, ``check-power-sources``,
+       and the covering rule of ``check-pins`` (run 31).
+   * - 25
+     - The mutant bar's 'tool:' row said that the command cannot serve the
+       design, but the command had never been given more time
+       (``patience``). Survivors 6 and 16 rested on ``make mutant-equiv``,
+       whose check mutant stayed undecided, and survivor 97 was proved
+       equal only from the first reset on, not from the start of zeros that
+       the command's proof takes.
+     - medium
+     - ``make mutants-patience`` ran the mutant check at patience 30. The
+       command's proof of each mutant kept its 20 s CPU limit and decided
+       none, so the row stays, with that run in it. Survivors 6 and 16 are
+       decided by unit proofs, and 97 is also proved from a start of zeros.
+       The interface specification gives the outputs before the first
+       reset (section 6.1).
+     - CI (``survivor-proofs``): 6 proofs and 6 counterexamples on patches
+       that change an output, 5 of them caught by the bench.
+   * - 26
+     - The timing views had never been compared with flat timing of the
+       same ports. That comparison also showed that ``make read-views``
+       matched no bus bit, because it read the brackets of a pattern as a
+       character class, and took the clock-to-output arcs as derated,
+       which they are not, so the integration notes overstated the output
+       setup margins by about 5% of the arc (``m_axis_tvalid`` at SS
+       114.7 ps against 89.4 ps flat).
+     - medium
+     - ``make compare-views``, run by ``make handoff``, times the ports
+       with the view as a cell and flat, and fails where a port group
+       differs by more than the stated tolerance. ``make read-views``
+       matches every bus bit and derates the arcs that need it.
+     - ``make handoff`` (run 32): 18 rows within tolerance; seen to fail
+       with the SS view in the FF session.
+   * - 27
+     - Nothing checked the clock rule's doubled spacing. Once written, the
+       check found two clock vias on M7 of release 1.2 63 nm from the end
+       of an M5 to M8 supply stack, against the rule's 64 nm, where the
+       router had kept only the LEF's spacing. At an M8 pitch of 10.8 um
+       the stack ends fell at four places on the M6 track grid, and at two
+       of them the first via that the LEF allows came 47 or 63 nm away.
+     - low
+     - ``check-clock-spacing`` in ``make own-checks``. The M8 pitch is 168
+       M6 tracks and every stack ends 30 nm from an M6 track, so that the
+       nearest via beside a stack end keeps 71 nm.
+     - ``make own-checks`` (run 31); seen to fail on the release 1.2
+       layout and on a layout with one clock wire moved next to a
+       neighbour.

@@ -563,14 +563,69 @@ the tree, so that flops on one leaf clock net follow each other and a scan
 path rarely crosses between leaves, which would need hold buffers. The
 cells are LVT with at most 32% SLVT.
 
-The grid has M1 and M2 rails and M8 and M9 straps, with the block's supply
-pins on M9, and a macro grid joins the macros' supply pins on M4. Straps of
-0.12 um on M5, 5.4 um apart, join the rails and the macro pins to the M8
-straps, through via stacks of at most six cut rows so that their M6 pads
-stay within the width limit of M6. No signal is routed above M7. The static IR drop is at most 2% per rail with 4 mW for
-each fakeram7_2048x39, 6 mW for the fakeram7_256x256, 4 mW for each
-fakeram_256x128 and 2.5 mW for the fakeram_256x64, fed where the SoC grid
-joins the M9 pins.
+The grid has M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
+block's supply pins on M9, and a macro grid joins the macros' supply pins on
+M4. No signal is routed above M7. The static IR drop is at most 2% per rail
+with 4 mW for each fakeram7_2048x39, 6 mW for the fakeram7_256x256, 4 mW for
+each fakeram_256x128 and 2.5 mW for the fakeram_256x64. The grid is sized
+for the weakest feed that an SoC can offer: its own M9 straps, or M8 and M9
+straps that stop at the block's edge, joining each M9 pin at its two ends on
+the north and south edges, and nothing above the block.
+
+From the ends of an M9 pin the current runs north or south on the pin, down
+V8 cuts to the M8 straps at each crossing, east or west on M8 to the stacks
+that join M8 to M5, and on the M5 straps to the M2 rails and to the SRAMs'
+M4 supply pins. The worst cells lie at mid-height beside the SRAM columns,
+where the current of the upper and the lower memory has come farthest. The
+straps have the widths and pitches of the following table, each for one
+rail. The pitch is that of one rail, and the other rail's strap lies
+beside it.
+
+=====  =========  ==========  ===========  ==============================================================
+Layer  Direction  Width (um)  Pitch (um)   Reason
+=====  =========  ==========  ===========  ==============================================================
+M1/M2  east-west  0.018       0.54         the rails of the cell rows
+M5     north-     0.12        2.7          carries the current from each M8 stack to the rails and the
+       south                               SRAM pins; at 5.4 um these straps and their stacks held most of
+                                           the drop at the worst cells
+M8     east-west  2.0         10.752       the deck's largest width (M8.W.5); 168 M6 tracks, so that a
+                                           clock via beside an M5 to M8 stack can keep the clock rule's
+                                           64 nm
+M9     north-     2.0 and     10.8         the deck's largest width on release 1.0's pin centres, which an
+       south      0.75                     SoC routed to release 1.0 joins, and a second strap of 0.75 um
+                                           in the 6 um gap between pairs, 1.55 um from its neighbours
+=====  =========  ==========  ===========  ==============================================================
+
+The deck holds every M8 and M9 shape to 2 um of width and 1 um of spacing
+along its long edges. Wider straps on the same centres would therefore
+have to leave the release 1.0 pins, which they must cover, so the added M9
+area comes from a second pattern of straps. The grid tool drops a strap of a
+second pattern within 1.5 um of the first, which sets the 1.55 um gaps and
+the 0.75 um width. Each rail thus has 2.75 um of M9 in every 10.8 um, 1.7
+times the 1.6 um of release 1.2. The V8 cuts stand 0.114 um apart, so a
+crossing of two 2 um straps has 289 cuts, and the M5 to M8 stacks have six
+cut rows, because their M6 pads may be at most 0.64 um wide across M6.
+
+M8 and M9 carry no signal, so their straps take no signal track. The M5
+straps every 2.7 um and their stacks take routing resource on M3 to M7,
+which global routing counts as given below for release 1.2 (M5 straps every
+5.4 um) and release 1.3 (the resource is the number of tracks summed over
+the routing cells).
+
+=====  ======================  ======================  ========  ==================================
+Layer  Resource, release 1.2   Resource, release 1.3   Change    Usage, release 1.2 and 1.3
+=====  ======================  ======================  ========  ==================================
+M3     1,542,603               1,483,672               -3.8%     18.1% and 19.5%
+M4     1,151,267               1,103,173               -4.2%     16.7% and 17.3%
+M5     1,661,379               1,488,289               -10.4%    10.2% and 10.0%
+M6     1,222,729               1,206,738               -1.3%     14.9% and 15.0%
+M7     1,230,976               1,227,104               -0.3%     12.9% and 13.7%
+=====  ======================  ======================  ========  ==================================
+
+Global routing of release 1.3 ended with an overflow of 3 tracks on 3
+routing cell edges, against 4 on 4 in release 1.2, and no edge short of
+tracks. Its tightest routing cell was at 105% of what detailed routing can
+fill, as in release 1.2, and no part of the die was above 100%.
 
 15 Timing
 =========
