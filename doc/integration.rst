@@ -44,12 +44,12 @@ stands in for the arrival at the port registers in section 8.2.
 ===========  ======  =============  ===========  =========
 Clock        Corner  Earliest (ps)  Latest (ps)  Mean (ps)
 ===========  ======  =============  ===========  =========
-clk          SS      266.0          322.2        294.1
-s_axil_aclk  SS      294.3          306.5        300.4
-clk          TT      199.1          236.7        217.9
-s_axil_aclk  TT      216.8          225.8        221.3
-clk          FF      159.3          193.1        176.2
-s_axil_aclk  FF      170.7          178.7        174.7
+clk          SS      242.6          292.9        267.8
+s_axil_aclk  SS      269.7          281.7        275.7
+clk          TT      180.8          218.2        199.5
+s_axil_aclk  TT      198.8          207.4        203.1
+clk          FF      145.6          179.9        162.8
+s_axil_aclk  FF      156.9          164.8        160.8
 ===========  ======  =============  ===========  =========
 
 2 Resets
@@ -126,37 +126,40 @@ The timing views have no arcs on these pins.
 5 Power
 =======
 
-The block's supply pins VDD and VSS are 34 straps each on M9, 1.6 um wide
-at a pitch of 10.8 um for each rail, which run north-south over the full
-height of the core. The static IR drop of the block is held to 2% per rail
-of the 0.63 V supply at SS.
+The block's supply pins VDD and VSS are straps on M9 that run north-south
+over the full height of the core. Each rail has 34 straps of 2.0 um on the
+centres of the release 1.0 pins, at a pitch of 10.8 um, and 33 straps of
+0.75 um between them, so every supply rectangle of the release 1.0
+abstract lies inside a pin of its net. The static IR drop of the block is
+held to 2% per rail of the supply.
 
-The SoC grid must join the M9 pins from the Pad layer, the kit's routing
-layer above M9, whose preferred direction is east-west, through V9 cuts.
-Its straps must lie at most 40 um apart and cross every M9 pin. Sign-off
-assumes exactly that: Pad straps 40 um apart, centred on the die, that feed
-each M9 pin where they cross it (five points on each pin). The drop with
-these feeds, and with feeds at the two ends of each M9 pin alone, is given
-in the following table. Both figures are estimates, because the feed
+The SoC may join the grid in any of the ways of the following table. Sign-off
+feeds each M9 pin at its two ends on the north and south edges and nothing
+else, which is the least that an SoC can offer, and the other two figures
+come from ``make ir-feeds``. All figures are estimates, because the feed
 points are assumed and the SRAM views are typical only.
 
-=========================================  ========  ========  ===============
-SoC connection                             VDD drop  VSS drop  Run
-=========================================  ========  ========  ===============
-Pad straps 40 um apart, five feeds a pin   1.38%     1.22%     sign-off ir
-feeds at both ends of each pin only        2.51%     2.76%     ``make ir-ends``
-limit                                      2%        2%
-=========================================  ========  ========  ===============
+=============================================  ===============  ===============
+SoC connection, drop on VDD / VSS              Release 1.2      Release 1.3
+=============================================  ===============  ===============
+M9 (or M8 and M9) straps that end at the       2.51% / 2.76%    1.60% / 1.53%
+block's edge and join every M9 pin at both
+ends (sign-off)
+the same, but only at the pins of release      2.51% / 2.76%    1.64% / 1.58%
+1.0 (an SoC routed to release 1.0)
+Pad straps 40 um apart, centred on the die,    1.38% / 1.22%    0.73% / 0.69%
+crossing every M9 pin (five feeds a pin)
+limit                                          2%               2%
+=============================================  ===============  ===============
 
-A grid that joins the M9 pins only at the north and south edges of the die
-therefore breaks the limit, and the block's grid was not strengthened for
-it. Where the SoC can offer no Pad straps over the block, the block's grid
-must be revised before integration.
+Release 1.2 needed the Pad straps, and release 1.3 does not. The drops of
+the block and of the SoC grid add, so the SoC's own drop up to the pin ends
+must stay within what the table leaves of the 2%.
 
 The drop is computed at the power of the sign-off workload at TT. That power
 adds the specification's figure of each SRAM to the SRAM's own Liberty power,
 so each SRAM is counted twice, and the drop is pessimistic by the Liberty
-share. The split of the release 1.2 closing run (run 23) is given in the following
+share. The split of the release 1.3 closing run (run 31) is given in the following
 table. The hand-off file ``kcf_sram_power.csv`` gives each instance.
 
 ==================  =====  ==============  ===========  ==============
@@ -165,11 +168,11 @@ Macro               Count  Specification   Liberty      Counted, each
 ==================  =====  ==============  ===========  ==============
 fakeram7_2048x39    4      4.0             3.33         7.33
 fakeram7_256x256    1      6.0             3.35         9.35
-fakeram_256x128     4      4.0             3.34         7.34
+fakeram_256x128     4      4.0             3.36         7.36
 fakeram_256x64      1      2.5             3.33         5.83
 ==================  =====  ==============  ===========  ==============
 
-Of the workload's 97.8 mW, 23.9 mW are the logic, 40.5 mW the SRAM
+Of the workload's 97.9 mW, 23.9 mW are the logic, 40.5 mW the SRAM
 figures and 33.4 mW the SRAMs' Liberty power.
 
 6 Pins
@@ -180,16 +183,19 @@ edge and on M4 along the west and east edges. The supply pins are the M9
 straps of section 5, which lie over the die rather than on an edge (edge
 ``area`` in the tables).
 
-The pins of release 1.2 are those of release 1.0. Every signal pin keeps
-the layer and rectangle of the release 1.0 abstract, which the pin contract
-``flow/kcf_pins.csv`` holds, and the flow places each pin from it. The pins
-of release 1.1 are not those of release 1.0: 358 of its 371 pins lie
-elsewhere, by up to 53.3 um, so an SoC routed to release 1.0 can take
-release 1.2 in its place but not release 1.1. ``make own-checks`` holds the
-built abstract to the contract pin by pin. The tables of this section were
-printed by ``make read-views`` from the contract, with the views and the
-routed DEF of run 23 (DEF SHA-256 beginning 8c5a99db74ed, 245,167
-components).
+The signal pins of release 1.3 are those of release 1.0 and 1.2. Every
+signal pin keeps the layer and rectangle of the release 1.0 abstract, which
+the pin contract ``flow/kcf_pins.csv`` holds, and the flow places each pin
+from it. The supply pins are wider than those of release 1.0, and more,
+and each supply rectangle of the contract lies inside a supply pin of its
+net, so an SoC grid that joins the release 1.0 supply pins still lands on
+its net. The pins of release 1.1 are not those of release 1.0: 358 of its
+371 pins lie elsewhere, by up to 53.3 um. ``make own-checks`` holds the
+built abstract to the contract, signal pins pin by pin and supply pins by
+that covering rule. The tables of this section were printed by ``make
+read-views`` from the contract, with the views and the routed DEF of run 31
+(DEF SHA-256 beginning 9a1b8ed21c57, 243,537 components). The supply rows
+give the release 1.0 rectangles of the contract.
 
 The pins are counted by edge and layer in the following table.
 
@@ -343,14 +349,19 @@ budgets of the specification (Gibbons-KCF tracker: specification,
 section 15). Because the arcs include the clock tree and the budgets count
 from the port registers, each check adds the mean insertion delay of
 section 1, with the late cell derate of the constraints (1.05) where the
-tree launches data and the early one (0.95) where it captures. The arcs
-carry the derates of the constraints but not their clock uncertainty. A view
-written with the uncertainty at 0 and at 100 ps differed only in the
-minimum period of ``clk``. The checks therefore add the uncertainty of the
-constraints (25 ps for setup and 8 ps for hold, 45 ps and 28 ps between the
-clocks). Each table is read at 0 ps transitions, and outputs at their pin
-capacitance plus the 10 fF load of the constraints. The rules are given in
-the following table.
+tree launches data and the early one (0.95) where it captures.
+
+The setup and hold arcs of the inputs carry the derates of the constraints.
+The clock-to-output arcs, the arcs of the through paths and the clock tree
+arcs do not, and the checks scale them by the late derate for setup and by
+the early one for hold. A view written with every derate at 1 differed from
+the hand-off view only in its setup, hold, pulse width and period checks.
+No arc carries the clock uncertainty, since a view written with the
+uncertainty at 0 and at 100 ps differed only in the minimum period of
+``clk``. The checks therefore add the uncertainty of the constraints (25 ps
+for setup and 8 ps for hold, 45 ps and 28 ps between the clocks). Each table
+is read at 0 ps transitions, and outputs at their pin capacitance plus the
+10 fF load of the constraints. The rules are given in the following table.
 
 =============  ==================================================================
 Check          Rule
@@ -359,78 +370,91 @@ input setup    budget + setup arc + tree + uncertainty <= period
 input hold     hold arc + uncertainty <= tree + minimum budget
 output setup   clock-to-output + budget + uncertainty <= period + tree
 output hold    tree + uncertainty <= minimum clock-to-output + minimum budget
-through path   input budget + arc + output budget + uncertainty <= period
+through setup  input budget + arc + output budget + tree + uncertainty <= period
+through hold   tree + uncertainty <= minimum budgets + minimum arc
 =============  ==================================================================
 
-The period is that of the budget's clock. ``rst_n`` is timed on ``clk``
-and also reaches registers on ``s_axil_aclk``, whose arcs are held to the
-period of ``clk``. The worst arc of each input group at each corner is
-given below.
+The period is that of the budget's clock. Both budgets of a through path
+count from the arrival at one register, so its tree is the latest insertion
+delay with the late derate less the earliest with the early derate.
+``rst_n`` is timed on ``clk`` and also reaches registers on
+``s_axil_aclk``, whose arcs are held to the period of ``clk``. Each group
+includes every bit of its buses. The worst arc of each input group at each
+corner is given below.
 
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          20.5      308.8      25                337          150.6        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          206.8     279.4      8                 0            64.6         s_axis_tvalid
-m_axis_tready                       SS      setup  clk          -15.0     308.8      25                421          102.2        m_axis_tready
-m_axis_tready                       SS      hold   clk          225.0     279.4      8                 0            46.4         m_axis_tready
-s_axil_* inputs                     SS      setup  s_axil_aclk  394.1     315.4      25                758          191.5        s_axil_araddr[9]
-s_axil_* inputs                     SS      hold   s_axil_aclk  241.3     285.4      8                 0            36.1         s_axil_wdata[13]
-rst_n                               SS      setup  s_axil_aclk  29.9      308.8      45                421          37.3         rst_n
-rst_n                               SS      hold   s_axil_aclk  196.8     279.4      28                0            54.6         rst_n
-s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          3.8       228.8      25                337          247.5        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          159.5     207.0      8                 0            39.5         s_axis_tlast
-m_axis_tready                       TT      setup  clk          -12.7     228.8      25                421          179.9        m_axis_tready
-m_axis_tready                       TT      hold   clk          165.7     207.0      8                 0            33.3         m_axis_tready
-s_axil_* inputs                     TT      setup  s_axil_aclk  268.3     232.3      25                758          400.4        s_axil_araddr[9]
-s_axil_* inputs                     TT      hold   s_axil_aclk  180.1     210.2      8                 0            22.1         s_axil_wdata[13]
-rst_n                               TT      setup  s_axil_aclk  18.6      228.8      45                421          128.7        rst_n
-rst_n                               TT      hold   s_axil_aclk  146.1     207.0      28                0            32.9         rst_n
-s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          -5.4      185.0      25                337          300.5        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          136.2     167.4      8                 0            23.1         s_axis_tlast
-m_axis_tready                       FF      setup  clk          -10.4     185.0      25                421          221.4        m_axis_tready
-m_axis_tready                       FF      hold   clk          135.1     167.4      8                 0            24.3         m_axis_tready
-s_axil_* inputs                     FF      setup  s_axil_aclk  197.4     183.4      25                758          520.2        s_axil_araddr[9]
-s_axil_* inputs                     FF      hold   s_axil_aclk  146.4     166.0      8                 0            11.6         s_axil_wdata[13]
-rst_n                               FF      setup  s_axil_aclk  16.6      185.0      45                421          174.4        rst_n
-rst_n                               FF      hold   s_axil_aclk  112.6     167.4      28                0            26.8         rst_n
+s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          46.5      281.1      25                337          152.3        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          197.3     254.4      8                 0            49.1         s_axis_tdata[7]
+m_axis_tready                       SS      setup  clk          27.0      281.1      25                421          87.8         m_axis_tready
+m_axis_tready                       SS      hold   clk          174.0     254.4      8                 0            72.4         m_axis_tready
+s_axil_* inputs                     SS      setup  s_axil_aclk  420.6     289.5      25                758          190.9        s_axil_araddr[9]
+s_axil_* inputs                     SS      hold   s_axil_aclk  215.7     261.9      8                 0            38.3         s_axil_rready
+rst_n                               SS      setup  clk          73.4      281.1      25                421          41.4         rst_n
+rst_n                               SS      hold   s_axil_aclk  184.8     254.4      28                0            41.5         rst_n
+s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          24.5      209.5      25                337          246.1        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          155.1     189.5      8                 0            26.4         s_axis_tdata[55]
+m_axis_tready                       TT      setup  clk          14.7      209.5      25                421          171.8        m_axis_tready
+m_axis_tready                       TT      hold   clk          131.7     189.5      8                 0            49.8         m_axis_tready
+s_axil_* inputs                     TT      setup  s_axil_aclk  288.3     213.3      25                758          399.4        s_axil_araddr[9]
+s_axil_* inputs                     TT      hold   s_axil_aclk  162.3     193.0      8                 0            22.6         s_axil_awvalid
+rst_n                               TT      setup  s_axil_aclk  30.6      209.5      45                421          136.0        rst_n
+rst_n                               TT      hold   s_axil_aclk  133.9     189.5      28                0            27.6         rst_n
+s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          13.8      170.9      25                337          295.3        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          129.9     154.6      8                 0            16.7         s_axis_tdata[55]
+m_axis_tready                       FF      setup  clk          11.1      170.9      25                421          214.0        m_axis_tready
+m_axis_tready                       FF      hold   clk          109.3     154.6      8                 0            37.3         m_axis_tready
+s_axil_* inputs                     FF      setup  s_axil_aclk  212.6     168.9      25                758          519.6        s_axil_araddr[9]
+s_axil_* inputs                     FF      hold   s_axil_aclk  131.7     152.8      8                 0            13.1         s_axil_wstrb[3]
+rst_n                               FF      setup  s_axil_aclk  25.2      170.9      45                421          180.0        rst_n
+rst_n                               FF      hold   s_axil_aclk  106.5     154.6      28                0            20.1         rst_n
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
 The worst arc of each output group, and of the path from
 ``s_axil_aresetn`` to the AXI4-Lite ready and valid outputs, is given below.
+The arcs of outputs and through paths are given with their derate.
 
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          560.7     279.4      25                421          114.7        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          459.8     308.8      8                 0            143.0        m_axis_tlast
-s_axis_tready                       SS      setup  clk          441.9     279.4      25                421          233.5        s_axis_tready
-s_axis_tready                       SS      hold   clk          419.9     308.8      8                 0            103.0        s_axis_tready
-s_axil_* outputs, irq               SS      setup  s_axil_aclk  471.3     285.4      25                758          715.1        s_axil_awready
-s_axil_* outputs, irq               SS      hold   s_axil_aclk  415.3     315.4      8                 0            91.9         s_axil_rdata[31]
-s_axil_aresetn to outputs           SS      setup  s_axil_aclk  76.0                 25                1516         67.0         s_axil_rvalid
-s_axil_aresetn to outputs           SS      hold   s_axil_aclk  72.0                 8                 0            64.0         s_axil_bvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          403.9     207.0      25                421          199.1        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          340.6     228.8      8                 0            103.8        m_axis_tlast
-s_axis_tready                       TT      setup  clk          322.0     207.0      25                421          281.0        s_axis_tready
-s_axis_tready                       TT      hold   clk          307.2     228.8      8                 0            70.4         s_axis_tready
-s_axil_* outputs, irq               TT      setup  s_axil_aclk  340.9     210.2      25                758          770.3        s_axil_awready
-s_axil_* outputs, irq               TT      hold   s_axil_aclk  303.6     232.3      8                 0            63.2         s_axil_rdata[18]
-s_axil_aresetn to outputs           TT      setup  s_axil_aclk  54.3                 25                1516         88.7         s_axil_rvalid
-s_axil_aresetn to outputs           TT      hold   s_axil_aclk  51.3                 8                 0            43.3         s_axil_bvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          315.3     167.4      25                421          248.0        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          271.9     185.0      8                 0            78.9         m_axis_tlast
-s_axis_tready                       FF      setup  clk          253.7     167.4      25                421          309.7        s_axis_tready
-s_axis_tready                       FF      hold   clk          242.9     185.0      8                 0            50.0         s_axis_tready
-s_axil_* outputs, irq               FF      setup  s_axil_aclk  264.8     166.0      25                758          802.1        s_axil_awready
-s_axil_* outputs, irq               FF      hold   s_axil_aclk  238.0     183.4      8                 0            46.6         s_axil_rdata[18]
-s_axil_aresetn to outputs           FF      setup  s_axil_aclk  42.1                 25                1516         100.9        s_axil_rvalid
-s_axil_aresetn to outputs           FF      hold   s_axil_aclk  39.7                 8                 0            31.7         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          562.7     254.4      25                421          87.6         m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          391.5     281.1      8                 0            102.3        m_axis_tdata[54]
+s_axis_tready                       SS      setup  clk          440.3     254.4      25                421          210.1        s_axis_tready
+s_axis_tready                       SS      hold   clk          377.1     281.1      8                 0            87.9         s_axis_tready
+s_axil_* outputs, irq               SS      setup  s_axil_aclk  495.5     261.9      25                758          667.4        s_axil_awready
+s_axil_* outputs, irq               SS      hold   s_axil_aclk  370.0     289.5      8                 0            72.5         s_axil_rdata[31]
+s_axil_aresetn to outputs           SS      setup  s_axil_aclk  79.9      39.6       25                1516         23.5         s_axil_rvalid
+s_axil_aresetn to outputs           SS      hold   s_axil_aclk  68.6      39.6       8                 0            21.0         s_axil_awready
+m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          410.2     189.5      25                421          175.3        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          290.9     209.5      8                 0            73.5         m_axis_tdata[54]
+s_axis_tready                       TT      setup  clk          317.3     189.5      25                421          268.2        s_axis_tready
+s_axis_tready                       TT      hold   clk          273.1     209.5      8                 0            55.6         s_axis_tready
+s_axil_* outputs, irq               TT      setup  s_axil_aclk  355.3     193.0      25                758          738.7        s_axil_awready
+s_axil_* outputs, irq               TT      hold   s_axil_aclk  270.6     213.3      8                 0            49.3         s_axil_rdata[31]
+s_axil_aresetn to outputs           TT      setup  s_axil_aclk  57.1      28.9       25                1516         57.0         s_axil_rvalid
+s_axil_aresetn to outputs           TT      hold   s_axil_aclk  48.8      28.9       8                 0            11.9         s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          323.7     154.6      25                421          227.0        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          233.5     170.9      8                 0            54.6         m_axis_tdata[54]
+s_axis_tready                       FF      setup  clk          247.3     154.6      25                421          303.3        s_axis_tready
+s_axis_tready                       FF      hold   clk          213.6     170.9      8                 0            34.7         s_axis_tready
+s_axil_* outputs, irq               FF      setup  s_axil_aclk  273.9     152.8      25                758          779.9        s_axil_awready
+s_axil_* outputs, irq               FF      hold   s_axil_aclk  212.6     168.9      8                 0            35.7         s_axil_rdata[31]
+s_axil_aresetn to outputs           FF      setup  s_axil_aclk  44.2      23.9       25                1516         74.9         s_axil_rvalid
+s_axil_aresetn to outputs           FF      hold   s_axil_aclk  37.7      23.9       8                 0            5.8          s_axil_bvalid
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
-All margins are positive. The smallest are the hold of the AXI4-Lite
-inputs at FF (14.0 ps, ``s_axil_bready``) and the setup of ``rst_n`` into
-the ``s_axil_aclk`` registers at SS (35.6 ps).
+All margins are positive. The smallest are the hold of the path from
+``s_axil_aresetn`` to the AXI4-Lite outputs at FF (5.8 ps,
+``s_axil_bvalid``) and at TT (11.9 ps), and the hold of the AXI4-Lite
+inputs at FF (13.1 ps, ``s_axil_wstrb[3]``). Flat timing of the routed
+layout gives 9.1 ps for that path at FF (section 8.4). The input checks come
+out up to about 5 ps above flat timing (16.7 ps here against 11.3 ps for the
+hold of ``s_axis_tdata[55]`` at FF), because the mean of the earliest and
+the latest insertion delay of a view is not exactly the arrival at the
+register that the budgets count from. The output checks come out up to
+20 ps below flat timing, on ``s_axil_aclk``, whose tree has a long common
+path, because the checks take no credit for clock reconvergence pessimism.
 
 8.3 Not in the views
 --------------------
@@ -439,6 +463,9 @@ The views leave out the following, which the SoC must add or take from
 elsewhere:
 
 - the clock uncertainty, which its own constraints must add;
+- the derates of the clock-to-output and through arcs, which its own
+  constraints must add, while the setup and hold arcs of the inputs already
+  carry them;
 - its input drivers and their ramps, since the views were written without
   driving cells;
 - timing in scan shift, which ``kcf_shift.sdc`` constrains, since the views
@@ -450,25 +477,137 @@ elsewhere:
 - the outline, which must be taken from the abstract, because the area of
   the timing views is the cell area, about half the die.
 
+8.4 Views against flat timing
+-----------------------------
+
+``make compare-views``, which ``make handoff`` runs, times the block's ports
+in the functional mode twice under the constraints that the views were
+written from (``kcf_views.sdc``). The first timing places ``kcf`` as a cell
+of its view in a top whose ports carry the block's port names one to one.
+This top is written from the view at run time. The second timing is flat,
+from the routed netlist and its SPEF with propagated clocks. Setup is
+compared at SS and hold at FF. Each of the four sessions loads one corner
+alone and runs on the same number of threads. Scan ports, the clock pins and
+the shift mode are not compared.
+
+The ports are compared in the groups below. A group's worst path is taken
+from its inputs to registers or from registers to its outputs, and a clock
+gate enable counts as a register. A path from an input straight to an
+output is compared on a row of its own.
+
+=================  =====================================================================
+Group              Ports
+=================  =====================================================================
+west input         ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tuser``
+west output        ``s_axis_tready``
+east input         ``m_axis_tready``
+east output        ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
+AXI4-Lite input    ``s_axil_*`` inputs other than ``s_axil_aclk`` and ``s_axil_aresetn``
+AXI4-Lite output   ``s_axil_*`` outputs
+irq                ``irq``
+resets             ``rst_n``, ``s_axil_aresetn``
+=================  =====================================================================
+
+The arcs of the view start at its clock pins, while the budgets count from
+the mean clock arrival at the port registers. The view's slack is therefore
+moved by the midpoint of the insertion delays of section 1, derated late
+where the budget's register launches data and early where it captures, as in
+section 8.2. On a path from an input to an output both budgets refer to the
+same register, so no insertion is added.
+
+Two differences are expected from the timer and are taken out before the
+tolerance is applied. The flat timing removes the reconvergence pessimism
+that a launching register shares with the budgets' reference register, and
+the view cannot share its clock with anything, so the view reads lower by
+that credit. The layout tool's timer removes no reconvergence pessimism on
+a path that an input delay launches. On a path from an input to an output
+the flat slack therefore keeps the early-to-late spread of the reference
+register's clock, which the view drops, so the view reads higher by that
+spread. Both figures are read from the flat path's report. What remains is
+the residual.
+
+The residual must stay within 5% of the midpoint insertion delay of the
+budget's clock plus 1 ps, which gives 14.4 ps at SS and 9.1 ps at FF for
+``clk`` and 14.8 ps and 9.0 ps for ``s_axil_aclk``. The view gives only the
+earliest and latest insertion delay, so the budgets are placed at their
+midpoint and derated as a whole. The flat timing places them at the
+register nearest the mean arrival and derates each stage of its clock path,
+whose derated slews add to the spread. Both approximations are of the size
+of the 5% derate on the insertion, and the tolerance allows that much. The
+1 ps covers the interpolation of the output tables between their load
+points, since every input table is read at its 0 ps index. A larger residual
+is a fault of the view or of the reference rule and fails the check.
+
+The results on the release 1.3 layout are given below. The worst residual
+is +8.7 ps, on the west and east inputs and on ``rst_n`` at SS, where the
+view reads higher because the mean of its insertion delays lies later than
+the register that the budgets count from.
+
+================  ======  =====  =========  =========  ===============  =============  =============  ==============
+Group             Corner  Check  View (ps)  Flat (ps)  Difference (ps)  Expected (ps)  Residual (ps)  Tolerance (ps)
+================  ======  =====  =========  =========  ===============  =============  =============  ==============
+west input        SS      setup  152.3      143.6      +8.7             +0.0           +8.7           14.4
+west output       SS      setup  210.1      209.9      +0.2             -7.8           +8.1           14.4
+east input        SS      setup  87.8       79.1       +8.7             +0.0           +8.7           14.4
+east output       SS      setup  87.6       99.4       -11.8            -20.0          +8.3           14.4
+AXI4-Lite input   SS      setup  190.9      186.6      +4.3             +0.0           +4.3           14.8
+AXI4-Lite output  SS      setup  667.4      687.7      -20.3            -24.1          +3.8           14.8
+irq               SS      setup  714.7      735.0      -20.2            -24.1          +3.9           14.8
+resets            SS      setup  41.4       32.7       +8.7             +0.0           +8.7           14.4
+resets, through   SS      setup  63.1       27.0       +36.1            +36.1          -0.0           14.8
+west input        FF      hold   16.7       11.3       +5.4             +0.0           +5.4           9.1
+west output       FF      hold   34.7       36.1       -1.4             -4.5           +3.1           9.1
+east input        FF      hold   37.3       31.9       +5.4             +0.0           +5.4           9.1
+east output       FF      hold   54.6       56.0       -1.4             -4.5           +3.1           9.1
+AXI4-Lite input   FF      hold   13.1       11.1       +1.9             +0.0           +1.9           9.0
+AXI4-Lite output  FF      hold   35.7       48.3       -12.6            -13.4          +0.9           9.0
+irq               FF      hold   40.8       54.9       -14.1            -16.5          +2.5           9.0
+resets            FF      hold   17.3       14.7       +2.6             +0.0           +2.6           9.0
+resets, through   FF      hold   29.7       9.1        +20.6            +20.6          -0.0           9.0
+================  ======  =====  =========  =========  ===============  =============  =============  ==============
+
+The through row is the path from ``s_axil_aresetn`` to the AXI4-Lite ready
+and valid outputs. Its flat slack (27.0 ps at SS and 9.1 ps at FF) is
+pessimistic by the spread of the reference register, 36.1 ps and 20.6 ps,
+which the timer leaves in. The worst east input path ends at the enable of
+a clock gate, which the view's setup arc of ``m_axis_tready`` includes.
+
+Every grouped port is also timed alone in both timings, and a port with a
+path in one timing and none in the other fails the check. The 30 ports
+without a path in either timing are the address bits 1 and 0, ``awprot``,
+``arprot``, ``wdata[31:16]``, ``bresp`` and ``rresp`` of section 4.
+
+The check failed, as it must, with the SS view read in the FF session. On
+the release 1.3 views all nine FF rows failed, with the view optimistic for
+hold by 27 ps to 56 ps. It also failed with a copy of the FF view without the arcs of
+``s_axis_tvalid``, whose port then had a flat path and no view path.
+
+The check compares only the worst path of each group, at SS for setup and
+at FF for hold, and the presence of a path at each port. It does not
+compare TT, hold at SS, setup at FF, the shift mode or the SoC's own input
+ramps, since the views are read at a 0 ps transition as they were written.
+
 9 Checks
 ========
 
-The following checks were run on the layout of section 6, which is the
-layout of run 12 in the run records. Its abstract and timing views were
-written after its DEF.
+The following checks were run on the layout of run 31. Its abstract and
+timing views were written after its DEF.
 
-==========================================  ========================================  ===========================
+==========================================  ========================================  ===============================
 Check                                       Command                                   Result
-==========================================  ========================================  ===========================
+==========================================  ========================================  ===============================
 abstract against the routed DEF, pin edges  ``make read-views``                       371 pins, 0 faults
 port arcs against the budgets, SS, TT, FF   ``make read-views``                       48 rows, 0 faults
+views against flat timing, SS and FF        ``make compare-views``                    18 rows within tolerance
+abstract against the pin contract           ``make own-checks``                       369 signal pins equal, 68
+                                                                                      supply rectangles covered
 committed views against the built ones      sign-off, rebuilt check                   4 of 4 equal
 scan shift through the 17 chains            ``make own-checks``                       0 of 37,080 bits wrong
-static drop, pins fed at their ends only    ``make ir-ends``                          2.37% on VDD and 2.74% on VSS
+static drop, every M9 pin fed at its ends   sign-off, ir check                        1.60% on VDD, 1.53% on VSS
 whole sign-off of the block                 ``make signoff``                          SIGNOFF OPEN
-==========================================  ========================================  ===========================
+==========================================  ========================================  ===============================
 
 The check of the views failed, as it must, on a copy of the abstract with
 ``m_axis_tready`` moved from M4 to M5 and on a copy of the SS view with one
 setup arc of ``s_axis_tvalid`` made 200 ps slower. No SoC-level timing or
-drop analysis was run with these views.
+drop analysis was run with these views beyond the small top of section 8.4.

@@ -235,3 +235,76 @@ sign-off command's own proof does not set them aside at this size
 (testbench description, section 8.1). The other open items of release 1.1
 stand, with the drop fed at the ends of the M9 pins now 2.51% on VDD and
 2.76% on VSS.
+
+11 Release 1.3
+==============
+
+Release 1.3 is commit 6855894. It holds the hard macro of release
+1.2, with the same RTL (commit 38d181f), function, cycle timing at the
+ports, clock, outline, limits, bench and signal pins, and a power grid that
+meets the drop limit when the SoC joins each M9 pin at its two ends alone.
+An SoC routed to release 1.0 or 1.2 can take it in their place, and it no
+longer needs Pad straps over the block.
+
+The changes are the following.
+
+- The M9 straps are 2 um wide on the centres of the release 1.0 pins, with
+  a second pair of 0.75 um in each gap, the M8 straps 2 um wide on a pitch
+  of 168 M6 tracks, and the M5 straps 2.7 um apart (specification, section
+  14). Sign-off feeds the grid at the two ends of every M9 pin.
+- Every supply rectangle of release 1.0 lies inside a supply pin of its
+  net, and the pin check enforces it. A new own check holds the sign-off
+  feed points to the pin ends of the routed DEF.
+- A new own check measures the clock rule's doubled spacing on the routed
+  layout (``check-clock-spacing``), and the M8 pitch keeps the router from
+  dropping the rule beside the supply stacks.
+- ``make compare-views``, run by ``make handoff``, compares the timing
+  views with flat timing of the same ports. ``make read-views`` now checks
+  every bus bit and derates the clock-to-output and through arcs, so the
+  port margins of the integration notes changed (section 8.2 there).
+- All five survivors of the clock gating are proved to change no output by
+  unit proofs, survivor 97 also from a start of zeros. The mutant check was
+  run at ``patience = 30`` (``make mutants-patience``), and the command's
+  proof still decided none.
+- The interface specification gives the outputs before the first reset of
+  each domain (section 6.1).
+
+12 Release 1.3 run
+==================
+
+The closing run started from a fresh clone with an empty build folder and
+ran ``make signoff``, which rebuilt the layout and ended in ``SIGNOFF
+OPEN``. The release run then ran ``signoff run signoff/kcf.toml --release``
+on the same layout, which ended in ``SIGNOFF FAIL`` on the mutant bar alone,
+and ``make handoff``
+followed. The run record gives each step (``runs/25_release_1_3.rst``). The
+main figures are given below beside those of release 1.2.
+
+====================================  ===================  ==========================  ==========================
+Figure                                Limit                Release 1.2                 Release 1.3
+====================================  ===================  ==========================  ==========================
+logic power on the workload, TT       40.9 mW (goal)       23.9 mW                     23.9 mW
+idle logic power                      5.1 mW               2.69 mW                     2.76 mW
+power on the workload, TT             recorded             97.8 mW                     97.9 mW (estimate)
+drop at the M9 pin ends, VDD and VSS  2%                   2.51%, 2.76%                1.60%, 1.53% (estimate)
+frame, detect and update              44,000 cycles        36,218 cycles               36,218 cycles
+last detection beat to peak record    14,000 cycles        12,356 cycles               12,356 cycles
+setup slack, SS, both modes           >= 0                 +11.7 ps                    +16.1 ps
+hold slack, FF, both modes            >= 0                 +10.2 ps                    +9.7 ps
+skew of clk, SS and FF                80 ps                46.2, 30.3 ps               37.5, 29.8 ps
+SLVT share                            32%                  12.1%                       13.2%
+placed cells, cell area               recorded             88,347, 13,820 um2          86,060, 13,670 um2
+mutants caught                        26 of 30, 14 of 20   25 of 30, 18 of 20          25 of 30, 18 of 20
+coverage, lines and branches          90%                  99.8%, 99.0%                99.8%, 99.0%
+====================================  ===================  ==========================  ==========================
+
+13 Open items of release 1.3
+============================
+
+The mutant bar is missed, so release 1.3 is not signed off. The bench
+catches 25 of 30 mutants against the bar of 26. Every survivor of the clock
+gating is proved to change no output, but the sign-off command's own proof
+does not set them aside at this size, and more patience does not reach it.
+The other open items of release 1.2 stand, except the drop fed at the pin
+ends, which is now within the limit, and the clock rule's spacing, which an
+own check now measures.

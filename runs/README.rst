@@ -41,6 +41,14 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 22     38d181f   release sign-off    +10.1      0          +9.8      0         0    13,859        `21_release_1_1.rst`_
 23     38d181f   GDS, sign-off       +11.7      0          +10.2     0         0    13,820        `23_release_1_2.rst`_
 24     38d181f   release sign-off    +11.7      0          +10.2     0         0    13,820        `23_release_1_2.rst`_
+25     38d181f   mutants only        n/r        n/r        n/r       n/r       n/r  n/r           `25_release_1_3.rst`_
+26     38d181f   GDS, drop only      +11.9      0          n/k       0         0    n/k           `25_release_1_3.rst`_
+27     38d181f   GDS, drop only      -11.9      n/k        n/k       n/k       0    n/k           `25_release_1_3.rst`_
+28     38d181f   GDS, drop only      +7.0       0          n/k       0         0    n/k           `25_release_1_3.rst`_
+29     38d181f   GDS, flow only      +12.1      0          n/k       0         0    n/k           `25_release_1_3.rst`_
+30     38d181f   GDS, slack only     +16.1      0          +9.7      0         0    13,670        `25_release_1_3.rst`_
+31     38d181f   GDS, sign-off       +16.1      0          +9.7      0         0    13,670        `25_release_1_3.rst`_
+32     38d181f   release sign-off    +16.1      0          +9.7      0         0    13,670        `25_release_1_3.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -56,7 +64,13 @@ closing run of release 1.1 from a clean checkout of commit 1210b1e, and
 run 22 the release run on its layout at commit aee9f12. Run 23 is the
 closing run of release 1.2, with the pins of release 1.0, from a clean
 checkout of commit 18d435c, and run 24 the release run on its layout at
-commit 0fefed3.
+commit 0fefed3. Run 25 ran the mutant check alone at ``patience = 30``.
+Runs 26 to 30 tried power grids for a feed at the M9 pin ends, each a full
+layout from the scripts of its row in the run record, with the flow's own
+slack for runs 26 to 29. Runs 26 to 28 give the drop of sign-off's ``ir``
+check alone. Run 31 is the closing run of release 1.3 from a clean checkout of
+commit 552778f, whose layout equals that of run 30, and run 32 the release
+run on its layout at commit 6855894.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -77,3 +91,4 @@ counts the router's markers.
 .. _14_power_recovery.rst: 14_power_recovery.rst
 .. _21_release_1_1.rst: 21_release_1_1.rst
 .. _23_release_1_2.rst: 23_release_1_2.rst
+.. _25_release_1_3.rst: 25_release_1_3.rst

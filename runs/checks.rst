@@ -142,3 +142,21 @@ The SRAM views are typical only, so slack and transition at the SRAM pins
 are estimates. The scan shift runs at zero delay, so shift timing is left
 to the shift mode of sign-off. The four-state run covers only functional
 mode and one register access, with no stream traffic.
+
+6 Checks added later
+====================
+
+Releases 1.2 and 1.3 added three checks to ``make own-checks``. Their
+results on the closing layout of release 1.3 (run 31) and the bad inputs on
+which each was seen to fail are given below.
+
+=======================  =============================================  ==================================================
+Check                    Result on run 31                               Bad input and result
+=======================  =============================================  ==================================================
+check-pins               369 signal pins equal the contract, 68         release 1.1's abstract: 358 pins differ; one VDD
+                         supply rectangles lie inside supply pins       pin moved 0.5 um east: "uncovered VDD"
+check-power-sources      the sign-off sources are the M9 pin ends of    the DEF of release 1.2, whose sources were the
+                         the routed DEF                                 Pad-strap feed: FAIL with the difference
+check-clock-spacing      18,436 shapes on M5 to M7, least 48.4, 66.0    the layout of release 1.2: 2 vias at 63 nm; one M6
+                         and 64.0 nm against 48, 64 and 64 nm           clock wire moved next to a neighbour: 32 nm
+=======================  =============================================  ==================================================
