@@ -241,7 +241,9 @@ exit 0.
    kcf idle: logic 2.76 mW over 10000 cycles (total 35.99, macros 33.24), limit 5.10 mW
    kcf hold: 5491 hold buffers classified, largest class "sram input" with 2416
 
-The figures against release 1.2 are given below.
+The figures against release 1.2 are given below. The busy figure is ``make
+busy-power``, the idle bench's 10,000 cycles taken inside a frame, run on
+the layout of run 31 after the release run.
 
 =================================  ====================  ====================
 Figure                             Release 1.2 (run 23)  Release 1.3 (run 31)
@@ -251,6 +253,7 @@ hold slack at FF, both modes       +10.2 ps              +9.7 ps
 logic power on the workload        23.86 mW              23.94 mW
 total power on the workload        97.8 mW               97.9 mW
 idle logic power                   2.69 mW               2.76 mW
+busy logic power                   24.39 mW              24.50 mW
 drop at the pin ends, VDD / VSS    2.51% / 2.76%         1.60% / 1.53%
 skew of clk, SS / FF               46.2 / 30.3 ps        37.5 / 29.8 ps
 stall setup / hold at SS           +255.9 / +62.1 ps     +202.1 / +63.8 ps
