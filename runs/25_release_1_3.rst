@@ -298,7 +298,8 @@ specification figures and 33.42 mW of Liberty power, and ``make
 compare-views`` passed all 18 rows.
 
 ``make ci`` on a clean clone of commit 4f000f3 with an empty home folder
-ran 14 of 14 steps in 1,067 s, with the release run on the same machine.
+ran 14 of 14 steps in 1,067 s, with the release run on the same machine,
+and on commit 209da0e, with nothing else running, in 1,087 s.
 
 7 Not checked
 =============
