@@ -251,13 +251,23 @@ Feature row ``y`` lies in ``u_feature_ram[y / 16]`` at address
 ``16 (y mod 16) + x / 2``; bits ``[64h + 8c + 7 : 64h + 8c]`` hold channel
 ``c`` of cell ``2 (x / 2) + h``.
 
-Each wrapper registers the previous cycle's enable (``ce_q``) and has a
-hold register that loads the macro output whenever ``ce_q`` is 1; the
-wrapper's output selects the hold register when ``ce_q`` is 0. Both flops
-run on the free clock. The macro's own simulation model, which the project
-supplies for each of the four macros, overwrites plainly, starts with
-unknown contents and drives an unknown output after a cycle with its enable
-low.
+Each wrapper drives its macro's clock from a clock gate of its own
+(``kcf_clock_gate``), enabled by the macro's enable of the same cycle,
+``ce && !stall && !scan_en``. The macro therefore gets a clock edge exactly
+in the cycles in which it is read or written, and a macro with no edge
+changes neither a stored word nor its output. The wrapper's read data is the
+macro output itself, which shows the word of the last read until the next
+access, through stalls and idle cycles. A write also changes the output, to
+the word held at the address before the write. The gate's test enable is
+tied low, unlike every other gate, because the macro holds no scan cell and
+its enable is low in shift, so an edge there would only spend power. The
+wrapper has no reset and no register of its own.
+
+The macro's own simulation model, which the project supplies for each of
+the four macros, overwrites plainly, starts with unknown contents and
+drives an unknown output after an edge with its enable low. A gate that
+passed an edge with the enable low would therefore show at the bench as an
+unknown read word.
 
 8 Frame computation
 ===================
@@ -428,8 +438,10 @@ the whole datapath one cycle after tready falls, and two beats of output
 skid suffice. It is one register with one buffered tree from the east edge,
 never registered again, with no timing exception.
 
-The input and output skid buffers, the stall register, the SRAM wrappers'
-``ce_q`` and hold registers and the AXI4-Lite side are not frozen. A
+The input and output skid buffers, the stall register and the AXI4-Lite
+side are not frozen. The SRAM gates (section 7.2) take the stall in their
+enables, so the stall ends at ten more endpoints, one gate enable for each
+macro, with no reset term because a macro has no reset to miss. A
 receiver that waits for TVALID never deadlocks the block, and an idle
 receiver holds nothing up.
 

@@ -194,7 +194,6 @@ module kcf (
       .DEPTH (256)
     ) u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
       .stall   (stall),
       .scan_en (scan_en),
       .ce      (fr_owner ? fr_read_ce : feature_ce[r]),
@@ -393,7 +392,6 @@ module kcf (
       .DEPTH (256)
     ) u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
       .stall   (stall),
       .scan_en (scan_en),
       .ce      (turn_ce[b]),
@@ -463,7 +461,6 @@ module kcf (
       .DEPTH (2048)
     ) u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
       .stall   (stall),
       .scan_en (scan_en),
       .ce      (tb_ce[q]),
@@ -481,7 +478,6 @@ module kcf (
       .DEPTH (256)
     ) u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
       .stall   (stall),
       .scan_en (scan_en),
       .ce      (acc_owner ? acc_read_ce : spectral_acc_ce),
@@ -537,7 +533,6 @@ module kcf (
       .DEPTH (256)
     ) u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
       .stall   (stall),
       .scan_en (scan_en),
       .ce      (dual_ce),

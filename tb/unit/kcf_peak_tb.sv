@@ -106,7 +106,6 @@ module kcf_peak_tb;
     .DEPTH (256)
   ) u_turn_bank (
     .clk     (clk),
-    .rst_n   (rst_n),
     .stall   (stall),
     .scan_en (scan_en),
     .ce      (pk_ce),

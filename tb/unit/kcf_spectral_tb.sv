@@ -75,7 +75,6 @@ module kcf_spectral_tb;
   for (genvar q = 0; q < 4; q++) begin : g_bank
     kcf_sram #(.WIDTH(39), .DEPTH(2048)) u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
       .stall   (stall),
       .scan_en (scan_en),
       .ce      (tb_ce[q]),
@@ -88,7 +87,6 @@ module kcf_spectral_tb;
 
   kcf_sram #(.WIDTH(256), .DEPTH(256)) u_accum (
     .clk     (clk),
-    .rst_n   (rst_n),
     .stall   (stall),
     .scan_en (scan_en),
     .ce      (acc_ce),
