@@ -5,7 +5,8 @@
 UNIT_JOBS  ?= 4
 UNIT_BUILD  = verilator --binary --timing -Wno-fatal --build-jobs $(UNIT_JOBS)
 
-.PHONY: test-peak test-peak-mutants test-csr test-csr-mutants test-memory-mutants
+.PHONY: test-peak test-peak-mutants test-csr test-csr-mutants test-memory-mutants test-sram \
+        test-sram-mutants
 
 # ----------------------------------------------------------------------------
 # Peak unit bench
@@ -136,4 +137,50 @@ test-csr-mutants:
 	    fi; \
 	done; \
 	echo "test-csr-mutants: $$caught of $$total mutants caught in $$(( $$(date +%s) - start )) s"; \
+	test $$total -gt 0 && test $$caught -eq $$total
+
+# ----------------------------------------------------------------------------
+# SRAM wrapper bench and its mutants
+# ----------------------------------------------------------------------------
+
+SRAM_DIR   := build/sram
+SRAM_RTL   := rtl/models/fakeram7_2048x39.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeram_256x128.sv \
+              rtl/models/fakeram_256x64.sv rtl/models/ICGx2_ASAP7_75t_L.sv rtl/kcf_clock_gate.sv rtl/kcf_sram.sv
+SRAM_BUILD  = $(UNIT_BUILD) --top-module kcf_sram_tb
+
+test-sram:
+	rm -rf $(SRAM_DIR)
+	mkdir -p $(SRAM_DIR)
+	$(SRAM_BUILD) -Mdir $(SRAM_DIR)/obj $(SRAM_RTL) tb/unit/kcf_sram_tb.sv > $(SRAM_DIR)/build.log 2>&1 || (tail -20 $(SRAM_DIR)/build.log; exit 1)
+	$(SRAM_DIR)/obj/Vkcf_sram_tb | tee $(SRAM_DIR)/run.log
+	grep -q "^kcf_sram_tb: PASS" $(SRAM_DIR)/run.log
+
+SRAM_MUTANT_DIR := build/sram_mutants
+SRAM_MUTANTS    := $(sort $(wildcard tb/unit/mutants/kcf_sram_*.patch))
+
+test-sram-mutants:
+	@rm -rf $(SRAM_MUTANT_DIR)
+	@start=$$(date +%s); \
+	caught=0; \
+	total=0; \
+	for patch in $(SRAM_MUTANTS); do \
+	    total=$$((total + 1)); \
+	    mutant=$(SRAM_MUTANT_DIR)/$$total; \
+	    mkdir -p $$mutant; \
+	    cp -r rtl $$mutant/rtl; \
+	    patch -s -p1 -d $$mutant < $$patch || exit 1; \
+	    if ! $(SRAM_BUILD) -Mdir $$mutant/obj \
+	            $(addprefix $$mutant/,$(SRAM_RTL)) tb/unit/kcf_sram_tb.sv > $$mutant/build.log 2>&1; then \
+	        echo "test-sram-mutants: $$patch does not build, see $$mutant/build.log"; \
+	        continue; \
+	    fi; \
+	    $$mutant/obj/Vkcf_sram_tb > $$mutant/run.log 2>&1; \
+	    if grep -q '^kcf_sram_tb: FAIL' $$mutant/run.log && ! grep -q '^kcf_sram_tb: PASS' $$mutant/run.log; then \
+	        caught=$$((caught + 1)); \
+	        echo "$$patch: caught, $$(grep -m 1 '^kcf_sram_tb: cycle' $$mutant/run.log | cut -c 1-120)"; \
+	    else \
+	        echo "test-sram-mutants: $$patch not caught, see $$mutant/run.log"; \
+	    fi; \
+	done; \
+	echo "test-sram-mutants: $$caught of $$total mutants caught in $$(( $$(date +%s) - start )) s"; \
 	test $$total -gt 0 && test $$caught -eq $$total
