@@ -1,5 +1,5 @@
 # ============================================================================
-# idle.mk : logic power at idle and within a frame
+# idle.mk : block power at idle and within a frame
 # ============================================================================
 
 ifndef SRAM_MODELS
@@ -15,7 +15,7 @@ IDLE_NETLIST       ?= build/flow/final/kcf.v
 IDLE_ODB           ?= build/flow/final/kcf.odb
 IDLE_SPEF          ?= build/signoff/kcf/parasitics/TT.spef
 IDLE_SDC           ?= constraints/kcf_func.sdc
-IDLE_MAX_MW        ?= 5.1
+IDLE_MAX_MW        ?= 5.0
 IDLE_ANNOTATED_PCT ?= 99
 IDLE_SCOPE         ?= kcf_idle_tb/dut
 IDLE_SEED          ?= 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# idle_power.tcl : logic power of the final layout from activity
+# idle_power.tcl : block power of the final layout from activity
 # ============================================================================
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -184,8 +184,8 @@ puts [format "kcf %s: %d of %d pins annotated (%.2f%%), %d unannotated, %d drive
     $label $annotated $pins $annotated_pct $unannotated $bare_drivers]
 puts [format "kcf %s: %d of %d entries of the activity file at X for some time" $label $unknown $entries]
 set verdict [expr {$limit_mw eq "" ? "no limit" : [format "limit %.2f mW" $limit_mw]}]
-puts [format "kcf %s: logic %.2f mW over %d cycles (total %.2f, macros %.2f), %s" \
-    $label $logic_mw $cycles $total_mw $macros_mw $verdict]
+puts [format "kcf %s: total %.2f mW over %d cycles (logic %.2f, SRAM macros %.2f), %s" \
+    $label $total_mw $cycles $logic_mw $macros_mw $verdict]
 
 if {$annotated_pct < $least_pct} {
     error [format "kcf %s: activity covers %.2f%% of the pins, less than %s%%" $label $annotated_pct $least_pct]
@@ -193,6 +193,6 @@ if {$annotated_pct < $least_pct} {
 if {$unknown_pct > 100.0 - $least_pct} {
     error [format "kcf %s: %.2f%% of the activity file's entries are at X for some time" $label $unknown_pct]
 }
-if {$limit_mw ne "" && $logic_mw > $limit_mw} {
-    error [format "kcf %s: logic power %.2f mW is over the limit of %.2f mW" $label $logic_mw $limit_mw]
+if {$limit_mw ne "" && $total_mw > $limit_mw} {
+    error [format "kcf %s: power %.2f mW of logic and SRAM macros is over the limit of %.2f mW" $label $total_mw $limit_mw]
 }
