@@ -193,6 +193,21 @@ def main():
           ", ".join(f"{group} {1e3 * watts:.2f}" for group, watts in groups.items()) +
           f" ({len(clock_cells) - gate_count} clock buffers)")
 
+    # SRAM macros: Liberty power and the share of clk edges that reach each
+    srams = sorted(name for name, (master, pins) in cells.items() if master.startswith("fakeram"))
+    if len(srams) != 10:
+        sys.exit(f"gating: {len(srams)} SRAM macros in {args.netlist}, expected 10")
+    print(f"{'SRAM macro':48s} {'cell':18s} {'clocked':>8s} {'mW':>8s}")
+    sram_mw = 0.0
+    for name in srams:
+        toggles = activity.get(name + ".clk")
+        if toggles is None or name not in power:
+            sys.exit(f"gating: SRAM {name} has no clock activity or power")
+        share = 100.0 * toggles / activity["clk"]
+        sram_mw += 1e3 * power[name]
+        print(f"{name:48s} {cells[name][0]:18s} {share:7.2f}% {1e3 * power[name]:8.3f}")
+    print(f"{args.title}: SRAM macros {sram_mw:.2f} mW")
+
 
 if __name__ == "__main__":
     main()
