@@ -67,10 +67,9 @@ proc feeding_gate {gate} {
 }
 
 # Registers that the stall never freezes: the skid buffers and counters of the
-# input, the output skid buffer and the stall register, the SRAM wrappers'
-# enable and hold registers, and the register interface.
-set free_registers {u_input.* u_output.* u_csr.* u_template_bank* u_feature_ram* u_turn_ram*
-                    u_accum_ram* u_dual_ram*}
+# input, the output skid buffer and the stall register, and the register
+# interface.
+set free_registers {u_input.* u_output.* u_csr.*}
 
 proc gated_registers {gate} {
     set registers {}
@@ -117,9 +116,25 @@ foreach gate $clock_gates {
 }
 set endpoint_names [lmap pin $endpoints { get_full_name $pin }]
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set sram_gates {}
 foreach sram $srams {
-    if {"[get_full_name $sram]/ce_in" ni $endpoint_names} {
-        fault "SRAM [get_full_name $sram] has its ce_in off the stall"
+    set name [get_full_name $sram]
+    if {"$name/ce_in" ni $endpoint_names} {
+        fault "SRAM $name has its ce_in off the stall"
+    }
+
+    # Each SRAM is clocked by a gate of its own whose enable the stall reaches
+    set clock_pin [get_pins $name/clk]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set gate [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
+    if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+        fault "SRAM $name is not clocked by a clock gate"
+    } elseif {[get_full_name $gate] ni $gated} {
+        fault "SRAM $name is clocked by [get_full_name $gate], whose enable is off the stall"
+    } elseif {[llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] != 1} {
+        fault "SRAM gate [get_full_name $gate] clocks more than its SRAM"
+    } else {
+        lappend sram_gates [get_pins [get_full_name $gate]/ENA]
     }
 }
 
@@ -146,6 +161,24 @@ foreach {check delay} {setup max hold min} {
         fault [format "%s slack %.1f ps to %s" $check $worst \
             [get_full_name [get_property [lindex $paths 0] endpoint]]]
     }
+}
+
+# The same at the SRAM gate enables alone
+set sram_slack {}
+foreach {check delay} {setup max hold min} {
+    set worst NaN
+    if {[llength $sram_gates]} {
+        set paths [find_timing_paths -from $stall_cells -to $sram_gates -path_delay $delay \
+            -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} {
+            set worst [get_property [lindex $paths 0] slack]
+        }
+    }
+    if {![string is double -strict $worst] || $worst eq "NaN"} {
+        fault "no $check path from the stall register to an SRAM gate enable"
+        set worst NaN
+    }
+    dict set sram_slack $check $worst
 }
 
 # ----------------------------------------------------------------------------
@@ -224,6 +257,10 @@ foreach net $nets {
 puts [format "kcf stall %s: %d nets, %d endpoints, %d clock gates (%d on the stall, %d behind them, %d on registers that it never freezes), %d SRAMs; %s clocks, parasitics %s" \
     $corner [llength $nets] [llength $endpoints] [llength $clock_gates] [llength $gated] $behind $free_gates [llength $srams] \
     $::env(KCF_CLOCKS) [file tail $parasitics]]
+puts [format "kcf stall %s: %d of %d SRAM gate enables on the stall, setup slack %s ps, hold slack %s ps" \
+    $corner [llength $sram_gates] [llength $srams] \
+    [expr {[dict get $sram_slack setup] eq "NaN" ? "none" : [format %.1f [dict get $sram_slack setup]]}] \
+    [expr {[dict get $sram_slack hold] eq "NaN" ? "none" : [format %.1f [dict get $sram_slack hold]]}]]
 foreach line [lrange $faults 0 19] {
     puts "kcf stall $corner: $line"
 }
