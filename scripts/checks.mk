@@ -194,6 +194,19 @@ port-paths:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Core reset tree and its worst paths, SS
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-tree
+reset-tree:
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) KCF_CORNER=SS KCF_PARASITICS=$(CHECK_SPEF_SS) \
+	    $(LAYOUT_CHECK) scripts/reset_tree.tcl > $(CHECK_DIR)/reset_tree.log 2>&1; \
+	status=$$?; \
+	grep -E "^kcf reset|^Error" $(CHECK_DIR)/reset_tree.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Routing track usage near the west edge
 # ----------------------------------------------------------------------------
 
