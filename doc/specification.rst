@@ -496,6 +496,9 @@ its enable, which carries the stall and the reset input, would then have
 only about 110 ps after the input delay of ``rst_n``. The stall check of the layout
 counts the gates that the stall reaches, the gates behind them, and the
 gates on registers that the stall never freezes, and fails on any other.
+It also fails unless every SRAM is clocked by a gate of its own that drives
+nothing else and whose enable the stall reaches, and it gives the setup and
+hold slack of the stall at those ten enables.
 
 Only data that is never read keeps an old value where it took a new value
 before, so the ports are cycle for cycle those of the ungated design.
@@ -559,16 +562,20 @@ The west pins span 64.3 to 115.9 um of the west edge and the east pins
 14 Clock, scan and power
 ========================
 
-Each clock has one tree from its north pin. The SRAM clock pins hang on the
-register tree, each behind a buffer of its own that is placed one level up
-the tree and sized so that the SRAM is clocked near the mean arrival of the
-registers that write it, but never ahead of the earliest register. The SRAM
-views ask for 50 ps of hold on every input, so an SRAM clocked after its
-writers needs several hold buffers on each input bit. The skew of ``clk`` is at most 80 ps over all its sinks,
+Each clock has one tree from its north pin. Each SRAM clock pin is driven
+by the SRAM's own gate (section 7.2), which hangs on the register tree in
+place of a clock buffer. The gate is placed beside the SRAM's pin edge, fed
+from a leaf of the register tree or from up to three buffers above it, and
+sized, so that the SRAM is clocked nearest the mean arrival of the
+registers that write it, but never ahead of the earliest register. The
+SRAM views ask for 50 ps of hold on every input, so an SRAM clocked after
+its writers needs several hold buffers on each input bit. The gate's enable
+is captured at the gate's clock pin, earlier than the SRAM's by the gate's
+delay, so the enable paths lose that much setup. The skew of ``clk`` is at most 80 ps over all its sinks,
 macro clock pins included, and the ``s_axil_aclk`` tree is balanced to
 ``clk`` at the registers that exchange data. Clock wires run on M5 to M7
 with a non-default rule. Clock gates are ICG cells with their test enable on
-``scan_en``. Full scan uses muxed-D flops in 17 chains (16 on ``clk``,
+``scan_en``, except the ten SRAM gates, whose test enable is tied low. Full scan uses muxed-D flops in 17 chains (16 on ``clk``,
 chain 16 on ``s_axil_aclk``), with ``scan_en`` on a buffer tree. The
 chains are stitched by location after global placement and reordered after
 the tree, so that flops on one leaf clock net follow each other and a scan
@@ -664,8 +671,8 @@ Minimum delays are zero. Scan chain 16 and its ports belong to
 setup and hold uncertainty of every path between the two clocks, in both
 directions. The complex multipliers of the lanes take two register stages
 for each 16 x 16 product and a third for the complex sum. SRAM read data
-meets a register after the wrapper's hold multiplexer only, because the
-macros' clock-to-output is 240 ps with the 10% derate. The stall, the
+meets a register first, because the macros' clock-to-output is 240 ps with
+the 10% derate. The stall, the
 twiddles and the template words run from a register to registers.
 
 The timing views must give the same port slacks as flat timing of the

@@ -1,11 +1,11 @@
 # ============================================================================
-# cts_post.tcl : SRAM clocks, clock wire rule, repair after the tree
+# cts_post.tcl : SRAM gates, clock wire rule, repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM gates on the register tree
 # ----------------------------------------------------------------------------
 
 # Leaves of clk reached through buffers alone, so never behind a clock gate
@@ -39,17 +39,19 @@ proc kcf_driver_location {net} {
 set leaves [kcf_free_leaves [[$block findBTerm clk] getNet]]
 if {![llength $leaves]} { error "kcf tree: clk has no free leaves" }
 
-# Each SRAM clock pin loads as much as fifty flops, so it gets a buffer of
-# its own on the net that feeds the nearest leaf buffer. The SRAM then sits
-# at the depth of the registers. The buffer is sized for that load, because
-# a copy of a small leaf buffer (BUFx2) put the SRAM 30 ps behind the rest.
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# Each SRAM gate drives a clock pin that loads as much as fifty flops, so it
+# is fed from the net that feeds the nearest leaf buffer. The SRAM then sits
+# at the depth of the registers. The gate is sized for that load, because a
+# small leaf buffer there once put the SRAM 30 ps behind the rest, and it is
+# placed just outside the pin edge of its SRAM.
+set sram_gate_sizes {ICGx5 ICGx4 ICGx3 ICGx2 ICGx1}
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $::kcf_sram_clock_pins {
-    lassign $entry name pin
-    set inst  [$block findInst $name]
-    set iterm [$inst findITerm $pin]
-    set box   [$iterm getBBox]
+set db  [ord::get_db]
+foreach entry $::kcf_sram_gates {
+    lassign $entry gate_name sram_name
+    set gate  [$block findInst $gate_name]
+    set inst  [$block findInst $sram_name]
+    set box   [[$inst findITerm clk] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -62,22 +64,16 @@ foreach entry $::kcf_sram_clock_pins {
             set best_distance $distance
         }
     }
-    foreach driver [$best getITerms] {
-        if {[$driver isOutputSignal]} break
-    }
-    set leaf_buffer [$driver getInst]
+    set leaf_buffer [[$best getFirstOutput] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
-    $iterm connect $feed
+    [$gate findITerm CLK] connect $feed
 
-    # Just outside the pin edge of the macro
     set macro_box [$inst getBBox]
     set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1.5 : 1.5}]
-    set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
-        -load_pins [list [get_pins $name/$pin]] -location $location \
-        -buffer_name clkbuf_sram -net_name clknet_sram]
-    puts [format "kcf tree: %s/%s behind %s, fed like %s" $name $pin [get_full_name $buffer] \
-        [$leaf_buffer getName]]
+    $gate swapMaster [$db findMaster [lindex $sram_gate_sizes 0]_ASAP7_75t_L]
+    $gate setLocation [expr {$x + round($side * $dbu)}] $y
+    $gate setPlacementStatus PLACED
+    puts [format "kcf tree: %s/clk behind %s, fed like %s" $sram_name $gate_name [$leaf_buffer getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -122,28 +118,29 @@ for {set count 0} {$count < 24} {incr count} {
 
 # The SRAM views ask for 50 ps of hold on every input, against about 6 ps for
 # a flop, so an SRAM clocked after the registers that write it needs several
-# hold buffers on each input bit. An SRAM that is clocked later than the mean
-# of its writers therefore takes its buffer one level up the register tree,
-# sized down from the strongest until the SRAM is no longer ahead of the
-# earliest register, which would widen the skew.
-set sram_clock_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
-
-proc kcf_arrival {pin} {
-    sta::with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+# hold buffers on each input bit. Each SRAM gate is therefore moved up the
+# register tree, at most three buffers above its leaf, and sized, to the
+# feed and size that bring the SRAM nearest the mean arrival of its writers
+# without putting it ahead of the earliest register, which would widen the
+# skew. The gate's own delay is larger than that of the buffer it replaces,
+# so one level up is not always enough.
+proc kcf_arrival {pin {scene slow}} {
+    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text all early late]} {
         error "kcf tree: no arrival of clk at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2}]
 }
 
-proc kcf_writer_arrival {sram} {
+proc kcf_writer_arrival {sram scene} {
     set inputs [get_pins -of_objects $sram -filter "direction == input && name != clk"]
     set sum 0.0
     set count 0
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         set cell [get_cells -of_objects $start]
         if {[get_property $cell is_macro] || ![get_property $cell is_sequential]} continue
-        set sum [expr {$sum + [kcf_arrival $start]}]
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set sum [expr {$sum + [kcf_arrival $start $scene]}]
         incr count
     }
     if {!$count} { error "kcf tree: no register writes [get_full_name $sram]" }
@@ -156,43 +153,50 @@ dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
     set earliest [expr {min($earliest, $latency)}]
 }
 
-set db [ord::get_db]
-foreach entry $::kcf_sram_clock_pins {
-    lassign $entry name pin
-    set writers [kcf_writer_arrival [get_cells $name]]
-    set buffer  [[[[$block findInst $name] findITerm $pin] getNet] getFirstOutput]
-    set buffer  [$buffer getInst]
-    set input   [$buffer findITerm A]
-    set feed    [$input getNet]
-    set arrival [kcf_arrival [get_pins $name/$pin]]
-    set driver  [$feed getFirstOutput]
-    set choice  "at the leaf"
-    if {$arrival > $writers && $driver ne "NULL" &&
-            [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+foreach entry $::kcf_sram_gates {
+    lassign $entry gate_name name
+    set gate    [$block findInst $gate_name]
+    set input   [$gate findITerm CLK]
+    set writers [kcf_writer_arrival [get_cells $name] slow]
+
+    # Feeds from the leaf up through the buffers above it
+    set net   [$input getNet]
+    set feeds [list $net]
+    for {set level 1} {$level <= 3} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend feeds $net
+    }
+
+    set best {}
+    set best_gap Inf
+    set level 0
+    foreach feed $feeds {
         $input disconnect
-        $input connect [[[$driver getInst] findITerm A] getNet]
-        set kept 0
-        foreach size $sram_clock_sizes {
-            $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+        $input connect $feed
+        foreach size $sram_gate_sizes {
+            $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
             estimate_parasitics -placement
-            set earlier [kcf_arrival [get_pins $name/$pin]]
-            if {$earlier >= $earliest} {
-                set kept [expr {$earlier < $arrival}]
-                break
+            set arrival [kcf_arrival [get_pins $name/clk]]
+            if {$arrival < $earliest} continue
+            set gap [expr {abs($arrival - $writers)}]
+            if {$gap < $best_gap} {
+                set best [list $feed $size $arrival $level]
+                set best_gap $gap
             }
         }
-        if {$kept} {
-            set arrival $earlier
-            set choice "one level up, $size"
-        } else {
-            $input disconnect
-            $input connect $feed
-            $buffer swapMaster [$db findMaster [lindex $sram_clock_sizes 0]_ASAP7_75t_L]
-            estimate_parasitics -placement
-        }
+        incr level
     }
-    puts [format "kcf tree: %s/%s at %.1f ps %s, its writers at %.1f ps, earliest register at %.1f ps" \
-        $name $pin $arrival $choice $writers $earliest]
+    if {![llength $best]} {
+        error "kcf tree: every feed puts $name ahead of the earliest register"
+    }
+    lassign $best feed size arrival level
+    $input disconnect
+    $input connect $feed
+    $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    puts [format "kcf tree: %s/clk at %.1f ps, %d levels above the leaf, %s, its writers at %.1f ps, earliest register at %.1f ps" \
+        $name $arrival $level $size $writers $earliest]
 }
 
 detailed_placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl : gate clones, SRAM clock pins off the tree builder
+# cts_pre.tcl : gate clones, SRAM gates off the tree builder
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -11,24 +11,32 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] gate_clone.tcl]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers. Their pins are taken off clk here and hung on
-# leaves of the register tree once it is built.
-set ::kcf_sram_clock_pins {}
+# Each SRAM is clocked by a gate of its own. The tree builder would put those
+# gates on a macro tree of their own, clocked well ahead of the registers, so
+# their clock pins are taken off clk here and hung on leaves of the register
+# tree once it is built.
+set ::kcf_sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getName] ne "clk"} {
-        error "kcf tree: [$inst getName] is clocked by [[$iterm getNet] getName], not clk"
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "kcf tree: [$inst getName] has no clock"
     }
-    $iterm disconnect
-    lappend ::kcf_sram_clock_pins [list [$inst getName] clk]
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "kcf tree: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk"} {
+        error "kcf tree: gate [$gate getName] of [$inst getName] is not on clk"
+    }
+    $gate_clock disconnect
+    lappend ::kcf_sram_gates [list [$gate getName] [$inst getName]]
 }
-puts "kcf tree: [llength $::kcf_sram_clock_pins] SRAM clock pins taken off clk"
+puts "kcf tree: [llength $::kcf_sram_gates] SRAM clock gates taken off clk"
 
 # ----------------------------------------------------------------------------
 # Clock wire estimate

@@ -37,11 +37,26 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Synthesis ties the test enable of the gates that it adds low. Every gate
-# takes scan_en, so that shift clocks every flop behind it.
+# takes scan_en, so that shift clocks every flop behind it, except the SRAM
+# gates, which keep theirs tied low because an SRAM holds no scan cell.
+proc kcf_clocks_macro {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 set retied 0
+set sram_gates 0
 set old_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[kcf_clocks_macro $inst]} {
+        incr sram_gates
+        continue
+    }
     set test_enable [$inst findITerm SE]
     set net [$test_enable getNet]
     if {$net eq $scan_enable} continue
@@ -80,7 +95,10 @@ set gate_count 0
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { incr gate_count }
 }
-puts "kcf scan: $gate_count clock gates, $retied test enables moved to scan_en, $ties_removed tie cells removed"
+puts "kcf scan: $gate_count clock gates, $retied test enables moved to scan_en, $sram_gates SRAM gates left tied low, $ties_removed tie cells removed"
+if {$sram_gates != 10} {
+    error "kcf scan: $sram_gates SRAM gates found, expected 10"
+}
 
 set left 0
 foreach inst [$block getInsts] {
