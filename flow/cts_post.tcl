@@ -233,6 +233,15 @@ set_propagated_clock [all_clocks]
 # scan inputs get hold repair too.
 unset_case_analysis [get_ports scan_en]
 
+# The reset input reaches clock gate enables across the die, whose clock pins
+# sit early in the tree, and the read multiplexer of the register interface.
+# Repair grows its tree and logic only until they meet the budget, so the
+# reset was the block's worst path. Repair and the later stages therefore
+# work to a budget this much tighter on rst_n than the specification's
+# 421 ps, so that the routed block keeps that margin.
+set reset_margin_ps 40
+set_input_delay {*}$core_clock -max [expr {421 + $reset_margin_ps}] [get_ports rst_n]
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
