@@ -51,7 +51,8 @@ plusargs (see the testbench description).
      - high
      - Each SRAM wrapper has ``ce_q`` and a hold register that loads the
        macro output whenever ``ce_q`` is 1, both on the free clock; the
-       output selects the hold register when ``ce_q`` is 0.
+       output selects the hold register when ``ce_q`` is 0. Release 1.4
+       replaces this by a clock gate for each SRAM (finding 28).
      - ``test=single_stalls``, bit-exact.
    * - 4
      - A second stall register at the template wall freezes the west side one
@@ -378,3 +379,68 @@ bench, a requirement or a limit.
      - ``make own-checks`` (run 31); seen to fail on the release 1.2
        layout and on a layout with one clock wire moved next to a
        neighbour.
+
+6 Review of the SRAM clock gates
+================================
+
+The change of release 1.4, which clocks each SRAM through a gate of its own
+so that the idle block stops spending power on the SRAM clock pins, was
+reviewed in the same way before its RTL was written, together with the
+reset input path of release 1.3. The findings are listed below with the
+change that they led to and the test or run that shows it. Finding 28
+replaces the fix of finding 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - A read at edge t, the stall high at t+1 and released n cycles later.
+       With the gate the macro gets no edge at t+1, so its output keeps the
+       word, and mutants that select the macro output always or load the
+       hold register every cycle pass every run. A gate enable stuck high
+       clocks the macro with ``ce`` low and its output goes unknown, but
+       the wrapper then selects the hold register and hides it. The 998
+       flops of ``ce_q`` and the hold registers would serve no function and
+       clock in every idle cycle.
+     - medium
+     - One mechanism: the wrapper's read data is the macro output, and
+       ``ce_q``, the hold register and the multiplexer are removed. The
+       gate's test enable is tied low, so shift gives no edge either
+       (specification, sections 7.2 and 12).
+     - ``make test-sram`` and ``make test-sram-mutants`` in CI, which fail
+       on the gate enable stuck at 1 and stuck at 0; the top-level bench,
+       12 of 12 runs bit-exact; the mutant check of the release, with the
+       same survivors as release 1.3.
+   * - 29
+     - Idle logic of 4.0 mW passes the 5.1 mW limit of release 1.1, but
+       with the 1.29 mW of the macros' leakage the block draws 5.29 mW
+       against 5.0 mW.
+     - low
+     - One limit of 5.0 mW on the logic and the SRAM macros together
+       replaces the limit on idle logic, which is recorded.
+     - ``make idle-power``, seen to fail on the release 1.3 layout
+       (35.99 mW).
+   * - 30
+     - The block's worst setup path of release 1.3 started at ``rst_n``
+       and was not traced. The reset enters every unit gate enable across
+       the die within its 421 ps input budget, and the gates' clock pins
+       arrive 120 to 150 ps before the mean of the registers to which the
+       budget refers. With the SRAM gates the registers' mean arrival fell
+       by about 27 ps and the reset became the worst path, +6.2 ps into the
+       corner turn's unit gate.
+     - medium
+     - ``make reset-tree`` traces the tree, its spread and its worst paths.
+       Repair grows the reset's tree one path at a time and stops at its
+       own margin, so the reset kept the least margin of the block. The
+       layout now repairs to a reset budget 40 ps tighter than the
+       specification's. A register at the reset pin was tried and dropped,
+       because the bench requires ``s_axis_tready`` low in the first cycle
+       of a reset.
+     - The run record of release 1.4: the reset's worst path in sign-off
+       before and after, and the trials.
