@@ -44,12 +44,12 @@ stands in for the arrival at the port registers in section 8.2.
 ===========  ======  =============  ===========  =========
 Clock        Corner  Earliest (ps)  Latest (ps)  Mean (ps)
 ===========  ======  =============  ===========  =========
-clk          SS      242.6          292.9        267.8
-s_axil_aclk  SS      269.7          281.7        275.7
-clk          TT      180.8          218.2        199.5
-s_axil_aclk  TT      198.8          207.4        203.1
-clk          FF      145.6          179.9        162.8
-s_axil_aclk  FF      156.9          164.8        160.8
+clk          SS      245.6          308.1        276.9
+s_axil_aclk  SS      271.4          282.8        277.1
+clk          TT      183.6          232.3        208.0
+s_axil_aclk  TT      201.9          210.3        206.1
+clk          FF      149.1          191.0        170.1
+s_axil_aclk  FF      161.1          168.4        164.8
 ===========  ======  =============  ===========  =========
 
 2 Resets
@@ -159,21 +159,43 @@ must stay within what the table leaves of the 2%.
 The drop is computed at the power of the sign-off workload at TT. That power
 adds the specification's figure of each SRAM to the SRAM's own Liberty power,
 so each SRAM is counted twice, and the drop is pessimistic by the Liberty
-share. The split of the release 1.3 closing run (run 31) is given in the following
-table. The hand-off file ``kcf_sram_power.csv`` gives each instance.
+share. The split of the release 1.4 closing run (run 41) is given in the following
+table. The hand-off file ``kcf_sram_power.csv`` gives each instance. Since
+release 1.4 each SRAM is clocked only in the cycles that read or write it,
+so its Liberty power follows its share of accesses.
 
-==================  =====  ==============  ===========  ==============
-Macro               Count  Specification   Liberty      Counted, each
-                           (mW each)       (mW each)    (mW)
-==================  =====  ==============  ===========  ==============
-fakeram7_2048x39    4      4.0             3.33         7.33
-fakeram7_256x256    1      6.0             3.35         9.35
-fakeram_256x128     4      4.0             3.36         7.36
-fakeram_256x64      1      2.5             3.33         5.83
-==================  =====  ==============  ===========  ==============
+==================  =====  ==============  ==============  ==============
+Macro               Count  Specification   Liberty         Counted, each
+                           (mW each)       (mW each)       (mW)
+==================  =====  ==============  ==============  ==============
+fakeram7_2048x39    4      4.0             0.65            4.65
+fakeram7_256x256    1      6.0             0.93            6.93
+fakeram_256x128     4      4.0             0.54 to 1.01    4.54 to 5.01
+fakeram_256x64      1      2.5             0.19            2.69
+==================  =====  ==============  ==============  ==============
 
-Of the workload's 97.9 mW, 23.9 mW are the logic, 40.5 mW the SRAM
-figures and 33.4 mW the SRAMs' Liberty power.
+Of the workload's 69.9 mW, 22.6 mW are the logic, 40.5 mW the SRAM
+figures and 6.8 mW the SRAMs' Liberty power.
+
+The block runs one detect-and-update a video frame, 36,218 cycles or
+30.5 us at 1.188 GHz, and is idle for the rest of each 16.67 ms frame at 60
+frames a second. Its average power is therefore its idle power. The
+following table gives the Liberty power of the logic and the SRAM macros at
+TT on the final layout, without the specification's SRAM figures. The
+average assumes one workload frame a video frame.
+
+==========================================  ===========  ===========
+Power at TT                                 Release 1.3  Release 1.4
+==========================================  ===========  ===========
+idle, logic (``make idle-power``)           2.76 mW      2.25 mW
+idle, SRAM macros                           33.24 mW     1.29 mW
+idle, total (limit 5.0 mW)                  35.99 mW     3.54 mW
+workload, logic and SRAM Liberty power      57.36 mW     29.39 mW
+average at 60 frames a second               36.03 mW     3.59 mW
+==========================================  ===========  ===========
+
+The idle SRAM power is the macros' leakage, 0.129 mW each. These figures
+are estimates, because the SRAM views are typical only.
 
 6 Pins
 ======
@@ -385,30 +407,30 @@ corner is given below.
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          46.5      281.1      25                337          152.3        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          197.3     254.4      8                 0            49.1         s_axis_tdata[7]
-m_axis_tready                       SS      setup  clk          27.0      281.1      25                421          87.8         m_axis_tready
-m_axis_tready                       SS      hold   clk          174.0     254.4      8                 0            72.4         m_axis_tready
-s_axil_* inputs                     SS      setup  s_axil_aclk  420.6     289.5      25                758          190.9        s_axil_araddr[9]
-s_axil_* inputs                     SS      hold   s_axil_aclk  215.7     261.9      8                 0            38.3         s_axil_rready
-rst_n                               SS      setup  clk          73.4      281.1      25                421          41.4         rst_n
-rst_n                               SS      hold   s_axil_aclk  184.8     254.4      28                0            41.5         rst_n
-s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          24.5      209.5      25                337          246.1        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          155.1     189.5      8                 0            26.4         s_axis_tdata[55]
-m_axis_tready                       TT      setup  clk          14.7      209.5      25                421          171.8        m_axis_tready
-m_axis_tready                       TT      hold   clk          131.7     189.5      8                 0            49.8         m_axis_tready
-s_axil_* inputs                     TT      setup  s_axil_aclk  288.3     213.3      25                758          399.4        s_axil_araddr[9]
-s_axil_* inputs                     TT      hold   s_axil_aclk  162.3     193.0      8                 0            22.6         s_axil_awvalid
-rst_n                               TT      setup  s_axil_aclk  30.6      209.5      45                421          136.0        rst_n
-rst_n                               TT      hold   s_axil_aclk  133.9     189.5      28                0            27.6         rst_n
-s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          13.8      170.9      25                337          295.3        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          129.9     154.6      8                 0            16.7         s_axis_tdata[55]
-m_axis_tready                       FF      setup  clk          11.1      170.9      25                421          214.0        m_axis_tready
-m_axis_tready                       FF      hold   clk          109.3     154.6      8                 0            37.3         m_axis_tready
-s_axil_* inputs                     FF      setup  s_axil_aclk  212.6     168.9      25                758          519.6        s_axil_araddr[9]
-s_axil_* inputs                     FF      hold   s_axil_aclk  131.7     152.8      8                 0            13.1         s_axil_wstrb[3]
-rst_n                               FF      setup  s_axil_aclk  25.2      170.9      45                421          180.0        rst_n
-rst_n                               FF      hold   s_axil_aclk  106.5     154.6      28                0            20.1         rst_n
+s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          -14.5     290.7      25                337          203.8        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          204.1     263.0      8                 0            50.9         s_axis_tdata[13]
+m_axis_tready                       SS      setup  clk          -10.3     290.7      25                421          115.6        m_axis_tready
+m_axis_tready                       SS      hold   clk          180.7     263.0      8                 0            74.3         m_axis_tready
+s_axil_* inputs                     SS      setup  s_axil_aclk  337.0     290.9      25                758          273.1        s_axil_araddr[9]
+s_axil_* inputs                     SS      hold   s_axil_aclk  217.3     263.2      8                 0            37.9         s_axil_bready
+rst_n                               SS      setup  clk          42.8      290.7      25                421          62.5         rst_n
+rst_n                               SS      hold   clk          201.5     263.0      8                 0            53.5         rst_n
+s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          -23.8     218.4      25                337          285.4        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          156.4     197.6      8                 0            33.2         s_axis_tdata[13]
+m_axis_tready                       TT      setup  clk          -16.5     218.4      25                421          194.1        m_axis_tready
+m_axis_tready                       TT      hold   clk          134.6     197.6      8                 0            55.0         m_axis_tready
+s_axil_* inputs                     TT      setup  s_axil_aclk  221.7     216.4      25                758          462.8        s_axil_araddr[9]
+s_axil_* inputs                     TT      hold   s_axil_aclk  165.7     195.8      8                 0            22.1         s_axil_wdata[4]
+rst_n                               TT      setup  clk          35.2      218.4      25                421          142.5        rst_n
+rst_n                               TT      hold   clk          148.1     197.6      8                 0            41.5         rst_n
+s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          -28.2     178.6      25                337          329.6        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          128.6     161.6      8                 0            25.0         s_axis_tdata[13]
+m_axis_tready                       FF      setup  clk          -17.9     178.6      25                421          235.3        m_axis_tready
+m_axis_tready                       FF      hold   clk          113.4     161.6      8                 0            40.1         m_axis_tready
+s_axil_* inputs                     FF      setup  s_axil_aclk  159.5     173.0      25                758          568.5        s_axil_araddr[9]
+s_axil_* inputs                     FF      hold   s_axil_aclk  136.1     156.5      8                 0            12.5         s_axil_awaddr[9]
+rst_n                               FF      setup  clk          34.5      178.6      25                421          183.0        rst_n
+rst_n                               FF      hold   clk          121.3     161.6      8                 0            32.2         rst_n
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
 The worst arc of each output group, and of the path from
@@ -418,43 +440,44 @@ The arcs of outputs and through paths are given with their derate.
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          562.7     254.4      25                421          87.6         m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          391.5     281.1      8                 0            102.3        m_axis_tdata[54]
-s_axis_tready                       SS      setup  clk          440.3     254.4      25                421          210.1        s_axis_tready
-s_axis_tready                       SS      hold   clk          377.1     281.1      8                 0            87.9         s_axis_tready
-s_axil_* outputs, irq               SS      setup  s_axil_aclk  495.5     261.9      25                758          667.4        s_axil_awready
-s_axil_* outputs, irq               SS      hold   s_axil_aclk  370.0     289.5      8                 0            72.5         s_axil_rdata[31]
-s_axil_aresetn to outputs           SS      setup  s_axil_aclk  79.9      39.6       25                1516         23.5         s_axil_rvalid
-s_axil_aresetn to outputs           SS      hold   s_axil_aclk  68.6      39.6       8                 0            21.0         s_axil_awready
-m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          410.2     189.5      25                421          175.3        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          290.9     209.5      8                 0            73.5         m_axis_tdata[54]
-s_axis_tready                       TT      setup  clk          317.3     189.5      25                421          268.2        s_axis_tready
-s_axis_tready                       TT      hold   clk          273.1     209.5      8                 0            55.6         s_axis_tready
-s_axil_* outputs, irq               TT      setup  s_axil_aclk  355.3     193.0      25                758          738.7        s_axil_awready
-s_axil_* outputs, irq               TT      hold   s_axil_aclk  270.6     213.3      8                 0            49.3         s_axil_rdata[31]
-s_axil_aresetn to outputs           TT      setup  s_axil_aclk  57.1      28.9       25                1516         57.0         s_axil_rvalid
-s_axil_aresetn to outputs           TT      hold   s_axil_aclk  48.8      28.9       8                 0            11.9         s_axil_bvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          323.7     154.6      25                421          227.0        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          233.5     170.9      8                 0            54.6         m_axis_tdata[54]
-s_axis_tready                       FF      setup  clk          247.3     154.6      25                421          303.3        s_axis_tready
-s_axis_tready                       FF      hold   clk          213.6     170.9      8                 0            34.7         s_axis_tready
-s_axil_* outputs, irq               FF      setup  s_axil_aclk  273.9     152.8      25                758          779.9        s_axil_awready
-s_axil_* outputs, irq               FF      hold   s_axil_aclk  212.6     168.9      8                 0            35.7         s_axil_rdata[31]
-s_axil_aresetn to outputs           FF      setup  s_axil_aclk  44.2      23.9       25                1516         74.9         s_axil_rvalid
-s_axil_aresetn to outputs           FF      hold   s_axil_aclk  37.7      23.9       8                 0            5.8          s_axil_bvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          542.2     263.0      25                421          116.8        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          391.7     290.7      8                 0            93.0         m_axis_tdata[40]
+s_axis_tready                       SS      setup  clk          474.3     263.0      25                421          184.7        s_axis_tready
+s_axis_tready                       SS      hold   clk          404.8     290.7      8                 0            106.1        s_axis_tready
+s_axil_* outputs, irq               SS      setup  s_axil_aclk  473.9     263.2      25                758          690.4        s_axil_wready
+s_axil_* outputs, irq               SS      hold   s_axil_aclk  372.4     290.9      8                 0            73.5         s_axil_rdata[17]
+s_axil_aresetn to outputs           SS      setup  s_axil_aclk  81.1      39.1       25                1516         22.8         s_axil_rvalid
+s_axil_aresetn to outputs           SS      hold   s_axil_aclk  66.4      39.1       8                 0            19.3         s_axil_rvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          394.3     197.6      25                421          199.2        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          294.0     218.4      8                 0            67.6         m_axis_tdata[40]
+s_axis_tready                       TT      setup  clk          343.5     197.6      25                421          250.0        s_axis_tready
+s_axis_tready                       TT      hold   clk          296.9     218.4      8                 0            70.5         s_axis_tready
+s_axil_* outputs, irq               TT      setup  s_axil_aclk  343.4     195.8      25                758          753.4        s_axil_wready
+s_axil_* outputs, irq               TT      hold   s_axil_aclk  272.8     216.4      8                 0            48.4         s_axil_rdata[23]
+s_axil_aresetn to outputs           TT      setup  s_axil_aclk  57.7      29.1       25                1516         56.3         s_axil_rvalid
+s_axil_aresetn to outputs           TT      hold   s_axil_aclk  47.1      29.1       8                 0            10.0         s_axil_rvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          317.5     161.6      25                421          240.0        m_axis_tdata[53]
+m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          239.5     178.6      8                 0            52.9         m_axis_tdata[40]
+s_axis_tready                       FF      setup  clk          270.6     161.6      25                421          287.0        s_axis_tready
+s_axis_tready                       FF      hold   clk          235.5     178.6      8                 0            49.0         s_axis_tready
+s_axil_* outputs, irq               FF      setup  s_axil_aclk  268.7     156.5      25                758          788.9        s_axil_awready
+s_axil_* outputs, irq               FF      hold   s_axil_aclk  214.1     173.0      8                 0            33.1         s_axil_rdata[23]
+s_axil_aresetn to outputs           FF      setup  s_axil_aclk  44.6      23.8       25                1516         74.5         s_axil_arready
+s_axil_aresetn to outputs           FF      hold   s_axil_aclk  36.4      23.8       8                 0            4.6          s_axil_rvalid
 ==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
 
 All margins are positive. The smallest are the hold of the path from
-``s_axil_aresetn`` to the AXI4-Lite outputs at FF (5.8 ps,
-``s_axil_bvalid``) and at TT (11.9 ps), and the hold of the AXI4-Lite
-inputs at FF (13.1 ps, ``s_axil_wstrb[3]``). Flat timing of the routed
-layout gives 9.1 ps for that path at FF (section 8.4). The input checks come
-out up to about 5 ps above flat timing (16.7 ps here against 11.3 ps for the
-hold of ``s_axis_tdata[55]`` at FF), because the mean of the earliest and
-the latest insertion delay of a view is not exactly the arrival at the
-register that the budgets count from. The output checks come out up to
-20 ps below flat timing, on ``s_axil_aclk``, whose tree has a long common
-path, because the checks take no credit for clock reconvergence pessimism.
+``s_axil_aresetn`` to the AXI4-Lite outputs at FF (4.6 ps,
+``s_axil_rvalid``) and at TT (10.0 ps), and the hold of the AXI4-Lite
+inputs at FF (12.5 ps, ``s_axil_awaddr[9]``). Flat timing of the routed
+layout gives 8.0 ps for that path at FF (section 8.4). The input checks come
+out up to about 10.5 ps above flat timing (25.0 ps here against 14.4 ps for
+the hold of ``s_axis_tdata[13]`` at FF), because the mean of the earliest
+and the latest insertion delay of a view is not exactly the arrival at the
+register that the budgets count from, and in release 1.4 it lies 7.6 ps
+later at FF (section 8.4). The output checks come out up to 20 ps below
+flat timing, on ``s_axil_aclk``, whose tree has a long common path, because
+the checks take no credit for clock reconvergence pessimism.
 
 8.3 Not in the views
 --------------------
@@ -527,8 +550,9 @@ spread. Both figures are read from the flat path's report. What remains is
 the residual.
 
 The residual must stay within 5% of the midpoint insertion delay of the
-budget's clock plus 1 ps, which gives 14.4 ps at SS and 9.1 ps at FF for
-``clk`` and 14.8 ps and 9.0 ps for ``s_axil_aclk``. The view gives only the
+budget's clock plus 1 ps, which gives 14.8 ps at SS and 9.5 ps at FF for
+``clk`` and 14.9 ps and 9.2 ps for ``s_axil_aclk`` on the views of
+release 1.4. The view gives only the
 earliest and latest insertion delay, so the budgets are placed at their
 midpoint and derated as a whole. The flat timing places them at the
 register nearest the mean arrival and derates each stage of its clock path,
@@ -538,37 +562,41 @@ of the 5% derate on the insertion, and the tolerance allows that much. The
 points, since every input table is read at its 0 ps index. A larger residual
 is a fault of the view or of the reference rule and fails the check.
 
-The results on the release 1.3 layout are given below. The worst residual
-is +8.7 ps, on the west and east inputs and on ``rst_n`` at SS, where the
-view reads higher because the mean of its insertion delays lies later than
-the register that the budgets count from.
+The results on the release 1.4 layout are given below. Two rows fail:
+the inputs on ``clk`` at FF, where the view gives 10.5 ps more hold slack
+than flat timing against a tolerance of 9.5 ps. The latest sinks of the
+tree are now the core side of the register interface, so the midpoint of
+the view's insertion delays lies 7.6 ps above the mean arrival at FF,
+against 1.2 ps in release 1.3 (section 1). Until that is mended, the SoC
+must take the hold figures of the west and east inputs from the table of
+section 8.2 less 10.5 ps, or from flat timing.
 
-================  ======  =====  =========  =========  ===============  =============  =============  ==============
-Group             Corner  Check  View (ps)  Flat (ps)  Difference (ps)  Expected (ps)  Residual (ps)  Tolerance (ps)
-================  ======  =====  =========  =========  ===============  =============  =============  ==============
-west input        SS      setup  152.3      143.6      +8.7             +0.0           +8.7           14.4
-west output       SS      setup  210.1      209.9      +0.2             -7.8           +8.1           14.4
-east input        SS      setup  87.8       79.1       +8.7             +0.0           +8.7           14.4
-east output       SS      setup  87.6       99.4       -11.8            -20.0          +8.3           14.4
-AXI4-Lite input   SS      setup  190.9      186.6      +4.3             +0.0           +4.3           14.8
-AXI4-Lite output  SS      setup  667.4      687.7      -20.3            -24.1          +3.8           14.8
-irq               SS      setup  714.7      735.0      -20.2            -24.1          +3.9           14.8
-resets            SS      setup  41.4       32.7       +8.7             +0.0           +8.7           14.4
-resets, through   SS      setup  63.1       27.0       +36.1            +36.1          -0.0           14.8
-west input        FF      hold   16.7       11.3       +5.4             +0.0           +5.4           9.1
-west output       FF      hold   34.7       36.1       -1.4             -4.5           +3.1           9.1
-east input        FF      hold   37.3       31.9       +5.4             +0.0           +5.4           9.1
-east output       FF      hold   54.6       56.0       -1.4             -4.5           +3.1           9.1
-AXI4-Lite input   FF      hold   13.1       11.1       +1.9             +0.0           +1.9           9.0
-AXI4-Lite output  FF      hold   35.7       48.3       -12.6            -13.4          +0.9           9.0
-irq               FF      hold   40.8       54.9       -14.1            -16.5          +2.5           9.0
-resets            FF      hold   17.3       14.7       +2.6             +0.0           +2.6           9.0
-resets, through   FF      hold   29.7       9.1        +20.6            +20.6          -0.0           9.0
-================  ======  =====  =========  =========  ===============  =============  =============  ==============
+================  ======  =====  =========  =========  ===============  =============  =============  ==============  ======
+Group             Corner  Check  View (ps)  Flat (ps)  Difference (ps)  Expected (ps)  Residual (ps)  Tolerance (ps)  Result
+================  ======  =====  =========  =========  ===============  =============  =============  ==============  ======
+west input        SS      setup  203.8      203.4      +0.4             +0.0           +0.4           14.8            pass
+west output       SS      setup  184.7      185.0      -0.2             -11.9          +11.7          14.8            pass
+east input        SS      setup  115.6      115.2      +0.4             +0.0           +0.4           14.8            pass
+east output       SS      setup  116.8      112.2      +4.6             -7.1           +11.7          14.8            pass
+AXI4-Lite input   SS      setup  273.1      268.4      +4.7             +0.0           +4.7           14.9            pass
+AXI4-Lite output  SS      setup  690.4      713.0      -22.6            -26.3          +3.7           14.9            pass
+irq               SS      setup  724.3      746.6      -22.3            -26.3          +4.0           14.9            pass
+resets            SS      setup  62.5       62.1       +0.4             +0.0           +0.4           14.8            pass
+resets, through   SS      setup  61.9       25.2       +36.7            +36.8          -0.1           14.9            pass
+west input        FF      hold   25.0       14.4       +10.5            +0.0           +10.5          9.5             FAIL
+west output       FF      hold   49.0       57.7       -8.7             -4.0           -4.8           9.5             pass
+east input        FF      hold   40.1       29.6       +10.5            +0.0           +10.5          9.5             FAIL
+east output       FF      hold   52.9       65.1       -12.2            -7.3           -4.9           9.5             pass
+AXI4-Lite input   FF      hold   12.5       10.8       +1.6             +0.0           +1.6           9.2             pass
+AXI4-Lite output  FF      hold   33.1       45.5       -12.4            -14.7          +2.2           9.2             pass
+irq               FF      hold   35.6       50.3       -14.7            -16.9          +2.3           9.2             pass
+resets            FF      hold   16.8       15.2       +1.6             +0.0           +1.6           9.2             pass
+resets, through   FF      hold   28.4       8.0        +20.4            +20.4          -0.0           9.2             pass
+================  ======  =====  =========  =========  ===============  =============  =============  ==============  ======
 
 The through row is the path from ``s_axil_aresetn`` to the AXI4-Lite ready
-and valid outputs. Its flat slack (27.0 ps at SS and 9.1 ps at FF) is
-pessimistic by the spread of the reference register, 36.1 ps and 20.6 ps,
+and valid outputs. Its flat slack (25.2 ps at SS and 8.0 ps at FF) is
+pessimistic by the spread of the reference register, 36.8 ps and 20.4 ps,
 which the timer leaves in. The worst east input path ends at the enable of
 a clock gate, which the view's setup arc of ``m_axis_tready`` includes.
 

@@ -678,7 +678,8 @@ twiddles and the template words run from a register to registers.
 The timing views must give the same port slacks as flat timing of the
 routed layout, setup at SS and hold at FF for each port group, within 5% of
 the midpoint of the earliest and the latest insertion delay of the budget's
-clock plus 1 ps (14.4 ps at SS and 9.1 ps at FF for ``clk``). A view gives only the earliest and the latest
+clock plus 1 ps (14.8 ps at SS and 9.5 ps at FF for ``clk`` on the views of
+release 1.4). A view gives only the earliest and the latest
 insertion delay, so a budget that counts from the mean arrival at the port
 registers can be placed and derated only to about the 5% of its derate, and
 the 1 ps covers the interpolation of the view's tables. The integration
