@@ -140,19 +140,21 @@ come from ``make ir-feeds``. All figures are estimates, because the feed
 points are assumed and the SRAM views are typical only.
 
 =============================================  ===============  ===============
-SoC connection, drop on VDD / VSS              Release 1.2      Release 1.3
+SoC connection, drop on VDD / VSS              Release 1.3      Release 1.4
 =============================================  ===============  ===============
-M9 (or M8 and M9) straps that end at the       2.51% / 2.76%    1.60% / 1.53%
+M9 (or M8 and M9) straps that end at the       1.60% / 1.53%    1.24% / 1.25%
 block's edge and join every M9 pin at both
 ends (sign-off)
-the same, but only at the pins of release      2.51% / 2.76%    1.64% / 1.58%
+the same, but only at the pins of release      1.64% / 1.58%    1.28% / 1.28%
 1.0 (an SoC routed to release 1.0)
-Pad straps 40 um apart, centred on the die,    1.38% / 1.22%    0.73% / 0.69%
+Pad straps 40 um apart, centred on the die,    0.73% / 0.69%    0.41% / 0.35%
 crossing every M9 pin (five feeds a pin)
 limit                                          2%               2%
 =============================================  ===============  ===============
 
-Release 1.2 needed the Pad straps, and release 1.3 does not. The drops of
+Release 1.2 needed the Pad straps, and releases 1.3 and 1.4 do not. The
+grid of release 1.4 is that of release 1.3, and the drop fell because the
+SRAMs' Liberty power fell with their clock gates. The drops of
 the block and of the SoC grid add, so the SoC's own drop up to the pin ends
 must stay within what the table leaves of the 2%.
 

@@ -308,3 +308,86 @@ does not set them aside at this size, and more patience does not reach it.
 The other open items of release 1.2 stand, except the drop fed at the pin
 ends, which is now within the limit, and the clock rule's spacing, which an
 own check now measures.
+
+14 Release 1.4
+==============
+
+Release 1.4 is commit b3f587b. It changes the RTL after the freeze of
+release 1.0, because the idle run of release 1.3 gave 35.99 mW, of which
+33.24 mW were the SRAM macros, whose views charge every edge of ``clk``
+whatever their enable does. The block is busy for 0.18% of each 4K60 frame,
+so its average power is its idle power. The function, the cycle timing at
+the ports, the clock, the outline, the limits, the bench and the pins are
+those of release 1.3, and an SoC routed to release 1.0, 1.2 or 1.3 can take
+it in their place.
+
+The changes are the following.
+
+- Each SRAM wrapper drives its macro's clock through a clock gate of its
+  own, enabled by the macro's enable of the same cycle, with its test
+  enable tied low. The hold register, ``ce_q`` and the output multiplexer
+  of the wrappers (998 flops) are removed, and the wrapper's read data is
+  the macro output, which holds from one access to the next (RTL commit
+  cd4f667; specification, sections 7.2 and 12).
+- A unit bench of the wrapper checks that the macro gets a clock edge in
+  exactly the cycles with its enable high and that the read data holds,
+  and fails on the gate enable stuck at 1 and stuck at 0. Both run in CI
+  (``make test-sram``, ``make test-sram-mutants``).
+- ``make idle-power`` holds the logic and the SRAM macros together to
+  5.0 mW, in place of the limit of 5.1 mW on idle logic alone. ``make
+  gating-report`` gives each SRAM's Liberty power and its share of clocked
+  cycles. The stall check counts the ten SRAM gate enables.
+- The layout hangs each SRAM gate on the register tree in place of the
+  SRAM clock buffer, and repairs to a reset input budget 40 ps tighter than
+  the specification's. ``make reset-tree`` traces the reset's tree and its
+  worst paths.
+
+15 Release 1.4 run
+==================
+
+The closing run started from a fresh clone of commit 8d7aa38 with an empty
+build folder and ran ``make signoff``, which rebuilt the layout and ended in
+``SIGNOFF OPEN``, with every own check passed. The release run then ran
+``signoff run signoff/kcf.toml --release`` on the same layout at commit
+b3f587b, which ended in ``SIGNOFF FAIL`` on the mutant bar alone, with 29
+checks passed and the record check among them, and ``make handoff``
+followed, whose view comparison failed on two of its 18 rows. The run
+record gives each step
+(``runs/33_release_1_4.rst``). The main figures are given below beside
+those of release 1.3.
+
+====================================  ===================  ==========================  ==========================
+Figure                                Limit                Release 1.3                 Release 1.4
+====================================  ===================  ==========================  ==========================
+idle power, logic and SRAM macros     5.0 mW               35.99 mW                    3.54 mW (estimate)
+idle logic power                      recorded             2.76 mW                     2.25 mW
+logic power on the workload, TT       40.9 mW (goal)       23.9 mW                     22.6 mW
+SRAM Liberty power on the workload    recorded             33.4 mW                     6.8 mW (estimate)
+power on the workload, TT             recorded             97.9 mW                     69.9 mW (estimate)
+drop at the M9 pin ends, VDD and VSS  2%                   1.60%, 1.53%                1.24%, 1.25% (estimate)
+frame, detect and update              44,000 cycles        36,218 cycles               36,218 cycles
+last detection beat to peak record    14,000 cycles        12,356 cycles               12,356 cycles
+setup slack, SS, both modes           >= 0                 +16.1 ps                    +15.3 ps
+hold slack, FF, both modes            >= 0                 +9.7 ps                     +10.7 ps
+worst path from rst_n, SS             >= 0                 +17.8 ps                    +45.6 ps
+skew of clk, SS and FF                80 ps                37.5, 29.8 ps               53.2, 38.0 ps
+SLVT share                            32%                  13.2%                       11.9%
+placed cells, cell area               recorded             86,060, 13,670 um2          85,703, 13,324 um2
+hold buffers, SRAM inputs             2,416 (release 1.3)  2,416                       4,138 (miss)
+views against flat timing             18 of 18 rows        18 of 18                    16 of 18 (miss)
+mutants caught                        26 of 30, 14 of 20   25 of 30, 18 of 20          25 of 30, 18 of 20
+coverage, lines and branches          90%                  99.8%, 99.0%                99.3%, 98.5%
+====================================  ===================  ==========================  ==========================
+
+16 Open items of release 1.4
+============================
+
+The mutant bar is missed as in release 1.3, so release 1.4 is not signed
+off. The survivors are those of release 1.3, and none is new. The SRAM
+input hold buffers grew from 2,416 to 4,138, and three layouts that tried
+to bring them back did not. ``make compare-views`` fails on the hold of the
+inputs on ``clk`` at FF, where the views read 10.5 ps above flat timing
+against a tolerance of 9.5 ps, and the integration notes tell the SoC to
+take the flat figure (section 8.4 there). The reset's margin of +45.6 ps
+comes from the layout's repair budget, not from a change of its structure.
+The other open items of release 1.3 stand.

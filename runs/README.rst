@@ -49,6 +49,17 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 30     38d181f   GDS, slack only     +16.1      0          +9.7      0         0    13,670        `25_release_1_3.rst`_
 31     38d181f   GDS, sign-off       +16.1      0          +9.7      0         0    13,670        `25_release_1_3.rst`_
 32     38d181f   release sign-off    +16.1      0          +9.7      0         0    13,670        `25_release_1_3.rst`_
+33     cd4f667   bench only          n/r        n/r        n/r       n/r       n/r  n/r           `33_release_1_4.rst`_
+34     cd4f667   mutants only        n/r        n/r        n/r       n/r       n/r  n/r           `33_release_1_4.rst`_
+35     cd4f667   GDS, slack only     +6.2       0          +10.2     n/k       n/k  n/k           `33_release_1_4.rst`_
+36     cd4f667   clock tree          -231.0     n/k        n/k       n/r       n/r  n/k           `33_release_1_4.rst`_
+37     cd4f667   GDS, slack only     +15.3      0          +10.7     15        0    13,324        `33_release_1_4.rst`_
+38     cd4f667   GDS, flow only      -17.2      -82.0      +10.6     n/k       n/k  n/k           `33_release_1_4.rst`_
+39     cd4f667   GDS, slack only     +15.1      0          +9.1      n/k       n/k  n/k           `33_release_1_4.rst`_
+40     cd4f667   GDS, slack only     +11.9      0          +10.1     n/k       n/k  n/k           `33_release_1_4.rst`_
+41     cd4f667   GDS, sign-off       +15.3      0          +10.7     15        0    13,324        `33_release_1_4.rst`_
+42     cd4f667   release sign-off    +15.3      0          +10.7     15        0    13,324        `33_release_1_4.rst`_
+43     cd4f667   GDS, views only     +6.8       n/k        +10.6     n/k       n/k  n/k           `33_release_1_4.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -70,7 +81,17 @@ layout from the scripts of its row in the run record, with the flow's own
 slack for runs 26 to 29. Runs 26 to 28 give the drop of sign-off's ``ir``
 check alone. Run 31 is the closing run of release 1.3 from a clean checkout of
 commit 552778f, whose layout equals that of run 30, and run 32 the release
-run on its layout at commit 6855894.
+run on its layout at commit 6855894. Runs 33 to 42 are those of release
+1.4, whose RTL (commit cd4f667) clocks each SRAM through a gate of its own.
+Run 33 ran the bench alone with a register at the reset pin on top of that
+RTL, and run 34 the mutant check alone. Runs 35 to 40 are full layouts,
+each from the scripts of its row in the run record, except run 36, which
+went to the clock tree and gives the flow's own slack there, and run 38,
+which gives the flow's own slack on its extracted wires. Run 41 is the
+closing run of release 1.4 from a clean checkout of commit 8d7aa38, whose
+layout equals that of run 37, and run 42 the release run on its layout at
+commit b3f587b. Run 43 tried a tighter clock tree repair for the views and
+gives the flow's own slack on its extracted wires.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -92,3 +113,4 @@ counts the router's markers.
 .. _21_release_1_1.rst: 21_release_1_1.rst
 .. _23_release_1_2.rst: 23_release_1_2.rst
 .. _25_release_1_3.rst: 25_release_1_3.rst
+.. _33_release_1_4.rst: 33_release_1_4.rst

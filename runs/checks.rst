@@ -160,3 +160,22 @@ check-power-sources      the sign-off sources are the M9 pin ends of    the DEF 
 check-clock-spacing      18,436 shapes on M5 to M7, least 48.4, 66.0    the layout of release 1.2: 2 vias at 63 nm; one M6
                          and 64.0 nm against 48, 64 and 64 nm           clock wire moved next to a neighbour: 32 nm
 =======================  =============================================  ==================================================
+
+Release 1.4 made two of the checks stricter and added one figure. The
+results on the closing layout of release 1.4 (run 41) and the bad inputs
+on which each was seen to fail are given below.
+
+=======================  =============================================  ==================================================
+Check                    Result on run 41                               Bad input and result
+=======================  =============================================  ==================================================
+idle-power               3.54 mW of logic and SRAM macros together,     the release 1.3 layout: 35.99 mW over 5.00 mW
+                         against 5.0 mW
+check-stall-SS/FF        each of the 10 SRAMs clocked by a gate of its  the release 1.3 layout, whose SRAMs hang on
+                         own on the stall; slack at those enables       buffers: 83 faults, 0 of 10 SRAM gate enables
+                         +315.8 and +512.1 ps setup, +302.7 and
+                         +174.2 ps hold
+gating-report            each SRAM's share of clocked cycles, 2.0% to   the release 1.3 layout: 100% for every SRAM
+                         27.1%, and its Liberty power, 6.81 mW in all
+=======================  =============================================  ==================================================
+
+The gating report has no limit of its own and records the figures.
