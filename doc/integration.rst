@@ -620,7 +620,7 @@ ramps, since the views are read at a 0 ps transition as they were written.
 9 Checks
 ========
 
-The following checks were run on the layout of run 31. Its abstract and
+The following checks were run on the layout of run 41. Its abstract and
 timing views were written after its DEF.
 
 ==========================================  ========================================  ===============================
@@ -628,12 +628,13 @@ Check                                       Command                             
 ==========================================  ========================================  ===============================
 abstract against the routed DEF, pin edges  ``make read-views``                       371 pins, 0 faults
 port arcs against the budgets, SS, TT, FF   ``make read-views``                       48 rows, 0 faults
-views against flat timing, SS and FF        ``make compare-views``                    18 rows within tolerance
+views against flat timing, SS and FF        ``make compare-views``                    16 of 18 rows within tolerance,
+                                                                                      2 failed (section 8.4)
 abstract against the pin contract           ``make own-checks``                       369 signal pins equal, 68
                                                                                       supply rectangles covered
 committed views against the built ones      sign-off, rebuilt check                   4 of 4 equal
-scan shift through the 17 chains            ``make own-checks``                       0 of 37,080 bits wrong
-static drop, every M9 pin fed at its ends   sign-off, ir check                        1.60% on VDD, 1.53% on VSS
+scan shift through the 17 chains            ``make own-checks``                       0 of 34,916 bits wrong
+static drop, every M9 pin fed at its ends   sign-off, ir check                        1.24% on VDD, 1.25% on VSS
 whole sign-off of the block                 ``make signoff``                          SIGNOFF OPEN
 ==========================================  ========================================  ===============================
 
