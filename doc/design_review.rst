@@ -431,9 +431,8 @@ replaces the fix of finding 3.
        and was not traced. The reset enters every unit gate enable across
        the die within its 421 ps input budget, and the gates' clock pins
        arrive 120 to 150 ps before the mean of the registers to which the
-       budget refers. With the SRAM gates the registers' mean arrival fell
-       by about 27 ps and the reset became the worst path, +6.2 ps into the
-       corner turn's unit gate.
+       budget refers. In the first layout with the SRAM gates the reset
+       became the worst path, +6.2 ps into the corner turn's unit gate.
      - medium
      - ``make reset-tree`` traces the tree, its spread and its worst paths.
        Repair grows the reset's tree one path at a time and stops at its

@@ -140,12 +140,13 @@ failed 4 of its 12 runs, so it was not kept.
    run.test=reset_in_response.log: BENCH FAIL s_axis_tready high while rst_n is low (cycle 36276)
    run.test=resets.log: BENCH FAIL s_axis_tready high while rst_n is low (cycle 86190)
 
-In run 35, the first full layout with the SRAM gates, the tree's estimates
-put the SRAMs' writers at about 257 ps against 286 ps in release 1.3, since
-998 flops fewer hang on the tree, while the unit gates stayed where they
-were. The reset became the block's
-worst path in sign-off, +6.2 ps into ``u_turn.u_gate.u_icg``, whose reset
-path crossed 8 inverters of 12 to 16 ps each.
+In run 35, the first full layout with the SRAM gates, the reset became the
+block's worst path in sign-off, +6.2 ps into ``u_turn.u_gate.u_icg``, whose
+reset path crossed 8 inverters of 12 to 16 ps each. The estimates after the
+tree was built put the SRAMs' writers at about 257 ps against 286 ps in
+release 1.3, but sign-off's mean register arrival at SS was 280.3 ps on the
+closing layout against 277.9 ps in release 1.3, so the tree does not
+explain the loss. Repair had again left the reset at its own margin.
 
 Run 36 tried two changes after placement and before the tree, judged there
 and dropped. Unit gate clones of 16 loads in place of 48, which put the
