@@ -15,6 +15,7 @@ SYNTH_REF       = gatesyn ref
 LAYOUT_EXE      = /usr/local/bin/laypnr
 LAYOUT_RUN      = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -no_init -exit
 VIEW_RUN        = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -exit
+EXTRACT_RUN     = openroad -threads $(TOOL_THREADS) -no_init -exit
 EQUIV_RUN       = tools/equiv.sh
 MUTANT_EQUIV_RUN = env FLOW_HOME=$(FLOW_HOME) TOOL_THREADS=$(TOOL_THREADS) tools/mutant_equiv.sh
 
@@ -32,6 +33,15 @@ TREE_REPAIR = tools/tree_repair.tcl
 # route hooks
 ESTIMATE_SETTINGS = tools/estimate.tcl
 
+# Timer settings of the layout tool, read by every stage as it loads the
+# design and by the correlation session
+TIMING_SETTINGS = tools/timing.tcl
+
+# Hold repair that pads no end already meeting its margin, for the removal
+# stage's repair on sign-off's parasitics, which must mend only the ends
+# that are short
+HOLD_MISSED_ARGS = -hold_missed_only
+
 # The flow reads the synthesized netlist, so its own synthesis step is never
 # run. Naming its outputs as old keeps make from calling it.
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -44,6 +54,9 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
     POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(ROUTE_ECO) \
     KCF_TREE_REPAIR=$(CURDIR)/$(TREE_REPAIR) \
     KCF_ESTIMATE_TCL=$(CURDIR)/$(ESTIMATE_SETTINGS) \
+    PLATFORM_TCL=$(CURDIR)/$(TIMING_SETTINGS) \
+    KCF_EXTRACT_RUN='$(EXTRACT_RUN)' \
+    KCF_HOLD_MISSED_ARGS='$(HOLD_MISSED_ARGS)' \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
     -o $(FLOW_RESULTS)/1_2_yosys.v \
     -o $(FLOW_RESULTS)/1_2_yosys.sdc
