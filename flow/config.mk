@@ -77,11 +77,17 @@ export MAX_ROUTING_LAYER     = M7
 # ----------------------------------------------------------------------------
 
 # The tree is held to 60 ps of the 80 ps skew budget, the rest being left
-# for routing. The rule on the clock wires is applied after the tree.
+# for routing. The rule on the clock wires is applied after the tree. The
+# tree is built of SLVT buffers, because with LVT ones its insertion grew by
+# 60 ps and the reset missed the clock gate enables, whose clock pins lie
+# early in the tree, by 96 ps (run 52).
+KCF_CLOCK_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+
 export PRE_CTS_TCL            = $(KCF_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(KCF_ROOT)/flow/cts_post.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -max_skew 60 -apply_ndr none -no_inverters
+                                -max_skew 60 -apply_ndr none -no_inverters \
+                                -buf_list {$(KCF_CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------

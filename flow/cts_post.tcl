@@ -455,22 +455,7 @@ assign_ndr -ndr kcf_clock -all_clocks
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.
-set ::clock_tree_built 1
-source $::env(KCF_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Scan enable is left free in the flow, so that the shift paths into the
-# scan inputs get hold repair too.
-unset_case_analysis [get_ports scan_en]
-
-# The reset input reaches clock gate enables across the die, whose clock pins
-# sit early in the tree, and the read multiplexer of the register interface.
-# Repair grows its tree and logic only until they meet the budget, so the
-# reset was the block's worst path. Repair and the later stages therefore
-# work to a budget this much tighter on rst_n than the specification's
-# 421 ps, so that the routed block keeps that margin.
-set reset_margin_ps 40
-set_input_delay {*}$core_clock -max [expr {421 + $reset_margin_ps}] [get_ports rst_n]
+source [file join [file dirname [info script]] constraints.tcl]
 
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -62,11 +62,11 @@ STAMP_DIR = $(FLOW_DIR)/stamps
 
 INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/kcf_pins.csv flow/taps.tcl \
                 flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_flow.tcl \
-                constraints/kcf_func.sdc
-INPUTS_cts    = flow/cts_pre.tcl flow/gate_clone.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
+                constraints/kcf_func.sdc $(TIMING_SETTINGS)
+INPUTS_cts    = flow/cts_pre.tcl flow/gate_clone.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/constraints.tcl tools/tools.mk \
                 $(TREE_REPAIR) $(ESTIMATE_SETTINGS)
 INPUTS_grt    = flow/route_pre.tcl $(ESTIMATE_SETTINGS)
-INPUTS_route  = $(ROUTE_ECO) flow/hold_trim.tcl
+INPUTS_route  = $(ROUTE_ECO) flow/hold_trim.tcl flow/extract.tcl flow/constraints.tcl constraints/kcf_shift.sdc
 INPUTS_finish = flow/final_pre.tcl
 
 $(STAMP_DIR)/%.sum: FORCE
@@ -269,3 +269,21 @@ views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 
 update-views: views
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/
+
+# ----------------------------------------------------------------------------
+# Refusal of the hold buffer removal
+# ----------------------------------------------------------------------------
+
+# The removal stage is run again on the routed design with a removal that
+# breaks shift hold alone, and must refuse it.
+REFUSAL_DIR = $(CURDIR)/$(FLOW_DIR)/refusal
+REFUSAL_LOG = $(FLOW_WORK)/logs/asap7/kcf/base/trim_refusal.log
+
+.PHONY: trim-refusal
+trim-refusal: $(FLOW_RESULTS)/5_2_route.odb
+	rm -rf $(REFUSAL_DIR)
+	-$(LAYOUT_FLOW) KCF_REFUSAL_DIR=$(REFUSAL_DIR) RUN_SCRIPT=$(CURDIR)/flow/trim_refusal.tcl \
+	    RUN_LOG_NAME_STEM=trim_refusal run > /dev/null
+	grep -E "^kcf (refusal|trim)|hold at FF|refused" $(REFUSAL_LOG)
+	grep -q "kcf trim: refused, shift hold" $(REFUSAL_LOG)
+	! grep -q "refused.*func hold\|the stage did not refuse" $(REFUSAL_LOG)

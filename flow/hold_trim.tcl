@@ -3,13 +3,12 @@
 # ============================================================================
 
 # The check at the end holds the margins of the routed repair. A buffer is
-# taken out only where the hold slack keeps the 10 ps margin of the repairs
-# before routing, because sign-off's extraction read hold paths up to 5 ps
-# shorter than the flow's on a trial of release 1.4, and this stage times no
-# shift mode.
+# taken out only where the hold slack keeps a margin 1 ps above the repair's
+# in both modes, because on sign-off's own parasitics this timer read hold at
+# most 1 ps above sign-off on release 1.5's layout.
 set hold_margin  5.0
 set setup_margin 6.0
-set trim_margin  10.0
+set trim_margin  6.0
 
 # The buffer's delay and its wires are taken off the hold slack, so the
 # allowance covers only the driver, whose load and slew change with the
@@ -17,39 +16,89 @@ set trim_margin  10.0
 set hold_allowance  1.0
 set setup_allowance 10.0
 
+set def        $::env(RESULTS_DIR)/5_2_trim.def
 set spef       $::env(RESULTS_DIR)/5_2_trim.spef
 set drc_report $::env(REPORTS_DIR)/5_route_trim_drc.rpt
 
+set shift_sdc $::env(KCF_ROOT)/constraints/kcf_shift.sdc
+if {[info exists ::env(KCF_SHIFT_SDC)]} {
+    set shift_sdc $::env(KCF_SHIFT_SDC)
+}
+
 # ----------------------------------------------------------------------------
-# Timing on extracted wires
+# Both modes on extracted wires
 # ----------------------------------------------------------------------------
 
-proc kcf_trim_extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# The wires are extracted as sign-off extracts them, by its own extractor.
+proc kcf_trim_extract {def spef} {
+    write_def $def
+    file delete $spef
+    set ::env(KCF_EXTRACT_DEF)   $def
+    set ::env(KCF_EXTRACT_SPEF)  $spef
+    set ::env(KCF_EXTRACT_LEFS)  [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set ::env(KCF_EXTRACT_LIBS)  $::env(ADDITIONAL_LIBS)
+    set ::env(KCF_EXTRACT_RULES) $::env(RCX_RULES)
+    set ::env(KCF_PLATFORM_DIR)  $::env(PLATFORM_DIR)
+    exec {*}$::env(KCF_EXTRACT_RUN) $::env(KCF_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $spef] || [file size $spef] == 0} { error "kcf trim: the extractor wrote no $spef" }
     read_spef $spef
 }
 
-# Setup at SS and hold at FF, as the flow's corners define them
-proc kcf_trim_worst {} {
+# Setup at SS and hold at FF in each mode
+set scenes {func {slow fast} shift {shift_slow shift_fast}}
+proc kcf_trim_worst {scenes} {
     set worst {}
-    foreach {scene delay} {slow max fast min} {
-        set path [lindex [find_timing_paths -path_delay $delay -scenes $scene] 0]
-        if {$path eq ""} { error "kcf trim: no $delay path at $scene" }
-        dict set worst $delay [get_property $path slack]
-        dict set worst ${delay}_end [get_full_name [get_property $path endpoint]]
+    dict for {mode pair} $scenes {
+        foreach scene $pair delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $scene] 0]
+            if {$path eq ""} { error "kcf trim: no $delay path at $scene" }
+            dict set worst $mode $delay [get_property $path slack]
+            dict set worst $mode ${delay}_end [get_full_name [get_property $path endpoint]]
+        }
     }
     return $worst
 }
 
-# The stage times the routed design under the constraints of the flow, which
-# keep the tighter reset budget of the repairs and leave the scan enable
-# free. With the functional constraints read afresh, this timer read the
-# kernel's carry chains 150 ps slower than sign-off did (run 45).
+# The stage times the functional constraints as the repairs did, with their
+# tighter reset budget, and the shift constraints beside them. The first
+# mode that is named takes the place of the stage's own, so the functional
+# constraints are read again into it. The wires come first, because the port
+# budgets refer to the register nearest the mean clock arrival, which the
+# wires set, and again for the new scenes.
+kcf_trim_extract $def $spef
+set_mode func
+source $::env(KCF_ROOT)/flow/constraints.tcl
+read_sdc -mode shift $shift_sdc
+set_mode shift
 set_propagated_clock [all_clocks]
-kcf_trim_extract $spef
-set before [kcf_trim_worst]
+set_mode func
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_spef $spef
+set before [kcf_trim_worst $scenes]
+
+# ----------------------------------------------------------------------------
+# Hold on sign-off's parasitics
+# ----------------------------------------------------------------------------
+
+# The routed repair extracts with the layout tool's own engine, whose wires
+# are slower, so a few hold paths that it left at its margin are short on
+# sign-off's parasitics. Those are repaired here, before any removal.
+# The layout tool's options of that repair come with its settings.
+set least_hold [tcl::mathfunc::min [dict get $before func min] [dict get $before shift min]]
+set added 0
+if {$least_hold < $hold_margin} {
+    set count [llength [get_cells -quiet hold*]]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $trim_margin -setup_margin $setup_margin {*}$::env(KCF_HOLD_MISSED_ARGS)
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    set added [expr {[llength [get_cells -quiet hold*]] - $count}]
+    kcf_trim_extract $def $spef
+    set before [kcf_trim_worst $scenes]
+}
+puts "kcf trim: least hold [format %.2f $least_hold] ps on sign-off's parasitics, $added hold buffers added"
 
 # ----------------------------------------------------------------------------
 # Buffer trees
@@ -184,6 +233,7 @@ foreach {root_name root} $roots {
     set root_setup [get_property [kcf_trim_driver $root] slack_max]
     if {![kcf_trim_finite $root_setup]} { set root_setup Inf }
 
+    # A pin's least slack is the least over the scenes of both modes.
     set budget {}
     set held {}
     dict for {endpoint entry} [dict get $tree endpoints] {
@@ -195,7 +245,8 @@ foreach {root_name root} $roots {
         if {[kcf_trim_finite $setup] && $setup < $setup_floor} { dict set held $endpoint 1 }
 
         # Paths between the two clocks get no common-path credit, and
-        # sign-off read them shortest, so their buffers stay.
+        # sign-off read them shortest, so their buffers stay. Only the
+        # functional mode divides the register clock.
         set path [lindex [find_timing_paths -to $object -path_delay min -scenes fast] 0]
         if {$path ne "" && [get_property $path startpoint_clock] ne ""
                 && [get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
@@ -318,8 +369,8 @@ set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 
-kcf_trim_extract $spef
-set after [kcf_trim_worst]
+kcf_trim_extract $def $spef
+set after [kcf_trim_worst $scenes]
 
 set row "%-30s %10s %10s"
 puts "kcf trim: [llength $chosen] of [llength $hold_buffers] hold buffers removed, $sram_count on SRAM inputs,\
@@ -330,19 +381,23 @@ if {[dict size $predicted]} {
     puts "kcf trim: least hold foreseen at the trimmed endpoints [format %.2f [tcl::mathfunc::min {*}[dict values $predicted]]] ps"
 }
 puts [format $row "" before after]
-puts [format $row "worst setup at SS (ps)" [format %.2f [dict get $before max]] [format %.2f [dict get $after max]]]
-puts [format $row "worst hold at FF (ps)" [format %.2f [dict get $before min]] [format %.2f [dict get $after min]]]
-puts "kcf trim: worst setup at [dict get $after max_end], worst hold at [dict get $after min_end]"
+foreach mode {func shift} {
+    puts [format $row "$mode setup at SS (ps)" [format %.2f [dict get $before $mode max]] [format %.2f [dict get $after $mode max]]]
+    puts [format $row "$mode hold at FF (ps)" [format %.2f [dict get $before $mode min]] [format %.2f [dict get $after $mode min]]]
+    puts "kcf trim: $mode worst setup at [dict get $after $mode max_end], worst hold at [dict get $after $mode min_end]"
+}
 
 # Setup must keep its margin, or where the tighter reset budget already
-# takes it below, lose nothing.
+# takes it below, lose nothing. Hold keeps the repair's margin in each mode.
 set faults {}
-set setup_limit [expr {min($setup_margin, [dict get $before max] - 0.5)}]
-if {[dict get $after max] < $setup_limit} {
-    lappend faults "setup [format %.2f [dict get $after max]] ps at SS is below [format %.2f $setup_limit] ps"
-}
-if {[dict get $after min] < $hold_margin} {
-    lappend faults "hold [format %.2f [dict get $after min]] ps at FF is below the $hold_margin ps margin"
+foreach mode {func shift} {
+    set setup_limit [expr {min($setup_margin, [dict get $before $mode max] - 0.5)}]
+    if {[dict get $after $mode max] < $setup_limit} {
+        lappend faults "$mode setup [format %.2f [dict get $after $mode max]] ps at SS is below [format %.2f $setup_limit] ps"
+    }
+    if {[dict get $after $mode min] < $hold_margin} {
+        lappend faults "$mode hold [format %.2f [dict get $after $mode min]] ps at FF is below the $hold_margin ps margin"
+    }
 }
 if {$violations} {
     lappend faults "the router left $violations violations"
