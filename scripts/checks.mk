@@ -231,3 +231,39 @@ reset-tree:
 edge-usage:
 	$(PYTHON) scripts/edge_usage.py $(CHECK_DEF) $(CHECK_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	    --congestion $(FLOW_REPORTS)/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Timing correlation with sign-off
+# ----------------------------------------------------------------------------
+
+# The final layout is timed in both modes as the flow's removal stage reads
+# it, and each endpoint's slack is held against the sign-off reports of the
+# same layout. CORRELATION_DROP=parasitics or derates times it wrongly on
+# purpose, to see the comparison fail.
+CORRELATION_DIR  ?= build/correlation
+SIGNOFF_TIMING   ?= build/signoff/kcf/timing
+CORRELATION_DROP ?=
+CORRELATION_LIBS  = $(foreach macro,fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram_256x64, \
+                        $(CHECK_KIT_DIR)/lib/NLDM/$(macro).lib)
+correlation_libs  = $(wildcard $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
+                        $(CHECK_KIT_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*))) $(CORRELATION_LIBS)
+correlation_run   = KCF_MODE=$(1) KCF_CONSTRAINTS=$(2) KCF_OUT=$(CORRELATION_DIR)/$(1).tsv \
+                    KCF_CORRELATION_DROP=$(CORRELATION_DROP) KCF_SPEF=$(CORRELATION_DIR)/kcf.spef \
+                    KCF_SDC_FILE=constraints/kcf_func.sdc KCF_TIMING_TCL=$(TIMING_SETTINGS) \
+                    KCF_SLOW_LIBS="$(call correlation_libs,SS)" KCF_FAST_LIBS="$(call correlation_libs,FF)" \
+                    KCF_ODB=$(FINAL_DIR)/kcf.odb KCF_PLATFORM_DIR=$(CHECK_KIT_DIR) PLATFORM_DIR=$(CHECK_KIT_DIR) \
+                    $(LAYOUT_CHECK) scripts/timing_correlation.tcl > $(CORRELATION_DIR)/$(1).log 2>&1 || \
+                    (tail -20 $(CORRELATION_DIR)/$(1).log; exit 1)
+
+.PHONY: timing-correlation
+timing-correlation:
+	test -f $(CHECK_DEF) && test -f $(FINAL_DIR)/kcf.odb && test -d $(SIGNOFF_TIMING)
+	rm -rf $(CORRELATION_DIR) && mkdir -p $(CORRELATION_DIR)
+	KCF_EXTRACT_DEF=$(CHECK_DEF) KCF_EXTRACT_SPEF=$(CORRELATION_DIR)/kcf.spef KCF_EXTRACT_LEFS="$(LAYOUT_LEFS)" \
+	    KCF_EXTRACT_LIBS="$(CORRELATION_LIBS)" KCF_EXTRACT_RULES=$(CHECK_KIT_DIR)/rcx_patterns.rules \
+	    KCF_PLATFORM_DIR=$(CHECK_KIT_DIR) $(EXTRACT_RUN) flow/extract.tcl > $(CORRELATION_DIR)/extract.log 2>&1 || \
+	    (tail -20 $(CORRELATION_DIR)/extract.log; exit 1)
+	$(call correlation_run,func,flow/constraints.tcl)
+	$(call correlation_run,shift,constraints/kcf_shift.sdc)
+	$(PYTHON) scripts/timing_correlation.py --signoff $(SIGNOFF_TIMING) --flow $(CORRELATION_DIR) \
+	    --out $(CORRELATION_DIR)/correlation.txt
