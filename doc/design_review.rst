@@ -524,3 +524,89 @@ change that they led to and the test or run that shows it.
        common-path credit.
      - The offset table of the run record of release 1.5, from the clock
        tree stage's log and ``make sram-schedule``.
+
+8 Findings on release 1.5
+=========================
+
+Release 1.5 (commit 1a362e1) was read again after its release run, with
+the layout tool's timing held against sign-off's reports of the same
+layout. The findings are listed below with the change that they led to in
+release 1.6 and the test or run that shows it. None changed the RTL, the
+bench, a constraint, a requirement or a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - Under the functional constraints read afresh, the layout tool read
+       the kernel's carry chain into ``u_kernel.change_q[0][15]`` at
+       -102.8 ps of setup slack on the release 1.5 layout, where sign-off
+       read +57.1 ps, and 414 endpoints more than 10 ps slower. The
+       documents gave 150 ps and 98 ps for the same effect, on other
+       layouts and readings.
+     - high
+     - The cause is the layout tool's timing of gate inputs that follow one
+       signal as switching together, which it applies only where a case
+       analysis holds a constant (tools description, section 7.1). Every
+       stage now times each arc alone. The flow's functional constraints
+       are the specification's with the stated reset budget and nothing
+       else: the scan enable stays at 0 by case analysis, and shift mode is
+       timed in a mode of its own.
+     - The side-by-side path table of the release 1.6 run record (+57.11 ps
+       in the layout tool, +57.09 ps in sign-off), and
+       ``make timing-correlation``.
+   * - 37
+     - The flow read hold optimistic against sign-off: on a trial of
+       release 1.4 sign-off's extraction read hold paths up to 5 ps
+       shorter, and on the release 1.5 layout the layout tool read hold up
+       to 9.5 ps above sign-off.
+     - medium
+     - The layout tool's extraction reads about 11% more capacitance on
+       signal nets than the extractor that sign-off runs, on the same
+       rules. The removal stage and the correlation take their parasitics
+       from that extractor (``flow/extract.tcl``), and the removal stage
+       first repairs hold that is short on them.
+     - ``make timing-correlation`` on hold at FF in both modes: at most
+       1.0 ps above sign-off on the release layout; seen to fail with the
+       derates left out.
+   * - 38
+     - Hold repair left the SRAM inputs of the release 1.4 tree stage at a
+       mean of 28.5 ps against its 10 ps margin, and a margin of 0 ps moved
+       the mean by under 1 ps.
+     - low
+     - The cause is named: the repair also pads ends that already meet the
+       margin, and its smallest step is one BUFx2, 9 to 23 ps at FF, since
+       it does not take the kit's delay cells. Without the padding the tree
+       stage needed 1,775 buffers in place of 2,173, but the routed repair
+       added them back and the routed layout kept 124 more, with 8 ps less
+       setup slack, so the tree stage pads as before. The removal stage's
+       own repair pads nothing.
+     - The repair trace of the release 1.6 run record, with the buffer
+       counts of runs 53 and 54 at the tree stage and at the end.
+   * - 39
+     - The removal stage timed no shift mode, so a buffer whose removal
+       broke only shift-mode hold would pass it, and only sign-off would
+       find it.
+     - medium
+     - The stage times both modes at both corners, and each removal keeps
+       its margin in both.
+     - ``make trim-refusal``: the stage refuses a forced removal that
+       breaks shift hold alone.
+   * - 40
+     - The drop figures of the SoC's feed options came from release 1.4's
+       layout.
+     - low
+     - ``make ir-feeds`` was run on the release 1.6 layout, and the
+       integration notes give its figures.
+     - The feed table of the integration notes, section 5.
+   * - 41
+     - CI was timed only beside a release run.
+     - low
+     - CI was timed alone on a clean clone.
+     - The CI figure in the README and the run record.
