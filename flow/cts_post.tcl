@@ -352,6 +352,29 @@ set latest_slow [lindex [dict get $register_sinks slow] 0 1]
 set latest_fast [lindex [dict get $register_sinks fast] 0 1]
 puts [format "kcf tree: latest register %.1f ps at SS, %.1f ps at FF" $latest_slow $latest_fast]
 
+# A gate hung on a net loads it, and the registers below the net arrive
+# later. The skew check's own figure, the latest late arrival at SS less the
+# earliest SRAM pin's, is therefore taken again for every choice, over the
+# SRAMs placed so far. Without that, the block's skew came out at 106.4 ps
+# (run 56).
+set register_clock_pins [lmap entry [dict get $register_sinks slow] { lindex $entry 0 }]
+proc kcf_latest_late {pins} {
+    set latest -Inf
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} { set latest $arrival }
+    }
+    return $latest
+}
+
+proc kcf_earliest_sram {} {
+    set earliest Inf
+    foreach entry $::kcf_sram_gates {
+        set earliest [expr {min($earliest, [get_property [get_pins [lindex $entry 1]/clk] arrival_max_rise])}]
+    }
+    return $earliest
+}
+
 foreach entry $::kcf_sram_gates {
     lassign $entry gate_name name
     set gate  [$block findInst $gate_name]
@@ -385,12 +408,14 @@ foreach entry $::kcf_sram_gates {
             $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
             estimate_parasitics -placement
             lassign [kcf_sram_timing $name $gate_name $hold_margin_ps] short hold setup arrival_slow arrival_fast slew
+            set spread [expr {[kcf_latest_late $register_clock_pins] - [kcf_earliest_sram]}]
             set stop ""
             if {$setup < $setup_reserve_ps} {
                 set stop setup
             } elseif {$slew > $slew_limit_ps} {
                 set stop slew
-            } elseif {$arrival_slow < $latest_slow - $skew_bound_ps || $arrival_fast < $latest_fast - $skew_bound_ps} {
+            } elseif {$arrival_slow < $latest_slow - $skew_bound_ps || $arrival_fast < $latest_fast - $skew_bound_ps
+                      || $spread > $skew_bound_ps} {
                 set stop skew
             }
             set key [list $short [expr {-min($hold, $hold_margin_ps)}] [expr {-$setup}]]
@@ -429,6 +454,9 @@ foreach entry $::kcf_sram_gates {
         $name [$net getName] $level $size $short [lindex $base 0] \
         [expr {$hold - [lindex $base 1]}] [expr {$setup - [lindex $base 2]}] $arrival_slow $arrival_fast $bound]
 }
+
+puts [format "kcf tree: latest register less earliest SRAM pin, late at SS, %.1f ps after the schedule" \
+    [expr {[kcf_latest_late $register_clock_pins] - [kcf_earliest_sram]}]]
 
 detailed_placement
 estimate_parasitics -placement
