@@ -476,3 +476,37 @@ still lands about 13 ps above its margin for a reason not found, which the
 removal stage after routing takes back in part. The block's worst hold path
 now ends at an SRAM input (+9.3 ps at FF). The other open items of release
 1.4 stand, apart from the view comparison, which now passes.
+
+20 Release 1.6
+==============
+
+Release 1.6 is commit TBD. It changes no RTL, constraints file or bench.
+It brings the layout tool's timing into agreement with sign-off's, because
+release 1.5 timed its routed design on constraints of its own after the
+layout tool had read the kernel's carry chains far slower than sign-off
+under the functional constraints, and read hold up to 9.5 ps optimistic.
+The function, the cycle timing at the ports, the outline, the limits and
+the pins are those of release 1.5, and an SoC routed to an earlier release
+can take it in their place, with the insertion figures of the integration
+notes (section 1 there).
+
+The changes are the following.
+
+- Every layout stage times each arc of a gate alone, as sign-off does. The
+  layout tool had timed inputs of one gate that follow one signal as
+  switching together wherever a case analysis held a constant, which read
+  the carry chains up to 153 ps slower (tools description, section 7.1).
+- The flow reads the functional constraints with nothing added but the
+  reset budget (``flow/constraints.tcl``), so the scan enable stays at 0
+  by case analysis in the repairs as in sign-off.
+- The clock tree is built of SLVT buffers, as release 1.5's tree was,
+  because with LVT buffers its insertion grew by 60 ps and the reset
+  missed the clock gate enables.
+- The removal of hold buffers after routing times both modes at both
+  corners, on parasitics from the extractor that sign-off runs, repairs
+  first what is short there, and keeps 6 ps of hold in place of 10 ps.
+  ``make trim-refusal`` shows it refusing a removal that breaks shift hold
+  alone.
+- ``make timing-correlation`` compares every endpoint's slack in the
+  flow's reading of the final layout with sign-off's reports, and fails
+  where the flow reads more than 3 ps above them. ``make signoff`` runs it.
