@@ -49,33 +49,36 @@ reference rule of the constraints.
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
 pin give the earliest early and the latest late arrival at the port
 registers, without derates, as measured on the routed layout in the session
-that writes the view. Their values at an ideal clock ramp are given below,
-beside the spread over every register and SRAM clock pin of the same
-layout, which the views of release 1.4 gave instead. The SRAMs are clocked
-ahead of their writers (Gibbons-KCF tracker: specification, section 14), so
-the earliest pin of ``clk`` is an SRAM's. The midpoint stands in for the
-arrival at the port registers in section 8.2.
+that writes the view. Their values at an ideal clock ramp on the release
+1.6 layout are given below, beside the spread over every register and SRAM
+clock pin of the same layout. The SRAMs are clocked ahead of their writers
+(Gibbons-KCF tracker: specification, section 14), so the earliest pin of
+``clk`` is an SRAM's. The midpoint stands in for the arrival at the port
+registers in section 8.2.
 
 ===========  ======  =============  ===========  =============  =============================
 Clock        Corner  Earliest (ps)  Latest (ps)  Midpoint (ps)  Every register and SRAM (ps)
 ===========  ======  =============  ===========  =============  =============================
-clk          SS      221.0          263.5        242.2          202.0 to 273.8
-s_axil_aclk  SS      247.4          258.1        252.7          247.2 to 258.1
-clk          TT      170.5          200.1        185.3          146.4 to 209.7
-s_axil_aclk  TT      184.2          191.8        188.0          184.2 to 192.2
-clk          FF      143.1          165.9        154.5          116.1 to 175.6
-s_axil_aclk  FF      147.3          153.2        150.2          147.3 to 154.2
+clk          SS      239.7          275.5        257.6          217.7 to 283.9
+s_axil_aclk  SS      251.4          264.5        258.0          251.4 to 264.8
+clk          TT      184.3          211.6        197.9          159.7 to 216.7
+s_axil_aclk  TT      188.2          197.6        192.9          188.2 to 198.0
+clk          FF      154.3          176.9        165.6          128.6 to 180.8
+s_axil_aclk  FF      151.0          159.5        155.2          151.0 to 159.9
 ===========  ======  =============  ===========  =============  =============================
 
-The earliest port register of ``clk`` is the patch input's ``u_input.ready_q``
-at SS and ``u_input.entry[0][2]`` at FF, and the latest is the output skid
-buffer's ``u_output.head_q[33]``. On ``s_axil_aclk`` they are
-``u_csr.w_data_q[4]`` (``w_data_q[1]`` at FF) and ``u_csr.rdata_q[11]``. The
-tables are indexed by the transition at the clock pin, and every entry is
-measured at its own transition. A slower ramp delays the port registers by
-the same amount as every other register, within 0.05 ps from 0 to 320 ps on
-the release 1.4 layout, because it acts on the first stage of the tree
-alone.
+The earliest port register of ``clk`` is the patch input's
+``u_input.entry[0][111]`` and the latest its ``u_input.entry[0][77]``, at
+every corner. On ``s_axil_aclk`` they are ``u_csr.bvalid_q`` at SS and
+``u_csr.w_data_q[13]`` at TT and FF, and ``u_csr.rdata_q[12]`` at SS and
+``u_csr.irq_q`` at TT and FF. Release 1.6 moves the port registers of
+``clk`` about 15 ps later at SS and 11 ps later at FF than release 1.5,
+and those of ``s_axil_aclk`` by under 7 ps, so an SoC balanced to release
+1.5 must take these figures. The tables are indexed by the transition at
+the clock pin, and every entry is measured at its own transition. A slower
+ramp delays the port registers by the same amount as every other register,
+within 0.05 ps from 0 to 320 ps on the release 1.4 layout, because it acts
+on the first stage of the tree alone.
 
 2 Resets
 ========

@@ -270,19 +270,19 @@ times both at SS and FF on sign-off's extraction. A buffer goes only where
 every endpoint behind it keeps 6 ps plus 1 ps of hold at FF in both modes,
 because with sign-off's parasitics the flow reads hold at most 1.0 ps above
 sign-off (section 3), and the check at the end holds hold to 5 ps and setup
-to its margin in each mode. Run 53's stage:
+to its margin in each mode. The stage of run 57, the release layout:
 
 .. code-block:: text
 
-   kcf trim: least hold 9.88 ps on sign-off's parasitics, 0 hold buffers added
-   kcf trim: 1501 of 3166 hold buffers removed, 71 on SRAM inputs, 1430 others, 0 forced
-   kcf trim: kept 177 that feed logic, 183 for setup or between the clocks, 1305 for hold
-   kcf trim: 1482 nets routed again, 0 router violations
+   kcf trim: least hold 10.01 ps on sign-off's parasitics, 0 hold buffers added
+   kcf trim: 1808 of 3897 hold buffers removed, 370 on SRAM inputs, 1438 others, 0 forced
+   kcf trim: kept 111 that feed logic, 167 for setup or between the clocks, 1811 for hold
+   kcf trim: 1731 nets routed again, 0 router violations
                                       before      after
-   func setup at SS (ps)               -0.37      -0.34
-   func hold at FF (ps)                 9.88       6.39
-   shift setup at SS (ps)            2618.63    2618.66
-   shift hold at FF (ps)                9.88       6.39
+   func setup at SS (ps)              -27.24     -27.23
+   func hold at FF (ps)                10.01       6.32
+   shift setup at SS (ps)            2591.76    2591.77
+   shift hold at FF (ps)               10.01       6.32
 
 The functional setup figure is that of the flow's reset budget, 40 ps
 tighter than the specification's, so the check takes it as it stood before
@@ -290,18 +290,19 @@ the removal. ``make trim-refusal`` runs the stage again on the routed
 design with one hold buffer forced out and, as the bad input, the shift
 constraints given a larger hold uncertainty at the clock pin of that
 buffer's register, chosen so that the removal keeps functional hold and
-breaks shift hold. On run 54's routed design:
+breaks shift hold. On run 57's routed design:
 
 .. code-block:: text
 
-   kcf refusal: forcing hold6909 before u_turn.g_capture[0].word[39]$_DFF_P_/SI, hold 27.89 ps, loss 20.44 ps, shift hold uncertainty +12.67 ps at u_turn.g_capture[0].word[39]$_DFF_P_/CLK
-   func hold at FF (ps)                 6.57       6.38
-   shift hold at FF (ps)                6.57      -5.78
-   Error: trim_refusal.tcl, 76 kcf trim: refused, shift hold -5.78 ps at FF is below the 5.0 ps margin
+   kcf refusal: forcing hold7590 before u_control.feature_word[0][98]$_DFF_P_/SI, hold 31.01 ps, loss 22.52 ps, shift hold uncertainty +14.75 ps at u_control.feature_word[0][98]$_DFF_P_/CLK
+   func hold at FF (ps)                 6.32       6.32
+   shift hold at FF (ps)                6.32      -5.91
+   Error: trim_refusal.tcl, 76 kcf trim: refused, shift hold -5.91 ps at FF is below the 5.0 ps margin
 
-A first version of the case picked a path between the two clocks, where
-the functional mode's 28 ps uncertainty stays the larger, and the stage
-rightly did not refuse; the case now takes a path within one clock.
+A first version of the case, on run 54's design, picked a path between the
+two clocks, where the functional mode's 28 ps uncertainty stays the larger,
+and the stage rightly did not refuse; the case now takes a path within one
+clock, and on run 54's design it refused at -5.78 ps.
 
 6 Feeds
 =======

@@ -168,12 +168,15 @@ proc path_line {path} {
 }
 
 # The path is reported again from its two ends, for the reader of the log
-# and for its clock reconvergence pessimism.
+# and for its clock reconvergence pessimism. An input that reaches the view
+# under both clocks has a path in each group, so the report keeps to the
+# group of the capturing clock.
 proc report_row {group kind check delay path} {
     puts "kcf views: row $group $kind $check [path_line $path]"
     puts "kcf views: path begin"
     report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] \
-        -path_delay $delay -format full_clock_expanded -digits 3
+        -path_delay $delay -path_group [get_name [get_property $path endpoint_clock]] \
+        -format full_clock_expanded -digits 3
     puts "kcf views: path end"
 }
 
