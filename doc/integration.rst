@@ -168,24 +168,24 @@ come from ``make ir-feeds``. All figures are estimates, because the feed
 points are assumed and the SRAM views are typical only.
 
 =============================================  ===============  ===============
-SoC connection, drop on VDD / VSS              Release 1.4      Release 1.5
+SoC connection, drop on VDD / VSS              Release 1.4      Release 1.6
 =============================================  ===============  ===============
-M9 (or M8 and M9) straps that end at the       1.24% / 1.25%    1.27% / 1.25%
+M9 (or M8 and M9) straps that end at the       1.24% / 1.25%    TBD
 block's edge and join every M9 pin at both
 ends (sign-off)
-the same, but only at the pins of release      1.28% / 1.28%    not run
+the same, but only at the pins of release      1.28% / 1.28%    1.28% / 1.28%
 1.0 (an SoC routed to release 1.0)
-Pad straps 40 um apart, centred on the die,    0.41% / 0.35%    not run
+Pad straps 40 um apart, centred on the die,    0.41% / 0.35%    0.43% / 0.40%
 crossing every M9 pin (five feeds a pin)
 limit                                          2%               2%
 =============================================  ===============  ===============
 
-Release 1.2 needed the Pad straps, and releases 1.3 to 1.5 do not. The
-grid of release 1.5 is that of release 1.3, and its drop at the pin ends
-differs from release 1.4's by 0.03% on VDD. The two other feeds were not
-run on release 1.5. The drops of
-the block and of the SoC grid add, so the SoC's own drop up to the pin ends
-must stay within what the table leaves of the 2%.
+Release 1.2 needed the Pad straps, and releases 1.3 to 1.6 do not. The
+grid of release 1.6 is that of release 1.3. The two other feeds were run
+on the release 1.6 layout (``make ir-feeds``, beside its closing run), and
+were not run on release 1.5. The drops of the block and of the SoC grid
+add, so the SoC's own drop up to the pin ends must stay within what the
+table leaves of the 2%.
 
 The drop is computed at the power of the sign-off workload at TT. That power
 adds the specification's figure of each SRAM to the SRAM's own Liberty power,

@@ -588,8 +588,12 @@ limit the offset:
   delay, which must keep 25 ps;
 - the skew: no sink of ``clk`` may be later than the earliest SRAM clock
   pin plus 75 ps, at SS and at FF. The clock tree stage holds the choice
-  10 ps inside this bound, because its estimate of that spread came out 8 to
-  9 ps short of extraction.
+  5 ps inside this bound, because its estimate of that spread came out 8 to
+  9 ps short of extraction. A gate hung on a clock net loads it, so the
+  registers below the net arrive later; from release 1.6 the bound is
+  therefore taken again after every choice, as the skew check measures it
+  (the latest late arrival of any register at SS less the earliest SRAM
+  pin's).
 
 The SRAM clock pins keep the transition of release 1.4 (at most 160 ps at
 SS), so the smallest gate is not used. Before the SRAMs are scheduled, the

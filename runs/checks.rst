@@ -198,3 +198,27 @@ The SRAM offsets that the report gives are differences of arrivals and
 carry no limit of their own. ``make sram-schedule`` was run after the
 closing run on its layout, since the make file of that commit did not yet
 call it.
+
+Release 1.6 added two checks and changed one. The results on the release
+layout (run 57, which the closing run 58 rebuilt) and the bad inputs on
+which each was seen to fail are given below.
+
+=======================  =============================================  ==================================================
+Check                    Result on the release layout                   Bad input and result
+=======================  =============================================  ==================================================
+timing-correlation       no endpoint more than 0.82 ps above            the release 1.5 layout timed without derates:
+                         sign-off's slack, in either mode or check      99,623 faults, up to +56.8 ps; release 1.5's own
+                                                                        reading of its layout: 1,203 faults, up to
+                                                                        +13.0 ps
+trim-refusal             the removal stage refused a forced removal     the shift constraints with 14.75 ps more hold
+                         that broke shift hold alone (-5.91 ps) and     uncertainty at one register, so that only its
+                         kept functional hold at 6.32 ps                shift hold breaks without its buffer
+compare-views            18 of 18 rows within tolerance                 its own check that each row's report is the
+                                                                        row's path failed on the first 1.6 views,
+                                                                        whose report showed the other clock's group
+check-skew               63.4 ps at SS, 51.2 ps at FF                   run 56's layout: 106.4 ps at SS, "1 faults"
+=======================  =============================================  ==================================================
+
+The correlation compares the flow's reading with the reports of the sign-off
+run that ``make signoff`` has just made, so it measures the flow's timer,
+not the sign-off command.
