@@ -170,7 +170,7 @@ points are assumed and the SRAM views are typical only.
 =============================================  ===============  ===============
 SoC connection, drop on VDD / VSS              Release 1.4      Release 1.6
 =============================================  ===============  ===============
-M9 (or M8 and M9) straps that end at the       1.24% / 1.25%    TBD
+M9 (or M8 and M9) straps that end at the       1.24% / 1.25%    1.25% / 1.25%
 block's edge and join every M9 pin at both
 ends (sign-off)
 the same, but only at the pins of release      1.28% / 1.28%    1.28% / 1.28%
@@ -190,8 +190,8 @@ table leaves of the 2%.
 The drop is computed at the power of the sign-off workload at TT. That power
 adds the specification's figure of each SRAM to the SRAM's own Liberty power,
 so each SRAM is counted twice, and the drop is pessimistic by the Liberty
-share. The split of the release 1.5 closing run (run 50) is given in the following
-table. The hand-off file ``kcf_sram_power.csv`` gives each instance. Since
+share. The split of the release 1.6 closing run (run 58) is given in the
+following table. The hand-off file ``kcf_sram_power.csv`` gives each instance. Since
 release 1.4 each SRAM is clocked only in the cycles that read or write it,
 so its Liberty power follows its share of accesses.
 
@@ -200,12 +200,12 @@ Macro               Count  Specification   Liberty         Counted, each
                            (mW each)       (mW each)       (mW)
 ==================  =====  ==============  ==============  ==============
 fakeram7_2048x39    4      4.0             0.65            4.65
-fakeram7_256x256    1      6.0             0.93            6.93
+fakeram7_256x256    1      6.0             0.92            6.92
 fakeram_256x128     4      4.0             0.54 to 1.01    4.54 to 5.01
 fakeram_256x64      1      2.5             0.19            2.69
 ==================  =====  ==============  ==============  ==============
 
-Of the workload's 69.7 mW, 22.4 mW are the logic, 40.5 mW the SRAM
+Of the workload's 69.5 mW, 22.2 mW are the logic, 40.5 mW the SRAM
 figures and 6.8 mW the SRAMs' Liberty power.
 
 The block runs one detect-and-update a video frame, 36,218 cycles or
@@ -216,13 +216,13 @@ TT on the final layout, without the specification's SRAM figures. The
 average assumes one workload frame a video frame.
 
 ==========================================  ===========  ===========
-Power at TT                                 Release 1.4  Release 1.5
+Power at TT                                 Release 1.5  Release 1.6
 ==========================================  ===========  ===========
-idle, logic (``make idle-power``)           2.25 mW      2.25 mW
+idle, logic (``make idle-power``)           2.25 mW      2.15 mW
 idle, SRAM macros                           1.29 mW      1.29 mW
-idle, total (limit 5.0 mW)                  3.54 mW      3.54 mW
-workload, logic and SRAM Liberty power      29.39 mW     29.18 mW
-average at 60 frames a second               3.59 mW      3.59 mW
+idle, total (limit 5.0 mW)                  3.54 mW      3.44 mW
+workload, logic and SRAM Liberty power      29.18 mW     29.00 mW
+average at 60 frames a second               3.59 mW      3.49 mW
 ==========================================  ===========  ===========
 
 The idle SRAM power is the macros' leakage, 0.129 mW each. These figures
@@ -435,77 +435,81 @@ delay with the late derate less the earliest with the early derate.
 includes every bit of its buses. The worst arc of each input group at each
 corner is given below.
 
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =================
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          24.4      254.3      25                337          201.2        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          177.9     230.1      8                 0            44.2         s_axis_tdata[23]
-m_axis_tready                       SS      setup  clk          12.4      254.3      25                421          129.3        m_axis_tready
-m_axis_tready                       SS      hold   clk          169.6     230.1      8                 0            52.5         m_axis_tready
-s_axil_* inputs                     SS      setup  s_axil_aclk  344.4     265.4      25                758          291.2        s_axil_araddr[9]
-s_axil_* inputs                     SS      hold   s_axil_aclk  194.1     240.1      8                 0            38.0         s_axil_wdata[3]
-rst_n                               SS      setup  clk          80.5      254.3      25                421          61.2         rst_n
-rst_n                               SS      hold   clk          176.6     230.1      8                 0            45.6         rst_n
-s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          2.4       194.6      25                337          283.0        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          142.2     176.0      8                 0            25.8         s_axis_tdata[23]
-m_axis_tready                       TT      setup  clk          -0.2      194.6      25                421          201.6        m_axis_tready
-m_axis_tready                       TT      hold   clk          131.2     176.0      8                 0            36.9         m_axis_tready
-s_axil_* inputs                     TT      setup  s_axil_aclk  225.5     197.4      25                758          478.1        s_axil_araddr[9]
-s_axil_* inputs                     TT      hold   s_axil_aclk  149.2     178.6      8                 0            21.3         s_axil_wdata[3]
-rst_n                               TT      setup  clk          60.1      194.6      25                421          141.4        rst_n
-rst_n                               TT      hold   s_axil_aclk  115.4     176.0      28                0            32.6         rst_n
-s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          -9.7      162.3      25                337          327.4        s_axis_tvalid
-s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          122.7     146.8      8                 0            16.1         s_axis_tdata[11]
-m_axis_tready                       FF      setup  clk          -6.1      162.3      25                421          239.9        m_axis_tready
-m_axis_tready                       FF      hold   clk          111.6     146.8      8                 0            27.2         m_axis_tready
-s_axil_* inputs                     FF      setup  s_axil_aclk  161.8     157.7      25                758          581.5        s_axil_araddr[9]
-s_axil_* inputs                     FF      hold   s_axil_aclk  123.8     142.7      8                 0            10.9         s_axil_wdata[10]
-rst_n                               FF      setup  clk          52.7      162.3      25                421          181.0        rst_n
-rst_n                               FF      hold   s_axil_aclk  92.2      146.8      28                0            26.6         rst_n
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =================
+s_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          -6.0      270.5      25                337          215.5        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          207.6     244.7      8                 0            29.1         s_axis_tdata[139]
+m_axis_tready                       SS      setup  clk          8.6       270.5      25                421          116.9        m_axis_tready
+m_axis_tready                       SS      hold   clk          165.2     244.7      8                 0            71.6         m_axis_tready
+s_axil_* inputs                     SS      setup  s_axil_aclk  363.5     270.9      25                758          266.6        s_axil_araddr[9]
+s_axil_* inputs                     SS      hold   s_axil_aclk  207.6     245.1      8                 0            29.4         s_axil_wvalid
+rst_n                               SS      setup  clk          77.8      270.5      25                421          47.7         rst_n
+rst_n                               SS      hold   s_axil_aclk  182.8     244.7      28                0            33.9         rst_n
+s_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          -20.9     207.8      25                337          293.1        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          166.5     188.0      8                 0            13.5         s_axis_tdata[121]
+m_axis_tready                       TT      setup  clk          -7.8      207.8      25                421          196.0        m_axis_tready
+m_axis_tready                       TT      hold   clk          130.6     188.0      8                 0            49.4         m_axis_tready
+s_axil_* inputs                     TT      setup  s_axil_aclk  241.0     202.5      25                758          457.5        s_axil_araddr[9]
+s_axil_* inputs                     TT      hold   s_axil_aclk  158.3     183.2      8                 0            16.9         s_axil_wvalid
+rst_n                               TT      setup  clk          54.4      207.8      25                421          133.8        rst_n
+rst_n                               TT      hold   s_axil_aclk  136.3     188.0      28                0            23.7         rst_n
+s_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          -29.4     173.9      25                337          335.5        s_axis_tvalid
+s_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          144.8     157.3      8                 0            4.5          s_axis_tdata[121]
+m_axis_tready                       FF      setup  clk          -17.9     173.9      25                421          240.0        m_axis_tready
+m_axis_tready                       FF      hold   clk          113.8     157.3      8                 0            35.5         m_axis_tready
+s_axil_* inputs                     FF      setup  s_axil_aclk  174.4     163.0      25                758          563.6        s_axil_araddr[9]
+s_axil_* inputs                     FF      hold   s_axil_aclk  133.0     147.5      8                 0            6.5          s_axil_wvalid
+rst_n                               FF      setup  clk          43.3      173.9      25                421          178.9        rst_n
+rst_n                               FF      hold   s_axil_aclk  110.0     157.3      28                0            19.3         rst_n
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  =================
 
 The worst arc of each output group, and of the path from
 ``s_axil_aresetn`` to the AXI4-Lite ready and valid outputs, is given below.
 The arcs of outputs and through paths are given with their derate.
 
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ===============
 Ports                               Corner  Check  Clock        Arc (ps)  Tree (ps)  Uncertainty (ps)  Budget (ps)  Margin (ps)  Worst pin
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
-m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          541.5     230.1      25                421          84.7         m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          374.1     254.3      8                 0            111.7        m_axis_tdata[46]
-s_axis_tready                       SS      setup  clk          425.1     230.1      25                421          201.0        s_axis_tready
-s_axis_tready                       SS      hold   clk          360.5     254.3      8                 0            98.2         s_axis_tready
-s_axil_* outputs, irq               SS      setup  s_axil_aclk  447.1     240.1      25                758          694.0        s_axil_arready
-s_axil_* outputs, irq               SS      hold   s_axil_aclk  348.2     265.4      8                 0            74.8         s_axil_rdata[23]
-s_axil_aresetn to outputs           SS      setup  s_axil_aclk  86.0      36.0       25                1516         21.1         s_axil_rvalid
-s_axil_aresetn to outputs           SS      hold   s_axil_aclk  70.3      36.0       8                 0            26.3         s_axil_rvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          391.6     176.0      25                421          180.5        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          281.8     194.6      8                 0            79.3         m_axis_tdata[46]
-s_axis_tready                       TT      setup  clk          310.6     176.0      25                421          261.4        s_axis_tready
-s_axis_tready                       TT      hold   clk          267.4     194.6      8                 0            64.8         s_axis_tready
-s_axil_* outputs, irq               TT      setup  s_axil_aclk  323.1     178.6      25                758          756.5        s_axil_arready
-s_axil_* outputs, irq               TT      hold   s_axil_aclk  254.7     197.4      8                 0            49.3         s_axil_rdata[23]
-s_axil_aresetn to outputs           TT      setup  s_axil_aclk  61.2      26.4       25                1516         55.4         s_axil_rvalid
-s_axil_aresetn to outputs           TT      hold   s_axil_aclk  50.1      26.4       8                 0            15.7         s_axil_rvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          309.0     146.8      25                421          233.8        m_axis_tvalid
-m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          230.9     162.3      8                 0            60.7         m_axis_tdata[46]
-s_axis_tready                       FF      setup  clk          247.1     146.8      25                421          295.7        s_axis_tready
-s_axis_tready                       FF      hold   clk          214.7     162.3      8                 0            44.5         s_axis_tready
-s_axil_* outputs, irq               FF      setup  s_axil_aclk  251.8     142.7      25                758          791.9        s_axil_arready
-s_axil_* outputs, irq               FF      hold   s_axil_aclk  199.9     157.7      8                 0            34.2         s_axil_rdata[23]
-s_axil_aresetn to outputs           FF      setup  s_axil_aclk  47.4      20.9       25                1516         74.7         s_axil_rvalid
-s_axil_aresetn to outputs           FF      hold   s_axil_aclk  38.8      20.9       8                 0            9.9          s_axil_rvalid
-==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ================
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ===============
+m_axis_tdata, tvalid, tlast, tuser  SS      setup  clk          575.9     244.7      25                421          64.9         m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  SS      hold   clk          413.1     270.5      8                 0            134.6        m_axis_tdata[3]
+s_axis_tready                       SS      setup  clk          463.5     244.7      25                421          177.3        s_axis_tready
+s_axis_tready                       SS      hold   clk          396.2     270.5      8                 0            117.7        s_axis_tready
+s_axil_* outputs, irq               SS      setup  s_axil_aclk  485.2     245.1      25                758          660.9        s_axil_wready
+s_axil_* outputs, irq               SS      hold   s_axil_aclk  367.6     270.9      8                 0            88.7         s_axil_rvalid
+s_axil_aresetn to outputs           SS      setup  s_axil_aclk  81.4      38.9       25                1516         22.7         s_axil_rvalid
+s_axil_aresetn to outputs           SS      hold   s_axil_aclk  66.8      38.9       8                 0            19.9         s_axil_rvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      setup  clk          422.5     188.0      25                421          161.5        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  TT      hold   clk          308.6     207.8      8                 0            92.8         m_axis_tdata[3]
+s_axis_tready                       TT      setup  clk          340.6     188.0      25                421          243.4        s_axis_tready
+s_axis_tready                       TT      hold   clk          294.4     207.8      8                 0            78.6         s_axis_tready
+s_axil_* outputs, irq               TT      setup  s_axil_aclk  350.6     183.2      25                758          733.7        s_axil_wready
+s_axil_* outputs, irq               TT      hold   s_axil_aclk  270.9     202.5      8                 0            60.3         s_axil_bvalid
+s_axil_aresetn to outputs           TT      setup  s_axil_aclk  57.7      28.6       25                1516         56.6         s_axil_rvalid
+s_axil_aresetn to outputs           TT      hold   s_axil_aclk  47.6      28.6       8                 0            10.9         s_axil_rvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      setup  clk          336.4     157.3      25                421          216.9        m_axis_tvalid
+m_axis_tdata, tvalid, tlast, tuser  FF      hold   clk          250.5     173.9      8                 0            68.6         m_axis_tdata[3]
+s_axis_tready                       FF      setup  clk          271.1     157.3      25                421          282.2        s_axis_tready
+s_axis_tready                       FF      hold   clk          236.5     173.9      8                 0            54.7         s_axis_tready
+s_axil_* outputs, irq               FF      setup  s_axil_aclk  273.3     147.5      25                758          775.2        s_axil_wready
+s_axil_* outputs, irq               FF      hold   s_axil_aclk  213.9     163.0      8                 0            42.9         s_axil_bvalid
+s_axil_aresetn to outputs           FF      setup  s_axil_aclk  44.7      24.0       25                1516         74.3         s_axil_rvalid
+s_axil_aresetn to outputs           FF      hold   s_axil_aclk  36.9      24.0       8                 0            4.9          s_axil_arready
+==================================  ======  =====  ===========  ========  =========  ================  ===========  ===========  ===============
 
-All margins are positive. The smallest are the hold of the path from
-``s_axil_aresetn`` to the AXI4-Lite outputs at FF (9.9 ps,
-``s_axil_rvalid``) and at TT (15.7 ps), and the hold of the AXI4-Lite
-inputs at FF (10.9 ps, ``s_axil_wdata[10]``). Flat timing of the routed
-layout gives 11.7 ps for that path at FF (section 8.4). The input checks come
-out up to about 3 ps above flat timing (16.1 ps here against 12.8 ps for
-the hold of ``s_axis_tdata[11]`` at FF), and the output checks up to 20 ps
-below it, on ``s_axil_aclk``, whose tree has a long common path, because
-the checks take no credit for clock reconvergence pessimism.
+All margins are positive. The smallest are the hold of the patch input at
+FF (4.5 ps, ``s_axis_tdata[121]``), the hold of the path from
+``s_axil_aresetn`` to the AXI4-Lite outputs at FF (4.9 ps,
+``s_axil_arready``) and the hold of the AXI4-Lite inputs at FF (6.5 ps,
+``s_axil_wvalid``). Flat timing of the routed layout gives 2.9 ps for the
+patch input, 4.0 ps for the AXI4-Lite inputs and 7.9 ps for the reset path
+at FF (section 8.4). The input checks come out up to about 3 ps above flat
+timing, and the output checks up to about 15 ps below it, on both clocks,
+because the checks take no credit for clock reconvergence pessimism. The hold
+margin of the patch input is smaller than release 1.5's 16.1 ps, because its
+hold arc at FF grew by 22.1 ps and the insertion of the port registers by
+10.5 ps. An SoC that launches these inputs at the block's port registers'
+insertion, as the budgets assume, keeps it.
 
 8.3 Not in the views
 --------------------
@@ -581,12 +585,12 @@ late arrivals with derates, and the gap between the midpoint and the port
 register that the flat timing takes for the budgets.
 
 ===========  ======  ==============  =============  ===========  =============  ==============  ==============  ===========  ========
-Clock        Corner  Port registers  Earliest (ps)  Latest (ps)  Midpoint (ps)  Flat mean (ps)  Reference (ps)  Offset (ps)  Gap (ps)
+Clock        Corner  Port registers  Earliest (ps)  Latest (ps)  Midpoint (ps)  Flat mean (ps)  Reference (ps)  Offset (ps)  Gap (ps
 ===========  ======  ==============  =============  ===========  =============  ==============  ==============  ===========  ========
-clk          SS      367             221.0          263.5        242.2          242.4           242.4           -0.2         0.0
-s_axil_aclk  SS      67              247.4          258.1        252.7          252.8           252.9           -0.1         0.0
-clk          FF      367             143.1          165.9        154.5          152.1           152.1           +2.4         0.0
-s_axil_aclk  FF      67              147.3          153.2        150.2          151.0           151.0           -0.7         0.1
+clk          SS      367             239.7          275.5        257.6          259.5           259.5           -1.9         1.4
+s_axil_aclk  SS      67              251.4          264.5        258.0          259.1           259.1           -1.1         0.0
+clk          FF      367             154.3          176.9        165.6          164.5           164.5           +1.1         0.4
+s_axil_aclk  FF      67              151.0          159.5        155.2          156.0           156.0           -0.8         0.0
 ===========  ======  ==============  =============  ===========  =============  ==============  ==============  ===========  ========
 
 Two differences are expected from the timer and are taken out before the
@@ -601,9 +605,9 @@ spread. Both figures are read from the flat path's report. What remains is
 the residual.
 
 The residual must stay within 5% of the midpoint insertion delay of the
-budget's clock plus 1 ps, which gives 13.1 ps at SS and 8.7 ps at FF for
-``clk`` and 13.6 ps and 8.5 ps for ``s_axil_aclk`` on the views of the
-release 1.5 layout. The view gives only the earliest and latest insertion
+budget's clock plus 1 ps, which gives 13.9 ps at SS and 9.3 ps at FF for
+``clk`` and 13.9 ps and 8.8 ps for ``s_axil_aclk`` on the views of the
+release 1.6 layout. The view gives only the earliest and latest insertion
 delay, so the budgets are placed at their midpoint and derated as a whole.
 The flat timing places them at the port register nearest that midpoint and
 derates each stage of its clock path,
@@ -613,35 +617,35 @@ of the 5% derate on the insertion, and the tolerance allows that much. The
 points, since every input table is read at its 0 ps index. A larger residual
 is a fault of the view or of the reference rule and fails the check.
 
-The results on the release 1.5 layout are given below. All 18 rows pass.
-The largest residuals are +7.8 ps on the inputs on ``clk`` at SS against a
-tolerance of 13.1 ps and +4.3 ps on the outputs on ``clk`` at FF against
-8.7 ps. Placed at the mean over
-every register as in release 1.4, the budgets on ``clk`` at FF would sit
-2.4 ps before the port registers' midpoint, and the views' spread over
-every pin would put its midpoint 8.7 ps before it.
+The results on the release 1.6 layout (run 58, ``make handoff``) are given
+below. All 18 rows pass. The largest residuals are +8.2 ps on the inputs
+and the resets on ``clk`` at SS against a tolerance of 13.9 ps and +4.7 ps
+on the resets at FF against 9.3 ps. Placed at the mean over every register
+as in release 1.4, the budgets on ``clk`` at FF would sit 1.1 ps before the
+port registers' midpoint, and the spread over every pin would put its
+midpoint 10.9 ps before it.
 
 ================  ======  =====  =========  =========  ===============  =============  =============  ==============  ======
 Group             Corner  Check  View (ps)  Flat (ps)  Difference (ps)  Expected (ps)  Residual (ps)  Tolerance (ps)  Result
 ================  ======  =====  =========  =========  ===============  =============  =============  ==============  ======
-west input        SS      setup  201.2      193.4      +7.8             +0.0           +7.8           13.1            pass
-west output       SS      setup  201.0      216.5      -15.4            -21.0          +5.5           13.1            pass
-east input        SS      setup  129.3      121.4      +7.8             +0.0           +7.8           13.1            pass
-east output       SS      setup  84.7       84.6       +0.0             -5.8           +5.9           13.1            pass
-AXI4-Lite input   SS      setup  291.2      287.1      +4.1             +0.0           +4.1           13.6            pass
-AXI4-Lite output  SS      setup  694.0      714.2      -20.2            -23.5          +3.3           13.6            pass
-irq               SS      setup  728.4      748.4      -20.0            -23.5          +3.6           13.6            pass
-resets            SS      setup  61.2       53.4       +7.8             +0.0           +7.8           13.1            pass
-resets, through   SS      setup  57.0       23.8       +33.3            +33.3          -0.0           13.6            pass
-west input        FF      hold   16.1       12.8       +3.3             +0.0           +3.3           8.7             pass
-west output       FF      hold   44.5       53.8       -9.3             -13.7          +4.3           8.7             pass
-east input        FF      hold   27.2       23.9       +3.3             +0.0           +3.3           8.7             pass
-east output       FF      hold   60.7       59.8       +0.9             -3.4           +4.3           8.7             pass
-AXI4-Lite input   FF      hold   10.9       9.1        +1.8             +0.0           +1.8           8.5             pass
-AXI4-Lite output  FF      hold   34.2       45.2       -11.0            -13.1          +2.1           8.5             pass
-irq               FF      hold   36.9       50.1       -13.2            -15.3          +2.1           8.5             pass
-resets            FF      hold   19.1       17.3       +1.8             +0.0           +1.8           8.5             pass
-resets, through   FF      hold   30.8       11.7       +19.1            +19.1          -0.0           8.5             pass
+west input        SS      setup  215.5      207.4      +8.2             +0.0           +8.2           13.9            pass
+west output       SS      setup  177.3      211.2      -33.9            -37.3          +3.4           13.9            pass
+east input        SS      setup  116.9      109.0      +8.0             +0.0           +8.0           13.9            pass
+east output       SS      setup  64.9       68.2       -3.3             -6.7           +3.4           13.9            pass
+AXI4-Lite input   SS      setup  266.6      261.7      +4.9             +0.0           +4.9           13.9            pass
+AXI4-Lite output  SS      setup  660.9      682.5      -21.7            -25.6          +4.0           13.9            pass
+irq               SS      setup  692.8      714.3      -21.5            -25.6          +4.1           13.9            pass
+resets            SS      setup  47.7       39.5       +8.2             +0.0           +8.2           13.9            pass
+resets, through   SS      setup  61.6       26.7       +34.9            +35.0          -0.1           13.9            pass
+west input        FF      hold   4.5        2.9        +1.6             +0.0           +1.6           9.3             pass
+west output       FF      hold   54.7       55.7       -1.0             -4.4           +3.4           9.3             pass
+east input        FF      hold   35.5       33.9       +1.5             +0.0           +1.5           9.3             pass
+east output       FF      hold   68.7       80.4       -11.7            -15.2          +3.5           9.3             pass
+AXI4-Lite input   FF      hold   6.5        4.0        +2.5             +0.0           +2.5           8.8             pass
+AXI4-Lite output  FF      hold   42.9       54.3       -11.5            -14.4          +2.9           8.8             pass
+irq               FF      hold   52.5       64.1       -11.6            -14.4          +2.8           8.8             pass
+resets            FF      hold   19.3       14.6       +4.7             +0.0           +4.7           9.3             pass
+resets, through   FF      hold   28.9       7.9        +20.9            +20.9          +0.0           8.8             pass
 ================  ======  =====  =========  =========  ===============  =============  =============  ==============  ======
 
 On the release 1.4 layout, with the registers behind the resets counted as
@@ -650,8 +654,8 @@ that of every register, and the inputs on ``clk`` at FF failed by 1.0 ps as
 in release 1.4, so the resets name no port registers.
 
 The through row is the path from ``s_axil_aresetn`` to the AXI4-Lite ready
-and valid outputs. Its flat slack (23.8 ps at SS and 11.7 ps at FF) is
-pessimistic by the spread of the reference register, 33.3 ps and 19.1 ps,
+and valid outputs. Its flat slack (26.7 ps at SS and 7.9 ps at FF) is
+pessimistic by the spread of the reference register, 35.0 ps and 20.9 ps,
 which the timer leaves in. The worst east input path ends at the enable of
 a clock gate, which the view's setup arc of ``m_axis_tready`` includes.
 
@@ -678,7 +682,7 @@ ramps, since the views are read at a 0 ps transition as they were written.
 9 Checks
 ========
 
-The following checks were run on the layout of run 50. Its abstract and
+The following checks were run on the layout of run 58. Its abstract and
 timing views were written after its DEF.
 
 ==========================================  ========================================  ===============================
@@ -692,7 +696,7 @@ abstract against the pin contract           ``make own-checks``                 
                                                                                       supply rectangles covered
 committed views against the built ones      sign-off, rebuilt check                   4 of 4 equal
 scan shift through the 17 chains            ``make own-checks``                       0 of 34,916 bits wrong
-static drop, every M9 pin fed at its ends   sign-off, ir check                        1.27% on VDD, 1.25% on VSS
+static drop, every M9 pin fed at its ends   sign-off, ir check                        1.25% on VDD, 1.25% on VSS
 whole sign-off of the block                 ``make signoff``                          SIGNOFF OPEN
 ==========================================  ========================================  ===============================
 
