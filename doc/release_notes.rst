@@ -480,7 +480,7 @@ now ends at an SRAM input (+9.3 ps at FF). The other open items of release
 20 Release 1.6
 ==============
 
-Release 1.6 is commit TBD. It changes no RTL, constraints file or bench.
+Release 1.6 is commit 6b7619a. It changes no RTL, constraints file or bench.
 It brings the layout tool's timing into agreement with sign-off's, because
 release 1.5 timed its routed design on constraints of its own after the
 layout tool had read the kernel's carry chains far slower than sign-off
@@ -507,6 +507,59 @@ The changes are the following.
   first what is short there, and keeps 6 ps of hold in place of 10 ps.
   ``make trim-refusal`` shows it refusing a removal that breaks shift hold
   alone.
+- The SRAM clock schedule takes the skew check's own figure again after
+  every choice, because a gate hung on a clock net makes the registers
+  below it later, and the first closing run's skew came out at 106.4 ps.
 - ``make timing-correlation`` compares every endpoint's slack in the
   flow's reading of the final layout with sign-off's reports, and fails
   where the flow reads more than 3 ps above them. ``make signoff`` runs it.
+
+21 Release 1.6 run
+==================
+
+The closing run started from a fresh clone of commit 280f62f with an empty
+build folder and ran ``make signoff SIGNOFF_FLAGS=--record``, which rebuilt
+the layout and ended in ``SIGNOFF OPEN`` on the mutant bar alone, with 28
+checks passed, and every own check, the reports and the timing correlation
+passed. TBD release run sentence. The run record gives each step
+(``runs/52_release_1_6.rst``). The main figures are given below beside
+those of release 1.5.
+
+====================================  ===================  ==========================  ==========================
+Figure                                Limit                Release 1.5                 Release 1.6
+====================================  ===================  ==========================  ==========================
+flow above sign-off, any endpoint     3 ps                 +13.0, +9.5 ps              +0.71, +0.82 ps
+hold buffers on SRAM inputs           1,208                375                         622
+hold buffers in all                   5,491                2,502                       2,089
+skew of clk, SS and FF                80 ps                69.7, 59.3 ps               63.4, 51.2 ps
+views against flat timing             18 of 18 rows        18 of 18                    18 of 18
+setup slack, SS, both modes           >= 0                 +12.2 ps                    +9.2 ps
+hold slack, FF, both modes            >= 0                 +9.3 ps                     +7.0 ps
+paths between the clocks, SS and FF   >= 0                 +43.9, +18.7 ps             +35.6, +17.1 ps
+SRAM read data to readers, hold, FF   >= 0                 +130.5 ps                   +129.7 ps
+worst path from rst_n, SS             >= 0                 +41.5 ps                    +14.9 ps
+idle power, logic and SRAM macros     5.0 mW               3.54 mW (estimate)          3.44 mW (estimate)
+logic power on the workload, TT       40.9 mW (goal)       22.4 mW                     22.2 mW
+power on the workload, TT             recorded             69.7 mW (estimate)          69.5 mW (estimate)
+drop at the M9 pin ends, VDD and VSS  2%                   1.27%, 1.25% (estimate)     1.25%, 1.25% (estimate)
+frame, detect and update              44,000 cycles        36,218 cycles               36,218 cycles
+last detection beat to peak record    14,000 cycles        12,356 cycles               12,356 cycles
+SLVT share                            32%                  12.8%                       10.4%
+placed cells, cell area               recorded             80,576, 12,917 um2          79,798, 12,868 um2
+mutants caught                        26 of 30, 14 of 20   25 of 30, 18 of 20          25 of 30, 18 of 20
+coverage, lines and branches          90%                  99.3%, 98.5%                99.3%, 98.5%
+====================================  ===================  ==========================  ==========================
+
+22 Open items of release 1.6
+============================
+
+The mutant bar is missed as in release 1.5, with the same survivors, so
+release 1.6 is not signed off. Six SRAMs are now held by the skew bound and
+keep inputs short of hold, so 622 hold buffers stand on SRAM inputs. The
+hold repair of the clock tree stage still pads ends that meet its margin,
+because the routed repair took back what turning that off saved, and its
+smallest step is one BUFx2. The routed repair still extracts with the
+layout tool's own engine, and the removal stage mends on sign-off's
+parasitics what that leaves short. The reset's margin is +14.9 ps, and CI
+takes 1,528 s alone, over its 20-minute aim, mostly in the mutant check.
+The other open items of release 1.5 stand.

@@ -307,14 +307,129 @@ clock, and on run 54's design it refused at -5.78 ps.
 6 Feeds
 =======
 
-TBD
+``make ir-feeds`` ran on the release layout in the closing run's build
+folder, beside its sign-off run, on two threads.
+
+=============================================  ===============  ===============
+Feed, drop on VDD / VSS                        Release 1.4      Release 1.6
+=============================================  ===============  ===============
+every M9 pin at both ends (sign-off, run 58)   1.24% / 1.25%    1.25% / 1.25%
+only the pins of release 1.0, at both ends     1.28% / 1.28%    1.28% / 1.28%
+Pad straps 40 um apart over every M9 pin       0.41% / 0.35%    0.43% / 0.40%
+=============================================  ===============  ===============
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1497 s
+         note: static, with ideal supplies: VDD at the 335 points of power.sources; VSS at the 335 points of power.sources
+   PASS  ir           2 of 2 items passed, 1510 s
+         note: static, with ideal supplies: VDD at the 68 points of power.sources; VSS at the 68 points of power.sources
+
+A first run of the Pad feed on run 56's layout was stopped when that
+layout was given up.
 
 7 Release 1.6
 =============
 
-TBD
+The closing run (run 58) started from a fresh clone of commit 280f62f with
+an empty build folder and ran ``make signoff SIGNOFF_FLAGS=--record`` in
+128 minutes. It rebuilt run 57's layout exactly (the same removal counts
+and DEF), and every own check, the hold and schedule reports and the
+timing correlation passed.
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 2785 s
+   OPEN  mutants      1 of 2 items passed, 6846 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   figures: ... cell_area_um2=12868 ... power_mw=69.501 period_ns=0.842 setup_slack_ns=0.009166 hold_slack_ns=0.006987
+   SIGNOFF OPEN kcf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+   kcf skew SS: 63.4 ps over 16045 sinks of clk (10 SRAMs), limit 80 ps; propagated clocks, parasitics kcf.spef
+   kcf hold: 622 on SRAM inputs (limit 1208), 2089 in all (limit 5491)
+   timing correlation: PASS, no endpoint read more than 3 ps above sign-off
+
+The survivors are those of release 1.5 (3, 6, 11, 15 and 26 of the draw
+over all modules, 97 and 98 of the control draw). The correlation of the
+release layout against the closing run's own reports is the following.
+
+.. code-block:: text
+
+   mode   check        ends     mean  spread    least     most  most above sign-off at
+   func   setup SS    34550    -1.13    6.64   -42.29    +0.71  u_spectral.rd_q[36]$_DFFE_PP_/D
+   func   hold  FF    34550    -0.07    1.01   -21.50    +0.82  u_turn_ram[0].u_sram.g_256x128.u_macro/wd_in[18]
+   shift  setup SS    32068    -0.18    1.85   -36.61    +0.27  u_csr.event_seen[0]$_SDFFE_PP0P_/D
+   shift  hold  FF    32068    -0.08    1.04   -21.50    +0.17  u_spectral.t_re_q[4][0][14]$_DFFE_PP_/D
+
+Of its 1,260 differences beyond 10 ps, 816 are the reset's setup paths
+(-42.0 to -42.3 ps), 22 registers whose worst path in the flow's reading
+starts at ``rst_n``, and 123 setup and 88 hold endpoints at output ports in
+each mode, the two classes of section 3.
+
+The release run (run 59) then ran ``signoff run signoff/kcf.toml
+--release`` at commit TBD on the same layout. TBD. ``make handoff``, run
+on the same layout at commit 6b7619a, passed 18 of 18 rows of its view
+comparison, and the views that it built equal those in ``views/``.
+
+The main figures of the release are given below beside release 1.5's.
+
+====================================  ===================  ==========================  ==========================
+Figure                                Limit                Release 1.5 (run 50)        Release 1.6 (run 58)
+====================================  ===================  ==========================  ==========================
+carry chain into change_q[0][15],     within 10 ps         -102.8 against +57.1 ps     +48.40 against +48.31 ps
+layout tool against sign-off
+flow above sign-off, any endpoint     3 ps                 +13.0 ps setup, +9.5 ps     +0.71 ps setup, +0.82 ps
+                                                           hold                        hold
+hold buffers on SRAM inputs, in all   1,208, 5,491         375, 2,502                  622, 2,089
+setup at SS, both modes               >= 0                 +12.2 ps                    +9.2 ps
+hold at FF, both modes                >= 0                 +9.3 ps                     +7.0 ps
+shift-mode hold at FF                 >= 0                 +9.6 ps                     +7.4 ps
+worst path from rst_n, SS             >= 0                 +41.5 ps                    +14.9 ps
+skew of clk, SS and FF                80 ps                69.7, 59.3 ps               63.4, 51.2 ps
+views against flat timing             18 of 18 rows        18 of 18                    18 of 18
+stall setup, hold, transition, SS     >= 0, pin limits     +136.0, +86.6, 195.9 ps     +164.4, +54.8, 147.8 ps
+stall setup, hold, transition, FF     >= 0, pin limits     +399.0, +37.6, 108.3 ps     +431.2, +30.5, 99.8 ps
+paths between the clocks, SS and FF   >= 0                 +43.9, +18.7 ps             +35.6, +17.1 ps
+SRAM read data to readers, hold, FF   >= 0                 +130.5 ps                   +129.7 ps
+drop at the M9 pin ends, VDD and VSS  2%                   1.27%, 1.25% (estimate)     1.25%, 1.25% (estimate)
+SLVT share                            32%                  12.8%                       10.4%
+logic power on the workload, TT       40.9 mW              22.4 mW                     22.2 mW
+idle power, logic and SRAM macros     5.0 mW               3.54 mW (estimate)          3.44 mW (estimate)
+placed cells, cell area               recorded             80,576, 12,917 um2          79,798, 12,868 um2
+mutants caught                        26 of 30, 14 of 20   25 of 30, 18 of 20          25 of 30, 18 of 20
+coverage, lines and branches          90%                  99.3%, 98.5%                99.3%, 98.5%
+CI, 16 steps                          1,200 s              1,496 s (beside a release   1,528 s (alone, miss)
+                                                           run)
+====================================  ===================  ==========================  ==========================
+
+The worst setup path is ``g_lane[0].u_lane.g_stage[3].line_im[1][0]`` to
+``candidate_im_q[15]`` (+9.2 ps), the worst hold path
+``u_spectral.tb_wdata[40]`` to ``u_template_bank[1]`` (+7.0 ps), and the
+worst shift-mode hold path ``u_kernel.norm_win_q[31]`` to ``offset_q[32]``
+(+7.4 ps). The carry chain row gives release 1.5's layout read afresh
+(section 2) and release 1.6's layout in the flow's reading (the
+correlation's); over all 68 endpoints of ``u_kernel.change_q`` the two
+readings of release 1.6 lie within -2.2 and +0.1 ps.
+
+The reset's margin fell from +41.5 to +14.9 ps. Its budget counts from the
+mean clock arrival at the registers, about 15 ps later at SS in release 1.6
+(integration notes, section 1), while the clock gate enables that it
+reaches are clocked early in the tree, and under the flow's budget, 40 ps
+tighter, the repairs did not close it (-27.2 ps in the flow's reading after
+routing). The idle power was measured on the release layout with the
+closing run's parasitics.
 
 8 Not checked
 =============
 
-TBD
+- The slew and load of each driver after each hold buffer insertion were
+  not traced (section 4).
+- The kit's delay cells could not be offered to the repair, so a finer step
+  was not tried.
+- The flow's timing in the repairs before routing was not correlated with
+  sign-off; the correlation judges the routed layout alone.
+- The correlation compares each endpoint's worst slack, not its path; two
+  endpoints whose worst paths start at different points (the reset class)
+  compare different paths.
+- CI was timed once alone; its time was not measured with the mutant check
+  on fewer threads.
+- The release run TBD.

@@ -68,6 +68,17 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 49     cd4f667   GDS, own checks     n/k        n/k        n/k       n/k       0    n/k           `44_release_1_5.rst`_
 50     aea1b1c   GDS, sign-off       +12.2      0          +9.3      5         0    12,917        `44_release_1_5.rst`_
 51     1a362e1   release sign-off    +12.2      0          +9.3      5         0    12,917        `44_release_1_5.rst`_
+52     cd4f667   detailed route,     -78.5      n/k        -1.2      n/k       n/k  n/k           `52_release_1_6.rst`_
+                 refused
+53     cd4f667   GDS, slack only     +19.6      0          +6.2      n/k       0    n/k           `52_release_1_6.rst`_
+54     cd4f667   GDS, slack only     +11.6      0          +6.6      n/k       0    n/k           `52_release_1_6.rst`_
+55     cd4f667   detailed route,     -24.6      n/k        +6.9      n/k       n/k  n/k           `52_release_1_6.rst`_
+                 stopped
+56     ac1d4fa   GDS, own skew       n/k        n/k        n/k       n/k       0    n/k           `52_release_1_6.rst`_
+                 check failed
+57     cd4f667   GDS, slack only     +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
+58     280f62f   GDS, sign-off       +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
+59     TBD       release sign-off    +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -123,3 +134,4 @@ counts the router's markers.
 .. _25_release_1_3.rst: 25_release_1_3.rst
 .. _33_release_1_4.rst: 33_release_1_4.rst
 .. _44_release_1_5.rst: 44_release_1_5.rst
+.. _52_release_1_6.rst: 52_release_1_6.rst
