@@ -32,8 +32,8 @@ Run    Change                                                      SRAM-input   
 56     closing run of 53's flow at ac1d4fa: skew 106.4 ps at SS    n/k          n/k          stopped
 57     as 53 with the SRAM schedule held to the skew check's       622          2,089        +9.2 / +7.0
        figure after every hookup (kept)
-58     closing run of release 1.6, fresh clone of 280f62f          TBD          TBD          TBD
-59     release run at TBD                                          TBD          TBD          TBD
+58     closing run of release 1.6, fresh clone of 280f62f          622          2,089        +9.2 / +7.0
+59     release run at 6b7619a on run 58's layout                     622          2,089        +9.2 / +7.0
 =====  ==========================================================  ===========  ===========  ===============
 
 Run 52 built its clock tree of LVT buffers. With the phantom misses of the

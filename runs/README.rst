@@ -78,7 +78,7 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
                  check failed
 57     cd4f667   GDS, slack only     +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
 58     280f62f   GDS, sign-off       +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
-59     TBD       release sign-off    +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
+59     6b7619a   release sign-off    +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
