@@ -521,7 +521,11 @@ The closing run started from a fresh clone of commit 280f62f with an empty
 build folder and ran ``make signoff SIGNOFF_FLAGS=--record``, which rebuilt
 the layout and ended in ``SIGNOFF OPEN`` on the mutant bar alone, with 28
 checks passed, and every own check, the reports and the timing correlation
-passed. TBD release run sentence. The run record gives each step
+passed. The release run then ran ``signoff run signoff/kcf.toml --release``
+on the same layout at commit 6b7619a, which ended in ``SIGNOFF FAIL`` on the
+mutant bar alone, with 29 checks passed and the record check among them,
+and ``make handoff`` passed 18 of 18 rows of its view comparison on the same
+layout. The run record gives each step
 (``runs/52_release_1_6.rst``). The main figures are given below beside
 those of release 1.5.
 

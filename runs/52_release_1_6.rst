@@ -366,7 +366,19 @@ starts at ``rst_n``, and 123 setup and 88 hold endpoints at output ports in
 each mode, the two classes of section 3.
 
 The release run (run 59) then ran ``signoff run signoff/kcf.toml
---release`` at commit TBD on the same layout. TBD. ``make handoff``, run
+--release`` at commit 6b7619a on the same layout, in a clone of that commit
+whose build folder was the closing run's, and ended in ``SIGNOFF FAIL`` on
+the mutant bar alone, with 29 checks passed and the record check among them,
+in 119 minutes.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 7112 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kcf (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+``make handoff``, run
 on the same layout at commit 6b7619a, passed 18 of 18 rows of its view
 comparison, and the views that it built equal those in ``views/``.
 
@@ -432,4 +444,5 @@ closing run's parasitics.
   compare different paths.
 - CI was timed once alone; its time was not measured with the mutant check
   on fewer threads.
-- The release run TBD.
+- CI was also run at commit 3fa5751 beside the release run (16 of 16 in
+  1,396 s); that figure is not the alone figure of the targets.
