@@ -9,6 +9,8 @@
     "rtl/models/fakeram_256x128.sv",
     "rtl/models/fakeram_256x64.sv",
     "rtl/models/ICGx2_ASAP7_75t_L.sv",
+    "rtl/models/TIEHIx1_ASAP7_75t_L.sv",
+    "rtl/models/TIELOx1_ASAP7_75t_L.sv",
     "rtl/kcf_clock_gate.sv",
     "rtl/kcf_sram.sv",
     "rtl/kcf_cmul.sv",
@@ -33,6 +35,7 @@
     "rtl/kcf_peak.sv",
     "rtl/kcf_output.sv",
     "rtl/kcf_control.sv",
+    "rtl/kcf_revision.sv",
     "rtl/kcf_csr.sv",
     "rtl/kcf.sv"
   ],

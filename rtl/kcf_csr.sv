@@ -74,7 +74,8 @@ module kcf_csr
   localparam logic [9:0]  ADDR_REFUSED_COUNT     = 10'h00E;
   localparam logic [9:0]  ADDR_ECC_INJECT        = 10'h00F;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B43_4601;
+  // ID[31:8], product code
+  localparam logic [23:0] ID_PRODUCT = 24'h4B_4346;
 
   localparam int REQ_INIT                = 0;
   localparam int REQ_ARM                 = 1;
@@ -120,6 +121,7 @@ module kcf_csr
   logic [31:0] read_value;
   logic [3:0]  status_read;
   logic [63:0] peak_read;
+  logic [7:0]  revision;
 
   logic [63:0] record_hold;
   logic [31:0] corrected_count;
@@ -323,6 +325,10 @@ module kcf_csr
   // Reads
   // --------------------------------------------------------------------------
 
+  kcf_revision u_revision (
+    .revision (revision)
+  );
+
   // INIT and ARM read 0 while the core is in reset. Its acknowledges clear at
   // once but the request toggles follow only at the next s_axil_aclk edge.
   // Events still in flight are read as landed, so a read that follows an
@@ -334,7 +340,7 @@ module kcf_csr
   always_comb begin
     read_value = 32'd0;
     case (s_axil_araddr[11:2])
-      ADDR_ID:                read_value = ID_VALUE;
+      ADDR_ID:                read_value = {ID_PRODUCT, revision};
       ADDR_CTRL:              read_value = {30'd0, irq_en_q, request_open[REQ_INIT] && rst_n};
       ADDR_STATUS:            read_value = {26'd0, status_read, busy, template_valid};
       ADDR_LEARN_RATE:        read_value = {16'd0, eta_q};

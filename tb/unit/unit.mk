@@ -31,7 +31,8 @@ test-peak:
 # ----------------------------------------------------------------------------
 
 CSR_DIR   := build/csr
-CSR_RTL   := rtl/kcf_pkg.sv rtl/kcf_csr_core.sv rtl/kcf_csr.sv
+CSR_RTL   := rtl/kcf_pkg.sv rtl/models/TIEHIx1_ASAP7_75t_L.sv rtl/models/TIELOx1_ASAP7_75t_L.sv rtl/kcf_revision.sv \
+             rtl/kcf_csr_core.sv rtl/kcf_csr.sv
 CSR_BUILD  = $(UNIT_BUILD) --top-module kcf_csr_tb
 
 test-csr:
