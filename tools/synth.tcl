@@ -64,6 +64,10 @@ link_design kcf
 # The gate wrappers that are always enabled would otherwise be removed.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The revision bits must reach the read multiplexer as nets from their tie
+# cells, so that a respin changes them in metal alone.
+set_dont_touch [get_cells -hierarchical *u_revision*u_tie]
+
 read_sdc -read_dir /opt/signoff constraints/kcf_func.sdc
 
 # ----------------------------------------------------------------------------
