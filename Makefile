@@ -43,6 +43,7 @@ ci:
 -include tb/formal/formal.mk
 -include tb/unit/unit.mk
 -include tb/mutants.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -119,7 +120,8 @@ ir-feeds: $(addprefix ir-,$(IR_FEEDS))
 
 $(addprefix ir-,$(IR_FEEDS)): ir-%: build/flow/final/kcf.def
 	mkdir -p build/ir_$*
-	$(PYTHON) scripts/power_sources.py $(ir_feed_flags_$*) --config $(CONFIG) $< > build/ir_$*/kcf.toml
+	$(PYTHON) scripts/power_sources.py $(ir_feed_flags_$*) --config signoff/kcf_block.toml $< > build/ir_$*/kcf_block.toml
+	sed 's|signoff/kcf_block.toml|build/ir_$*/kcf_block.toml|' $(CONFIG) > build/ir_$*/kcf.toml
 	$(SIGNOFF) run build/ir_$*/kcf.toml --only ir --out build/signoff/ir_$* -j $(JOBS)
 
 # From a clean checkout to GDS, then the sign-off command and the own checks.

@@ -56,6 +56,11 @@ while {[gets $channel line] >= 0} {
         set iterm [$block findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
     }
+    # Spare flops hold their clock low until an ECO wires them.
+    if {[string match "*unclocked register*" $heading] && [regexp {^(spare_\d+)_dff\d/CLK$} $pin -> group]} {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "${group}_lo"} continue
+    }
     lappend faults "$heading $pin"
 }
 close $channel

@@ -61,8 +61,11 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KCF_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(KCF_ROOT)/flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL         = $(KCF_ROOT)/flow/check_flow.tcl
+export POST_GLOBAL_PLACE_TCL         = $(KCF_ROOT)/flow/spares.tcl
 export DETAIL_PLACEMENT_ARGS         = -max_displacement {500 100}
+
+# Spare groups 26 um apart keep every site within 30 um (Manhattan) of one.
+export KCF_SPARE_PITCH               = 26
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -5,6 +5,21 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Spares and revision ties
+# ----------------------------------------------------------------------------
+
+# Legalized with the placement, and held there by every later stage
+set held 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] || [string match *u_revision*u_tie $name]} {
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+}
+puts "kcf spares: $held cells held in place"
+
+# ----------------------------------------------------------------------------
 # Unit clock gates beside their registers
 # ----------------------------------------------------------------------------
 

@@ -95,3 +95,12 @@ close $record
 
 puts [format "kcf floorplan: core %.3f x %.3f um, starting utilization %.1f%% (target %s%%)" \
     $core_width $core_height $utilization $::env(KCF_UTILIZATION)]
+
+# ----------------------------------------------------------------------------
+# Revision tie cells
+# ----------------------------------------------------------------------------
+
+# The tie fanout repair would replace each by a new cell beside its load.
+foreach inst [$block getInsts] {
+    if {[string match *u_revision*u_tie [$inst getName]]} { $inst setDoNotTouch 1 }
+}

@@ -61,7 +61,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 STAMP_DIR = $(FLOW_DIR)/stamps
 
 INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/kcf_pins.csv flow/taps.tcl \
-                flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_flow.tcl \
+                flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/check_flow.tcl flow/spares.tcl flow/kcf_spares.csv \
                 constraints/kcf_func.sdc $(TIMING_SETTINGS)
 INPUTS_cts    = flow/cts_pre.tcl flow/gate_clone.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/constraints.tcl tools/tools.mk \
                 $(TREE_REPAIR) $(ESTIMATE_SETTINGS)

@@ -34,12 +34,13 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(CHECK_DEF) KCF_SDC=$(CHECK_SDC) \
              KCF_CLOCKS=$(CHECK_CLOCKS)
 
 .PHONY: own-checks check-outline check-slvt check-scan-shift check-netlist-x \
-        check-stall check-skew check-pins check-power-sources check-clock-spacing hold-classes
+        check-stall check-skew check-pins check-power-sources check-clock-spacing hold-classes \
+        check-spares check-spares-faults
 
 # Run with -k to see every miss in one pass. The corners run one at a time to
 # keep within the thread budget of the machine.
-own-checks: check-outline check-pins check-power-sources check-clock-spacing check-slvt check-scan-shift \
-            check-netlist-x check-stall check-skew
+own-checks: check-outline check-pins check-power-sources check-clock-spacing check-slvt check-spares \
+            check-scan-shift check-netlist-x check-stall check-skew
 
 .NOTPARALLEL: own-checks check-stall check-skew
 
@@ -53,6 +54,44 @@ check-outline:
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+# Every spare stays where the placement legalized it, tied and unconnected,
+# and every site lies within 30 um (Manhattan) of a whole group.
+SPARE_PLACED ?= build/flow/kcf_placed.def
+SPARE_REACH   = 30
+SPARE_FAULTS  = missing moved resized function far
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(SPARE_PLACED) $(CHECK_DEF) --kit flow/kcf_spares.csv --radius $(SPARE_REACH)
+
+# Each damaged copy must fail the check, with its own fault named.
+spare_fault_says_missing  = is missing
+spare_fault_says_moved    = moved from
+spare_fault_says_resized  = was resized
+spare_fault_says_function = connected to the function net
+spare_fault_says_far      = from the nearest whole group, over
+
+SPARE_FAULT_DIR = $(CHECK_DIR)/spare_faults
+spare_fault_run = if $(PYTHON) scripts/check_spares.py $(SPARE_FAULT_DIR)/$(1)_placed.def \
+        $(SPARE_FAULT_DIR)/$(1)_final.def --kit flow/kcf_spares.csv --radius $(SPARE_REACH) \
+        > $(SPARE_FAULT_DIR)/$(1).log; then \
+        echo "check-spares-faults: $(1) passed the check"; status=1; \
+    elif grep "fault:" $(SPARE_FAULT_DIR)/$(1).log | grep -q "$(spare_fault_says_$(1))"; then \
+        echo "check-spares-faults: $(1) refused, $$(grep -m1 'fault:' $(SPARE_FAULT_DIR)/$(1).log)"; \
+    else \
+        echo "check-spares-faults: $(1) failed for another reason"; status=1; \
+    fi;
+
+check-spares-faults:
+	rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	$(PYTHON) scripts/spare_faults.py $(SPARE_PLACED) $(CHECK_DEF) $(SPARE_FAULT_DIR)
+	@status=0; \
+	$(foreach fault,$(SPARE_FAULTS),$(call spare_fault_run,$(fault))) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Clock routing rule
@@ -77,12 +116,12 @@ check-pins: $(VIEWS_DIR)/kcf.lef
 # of the routed layout.
 check-power-sources: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
-	$(PYTHON) scripts/power_sources.py --config signoff/kcf.toml $(CHECK_DEF) > $(CHECK_DIR)/kcf_sources.toml
-	@if diff -u signoff/kcf.toml $(CHECK_DIR)/kcf_sources.toml > $(CHECK_DIR)/kcf_sources.diff; then \
-	    echo "check-power-sources: the sources of signoff/kcf.toml are the M9 pin ends of $(CHECK_DEF)"; \
+	$(PYTHON) scripts/power_sources.py --config signoff/kcf_block.toml $(CHECK_DEF) > $(CHECK_DIR)/kcf_sources.toml
+	@if diff -u signoff/kcf_block.toml $(CHECK_DIR)/kcf_sources.toml > $(CHECK_DIR)/kcf_sources.diff; then \
+	    echo "check-power-sources: the sources of signoff/kcf_block.toml are the M9 pin ends of $(CHECK_DEF)"; \
 	else \
 	    head -20 $(CHECK_DIR)/kcf_sources.diff; \
-	    echo "check-power-sources: FAIL, signoff/kcf.toml does not feed the M9 pin ends of $(CHECK_DEF) (make power-sources)"; \
+	    echo "check-power-sources: FAIL, signoff/kcf_block.toml does not feed the M9 pin ends of $(CHECK_DEF) (make power-sources)"; \
 	    exit 1; \
 	fi
 
