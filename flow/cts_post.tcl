@@ -375,6 +375,17 @@ proc kcf_earliest_sram {} {
     return $earliest
 }
 
+# The SRAMs with the most inputs short of hold at their leaf feeds choose
+# first. Each choice narrows the room that the skew bound leaves the later
+# ones. Taken last, the corner-turn memories came out 257 inputs short, with
+# 1,703 buffers on SRAM inputs (run 60); in this order 1,385 (run 61).
+set order {}
+foreach entry $::kcf_sram_gates {
+    lassign $entry gate_name name
+    lappend order [list [lindex [kcf_sram_timing $name $gate_name $hold_margin_ps] 0] $entry]
+}
+set ::kcf_sram_gates [lmap item [lsort -integer -decreasing -index 0 $order] { lindex $item 1 }]
+
 foreach entry $::kcf_sram_gates {
     lassign $entry gate_name name
     set gate  [$block findInst $gate_name]
@@ -419,6 +430,8 @@ foreach entry $::kcf_sram_gates {
                 set stop skew
             }
             set key [list $short [expr {-min($hold, $hold_margin_ps)}] [expr {-$setup}]]
+            puts [format "kcf tree:   %-40s %-6s %3d short, hold %6.1f, setup %6.1f, pin %5.1f / %5.1f, spread %5.1f %s" \
+                [lindex $feed 0] $size $short $hold $setup $arrival_slow $arrival_fast $spread $stop]
             lappend candidates [list $key $stop $net $size $level $short $hold $setup $arrival_slow $arrival_fast]
         }
     }
