@@ -56,7 +56,15 @@ if grep -q "output \[16:0\] scan_out" "$work/in/net.v"; then
     exit 1
 fi
 
-cp -r "$stages" "$work/in/stages"
+# The stages guide a proof only from the RTL that their run read to a netlist
+# that follows theirs. An ECO reference fits the stages of neither run, so it
+# is given '-' and proved without hints, because with either folder the
+# checker first spends minutes on a ladder that decides no point.
+hints=""
+if [ "$stages" != - ]; then
+    cp -r "$stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
+fi
 
 # ----------------------------------------------------------------------------
 # Job
@@ -75,7 +83,7 @@ coarse_cells: true
 clock: ['clk', 's_axil_aclk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+$hints
 threads: $threads
 budget_wall_s: 1800
 report_json: 'report.json'

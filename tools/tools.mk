@@ -42,6 +42,15 @@ TIMING_SETTINGS = tools/timing.tcl
 # that are short
 HOLD_MISSED_ARGS = -hold_missed_only
 
+# Router option of the ECO route, where every other net is held: antenna
+# violations are mended by metal bridges alone, never by diodes or other
+# cells, which a metal-only ECO cannot add
+ECO_ROUTE_ARGS = -bridge_antennas
+
+# The layout tool's own check for opens, which the read-back of the spliced
+# ECO layout sources: neither DRC nor the netlist shows a net left unrouted
+ECO_WIRING_CHECK = tools/eco_wiring.tcl
+
 # The flow reads the synthesized netlist, so its own synthesis step is never
 # run. Naming its outputs as old keeps make from calling it.
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
