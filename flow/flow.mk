@@ -114,10 +114,19 @@ $(FINAL_DIR)/kcf.%: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.$* $@
 
+# The spare groups are ringed on the routed picture, and mapped by region.
+SPARE_MAP_LEFS = $(foreach macro,fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram_256x64, \
+                     $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
 routed-picture: $(FINAL_DIR)/kcf.def
 	FLOW_HOME=$(FLOW_HOME) KCF_DEF=$(FINAL_DIR)/kcf.def KCF_PICTURE=$(FLOW_DIR)/kcf_routed.png \
 	    $(VIEW_RUN) flow/routed_picture.tcl
-	convert $(FLOW_DIR)/kcf_routed.png -resize 800x -colors 64 -strip PNG8:doc/kcf_layout.png
+	$(PYTHON) scripts/spare_map.py $(FINAL_DIR)/kcf.def --groups $(FLOW_REPORTS)/kcf_spare_groups.txt \
+	    --lef $(SPARE_MAP_LEFS) --svg $(FLOW_DIR)/kcf_spares.svg --marks $(FLOW_DIR)/kcf_spares.draw \
+	    | tee $(FLOW_DIR)/kcf_spares.txt
+	convert $(FLOW_DIR)/kcf_routed.png -draw "$$(cat $(FLOW_DIR)/kcf_spares.draw)" -resize 800x -colors 64 -strip \
+	    PNG8:doc/kcf_layout.png
+	convert $(FLOW_DIR)/kcf_spares.svg -resize 800x -colors 32 -strip PNG8:doc/kcf_spares.png
 
 # ----------------------------------------------------------------------------
 # Placed design and its checks

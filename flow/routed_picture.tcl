@@ -20,4 +20,9 @@ foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 
-save_image -width 2700 {*}$options $::env(KCF_PICTURE)
+# The die alone, so that the spare groups can be marked on it
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+set area  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -width 2700 -area $area {*}$options $::env(KCF_PICTURE)

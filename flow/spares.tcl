@@ -103,7 +103,7 @@ dict for {span indexes} $upright {
         set count [expr {max(1, ($yhi - $ylo + $half) / $pitch)}]
         set step  [expr {($yhi - $ylo) / $count}]
         for {set k 0} {$k < $count} {incr k} {
-            lappend groups [list $x [expr {$ylo + $step / 2 + $k * $step}] strip]
+            lappend groups [list $x [expr {$ylo + $step / 2 + $k * $step}] column $xlo $xhi]
         }
         set first $index
         set last  $index
@@ -127,6 +127,8 @@ for {set x [expr {$core_x + $group_w / 2}]} {$x < [$core xMax] - $group_w / 2} {
 dict for {span xs} $flat {
     lassign $span first last
     set y [expr {$core_y + ($first + $last) * $row_h / 2}]
+    set ylo [expr {$core_y + $first * $row_h}]
+    set yhi [expr {$core_y + $last * $row_h}]
     set xlo [lindex $xs 0]
     set previous $xlo
     foreach x [concat [lrange $xs 1 end] -1] {
@@ -137,7 +139,7 @@ dict for {span xs} $flat {
         set count [expr {max(1, ($previous - $xlo + $half) / $pitch)}]
         set step  [expr {($previous - $xlo) / $count}]
         for {set k 0} {$k < $count} {incr k} {
-            lappend groups [list [expr {$xlo + $step / 2 + $k * $step}] $y strip]
+            lappend groups [list [expr {$xlo + $step / 2 + $k * $step}] $y row $ylo $yhi]
         }
         set xlo $x
         set previous $x
@@ -187,10 +189,13 @@ for {set gx [expr {$core_x + $half}]} {$gx < [$core xMax]} {incr gx $pitch} {
 set groups [lsort -integer -index 1 [lsort -integer -index 0 $groups]]
 set number 0
 set ::kcf_spare_groups {}
+set record [open $::env(REPORTS_DIR)/kcf_spare_groups.txt w]
 foreach group $groups {
-    lassign $group x y kind
+    lassign $group x y kind low high
     set prefix [format "spare_%03d" $number]
     incr number
+    set span [expr {$kind eq "grid" ? "" : [format " %.3f %.3f" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]}]
+    puts $record [format "%s %.3f %.3f %s%s" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $kind $span]
 
     set index [expr {($y - $core_y) / $row_h}]
     set base_y [expr {$core_y + $index * $row_h}]
@@ -230,6 +235,7 @@ foreach group $groups {
     dict for {value net} $ties { $net setDoNotTouch 1 }
     lappend ::kcf_spare_groups [list $prefix $x $y $left $base_y]
 }
+close $record
 global_connect
 
 puts [format "kcf spares: %d groups (%d on strips), %d cells, pitch %.1f um" \
