@@ -604,8 +604,11 @@ def compare(arguments):
         faults.append(f"{len(outside)} nets outside the list differ")
     if set(connections) - expected:
         faults.append("connections differ outside the list")
-    if unrouted or only:
-        faults.append(f"{len(unrouted)} nets lost their wires, {len(only)} are in one layout only")
+    # The change list's new nets exist in the ECO layout alone.
+    only_outside = sorted(set(only) - expected)
+    if unrouted or only_outside:
+        faults.append(f"{len(unrouted)} nets lost their wires, {len(only_outside)} outside the list "
+                      f"are in one layout only")
     unwired = []
     for name in sorted(expected):
         _, tokens = entry(after, name)

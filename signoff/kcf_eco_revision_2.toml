@@ -19,8 +19,8 @@ gds   = "build/eco/revision_2/final/kcf.gds"
 [frozen]
 start  = "build/flow/final/kcf.def"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "a metal-only change: every cell, pin and the outline stay as released"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "a metal-only change on the signal layers: every cell, pin, the outline and the grid's top layers stay as released"
 
 [[goal]]
 figure = "cells_added"
@@ -37,3 +37,20 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# Every net of the change list, and no other
+[[goal]]
+figure = "nets_rerouted"
+min    = 4
+max    = 4
+
+# ---------------------------------------------------------------------------
+# Bad input
+# ---------------------------------------------------------------------------
+
+# One cell of the ECO layout a size up must fail the frozen check.
+[[fault]]
+name  = "resized_cell"
+build = "python3 scripts/resize_one.py build/eco/revision_2/final/kcf.def"
+fails = "frozen"
+needs = ["build/eco/revision_2/final/kcf.def", "build/flow/final/kcf.def"]
