@@ -60,7 +60,7 @@ check-vectors:
 	rm -rf build/vectors && mkdir -p build/vectors
 	$(PYTHON) model/gen_cases.py --out build/vectors/cases
 	$(PYTHON) model/gen_cases_extra.py --out build/vectors/cases
-	diff -r -q --exclude unit --exclude README.rst build/vectors/cases tests/cases
+	diff -r -q --exclude unit --exclude README.rst --exclude eco_refused build/vectors/cases tests/cases
 
 test-model:
 	$(PYTHON) model/test_model.py

@@ -13,11 +13,11 @@ ECO_CONFIG  = signoff/kcf_eco_$(ECO).toml
 ECO_RELEASE = $(SYNTH_DIR)/kcf.v
 ECO_LIBERTY = $(CELL_LIBERTY) $(MACRO_LIBS)
 
-.PHONY: eco eco-layout eco-views eco-signoff eco-refusal eco-frozen-fault
+.PHONY: eco eco-layout eco-views eco-signoff eco-refusal
 
 eco: eco-layout eco-views eco-signoff
 
-ifneq ($(filter eco eco-%,$(MAKECMDGOALS)),)
+ifneq ($(filter-out eco-refusal,$(filter eco eco-%,$(MAKECMDGOALS))),)
 ifeq ($(ECO),)
 $(error make eco needs ECO=NAME, a folder of eco/)
 endif
@@ -114,6 +114,19 @@ $(ECO_DIR)/route/checked: $(ECO_DIR)/route/kcf.def flow/eco_readback.tcl
 	test -f $(ECO_DIR)/route/drc.rpt && test ! -s $(ECO_DIR)/route/drc.rpt
 	grep "^kcf eco" $(ECO_DIR)/route/readback.log
 	touch $@
+
+# A change that the spares within reach cannot make must be refused, and
+# nothing written.
+ECO_REFUSED = tests/cases/eco_refused/changes.txt
+
+eco-refusal: $(ECO_START) $(ECO_REFUSED) flow/eco_apply.tcl
+	rm -rf build/eco/refusal && mkdir -p build/eco/refusal
+	-KCF_ROOT=$(CURDIR) KCF_ECO_ODB=$(ECO_START) KCF_ECO_CHANGES=$(ECO_REFUSED) KCF_ECO_NAME=refusal \
+	    KCF_ECO_REACH=$(ECO_REACH) KCF_ECO_OUT=build/eco/refusal \
+	    $(LAYOUT_RUN) flow/eco_apply.tcl > build/eco/refusal/apply.log 2>&1
+	grep "^kcf eco: spare\|refused" build/eco/refusal/apply.log
+	grep -q "kcf eco: refused" build/eco/refusal/apply.log
+	test ! -f build/eco/refusal/changed.def
 
 # ----------------------------------------------------------------------------
 # Final layout, parasitics, GDS
