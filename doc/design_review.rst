@@ -610,3 +610,77 @@ bench, a constraint, a requirement or a limit.
      - low
      - CI was timed alone on a clean clone.
      - The CI figure in the README and the run record.
+
+9 Review of spare cells and metal-only ECOs
+===========================================
+
+The plan for release 1.7 (spare groups, a metal-programmable revision and
+an ECO stage that changes metal and vias only) was reviewed as the plan of
+release 1.0 was. Five faults were shown, each with its failing case, and
+all five are fixed in the plan. The spare count was also raised to about
+70 groups, from the real die rather than from the estimate of the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - Spare flops of the registers' kind fail the scan shift check. After
+       the scan swap the registers are SDFH cells, and the check counts an
+       SDF cell on no chain as a fault. About 140 spare SDFH cells would
+       fail it, with their SE and SI pins untied.
+     - high
+     - The spare flops are the plain DFFHQNx1, inserted after the scan
+       swap and after global placement, with data and clock tied low.
+       No later stage swaps them or puts them on a chain.
+     - ``make check-scan-shift`` on the release 1.7 layout, and the
+       spares' count by cell type from ``make check-spares``.
+   * - 43
+     - An incremental ECO route moves wires outside the change, clock
+       trunks included. With +7.0 ps of hold at FF, +9.2 ps of setup at SS
+       and the SRAM schedule held to its skew bound, a rerouted trunk can
+       break all three, the changed-layer figure shows far more than the
+       change, and an antenna diode would fail the frozen check.
+     - high
+     - Every net outside the change list is held as it is, and only the
+       changed nets are routed. An antenna break is fixed by the route,
+       never by a diode.
+     - Each rehearsal's rerouted nets against its change list, and its
+       slack before and after.
+   * - 44
+     - ``equiv`` against a full synthesis of the patched RTL may not
+       decide the lane multipliers. A new flat synthesis can restructure
+       the lanes, and about 1,712 multiplier registers must then be proved
+       across two structures. An undecided point fails.
+     - medium
+     - The ECO's reference netlist is the release's synthesized netlist
+       with only the changed registers' and outputs' fan-in cones taken
+       from a synthesis of the patched RTL (``scripts/eco_reference.py``).
+       The ECO stage proves it against the patched RTL first.
+     - ``equiv`` in each rehearsal's sign-off, with nothing left unproved.
+   * - 45
+     - A regular grid leaves the narrow logic strips without a near spare
+       group. The bank wall's 8 um channel and the 12 um east band sit
+       about 41 um and 90 um from the nearest grid group. The east band
+       holds the stall register, the skid buffer and the ``m_axis`` port
+       registers, and about 280 nets already cross the wall on M6.
+     - medium
+     - A column of groups runs along every strip of rows narrower or lower
+       than the pitch, and the 30 um rule is an own check.
+     - ``make check-spares`` on the release 1.7 layout, with its farthest
+       site named, and ``make check-spares-faults``, in which the check
+       fails on each of five damaged copies.
+   * - 46
+     - The revision unit's constant bits can fail the toggle coverage bar.
+       ``kcf_revision`` has no branch, so sign-off may hold it to toggles,
+       and its eight bits never toggle.
+     - low
+     - If the bar counts the unit, it is excluded from coverage, with the
+       reason that its bits are constant by design.
+     - Sign-off coverage on the release 1.7 RTL.

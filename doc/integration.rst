@@ -349,8 +349,9 @@ Chains    Clock            Flops
 all                        17,235
 ========  ===============  ==================
 
-For a shift, ``scan_en`` is held high throughout and both clocks run in
-phase at 200 MHz (5.0 ns). ``scan_en`` must be held low in functional
+The 172 spare flops of release 1.7 (section 10) are plain flops on no
+chain, with their data and clock tied low. For a shift, ``scan_en`` is held
+high throughout and both clocks run in phase at 200 MHz (5.0 ns). ``scan_en`` must be held low in functional
 operation. The scan flops have only an inverted output, so the data is
 inverted at each flop of a chain, and test patterns must allow for the
 inversion at each flop position. Because each chain has an even number of
@@ -704,3 +705,89 @@ The check of the views failed, as it must, on a copy of the abstract with
 ``m_axis_tready`` moved from M4 to M5 and on a copy of the SS view with one
 setup arc of ``s_axis_tvalid`` made 200 ps slower. No SoC-level timing or
 drop analysis was run with these views beyond the small top of section 8.4.
+
+10 Spare cells and ECOs
+=======================
+
+This section describes the layout of release 1.7 as run 65 built it. That
+layout is not signed off yet, and sections 1 to 9 still give the figures
+of release 1.6.
+
+10.1 Spare groups
+-----------------
+
+The layout carries 86 spare groups of 14 cells each, 1,204 cells in all:
+1.5% of the 81,316 standard cells without taps and fill, and 148.0 um2 of
+their 13,009 um2. The kit and the rules of their placement are given in
+Gibbons-KCF tracker: specification, section 17.1. The groups lie in the
+regions below, as ``make routed-picture`` lists them from the record that the
+insertion writes.
+
+=====================================================================  ======
+Region                                                                 Groups
+=====================================================================  ======
+grid of 26 um                                                              63
+column: channel in the template wall, x 305.3 to 311.9 um                   6
+column: east band, x 354.6 to 365.6 um                                      6
+column: strip between u_accum_ram and u_turn_ram, x 158.8 to 170.0 um       3
+row: above the template wall, y 169.8 to 182.2 um                           4
+row: beside a gap between stacked memories, y 87.2 to 96.1 um               4
+all                                                                        86
+=====================================================================  ======
+
+The map below shows each group as a dot, yellow on the grid and red on a
+strip, over the standard-cell rows (grey) and the memories (green). The
+routed picture of ``doc/kcf_layout.png`` rings each group.
+
+.. image:: kcf_spares.png
+   :width: 100%
+
+Every standard-cell site lies within 28.90 um (Manhattan) of the centre of
+a whole group, against 30 um. The farthest is at (262.52, 1.22) um, at the
+foot of the first template bank. The spare flops are on no scan chain and
+have no clock. Their Liberty leakage, averaged over the input states, is
+1.6 uW at TT and 15.0 uW at SS for all 86 groups, an estimate that leaves
+out the tied states.
+
+10.2 Revision cells
+-------------------
+
+``ID[7:0]`` comes from eight tie cells,
+``u_csr.u_revision.g_bit[N].g_tie.u_tie``, each placed beside a spare tie
+of the other value in one of the eight groups nearest to it. A respin sets
+a bit by moving the load of its net to the spare tie beside it. The ECO
+``revision_2`` does so for bits 0 and 1.
+
+10.3 Running an ECO
+-------------------
+
+``make eco ECO=NAME`` takes ``eco/NAME/`` and the routed layout of the
+release, which make builds from the committed files. The folder holds the
+change list ``changes.txt`` and the RTL and bench changes as patches for
+``patch -p1``. The change list has one statement a line.
+
+=====================================  ==========================================================
+Statement                              Effect
+=====================================  ==========================================================
+``spare NAME KIND``                    the free spare of ``KIND`` (a kind of ``flow/kcf_spares.csv``)
+                                       nearest to the design cells that its lines name
+``connect PIN NET``                    ``PIN`` leaves its net and joins ``NET``
+``connect loads(PIN) NET``             every load of the net on ``PIN`` joins ``NET``
+``disconnect PIN``                     ``PIN`` leaves its net
+``endpoint register NAME [SPARE]``     a register whose cone the reference takes from the new
+                                       synthesis, with the spare that implements a new one
+``endpoint port NAME``                 an output whose cone the reference takes from it
+=====================================  ==========================================================
+
+A pin is ``INSTANCE/PIN``, ``NAME/PIN`` of a spare, or ``driver(PORT)/PIN``,
+the cell that drives an output. A net is ``of(PIN)``, the net on that pin
+before the change (a new net for an open spare output), ``leaf(CLOCK)``,
+the leaf net of that clock nearest to the pin, or ``net(NAME)``. A spare
+that lies more than 30 um from the cells it joins is refused, and the stage
+stops. The stage then routes the changed nets with every other net held,
+checks that no other net's wiring differs from the release, writes the
+final database, DEF, netlist, parasitics and GDS into
+``build/eco/NAME/final`` and the timing views into ``build/eco/NAME/views``,
+and runs ``signoff/kcf_eco_NAME.toml``. Its reference netlist is the
+release's synthesis with the cones of the endpoints taken from a synthesis
+of the patched RTL, proved against that RTL before use.

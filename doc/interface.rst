@@ -108,7 +108,7 @@ keep their value.
 =======  ==================  ========  ==========  ===================================================================
 Address  Name                Access    Reset       Fields
 =======  ==================  ========  ==========  ===================================================================
-0x000    ID                  RO        0x4B434601  block identifier
+0x000    ID                  RO        0x4B434601  [31:8] product 0x4B4346, [7:0] revision, metal-programmable (0x01)
 0x004    CTRL                RW        0           [0] INIT, [1] IRQ_EN
 0x008    STATUS              RO, W1C   0           [0] TEMPLATE_VALID, [1] BUSY, [2] DONE, [3] REFUSED,
                                                    [4] UNCORRECTABLE, [5] FRAMING

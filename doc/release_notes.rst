@@ -567,3 +567,27 @@ layout tool's own engine, and the removal stage mends on sign-off's
 parasitics what that leaves short. The reset's margin is +14.9 ps, and CI
 takes 1,528 s alone, over its 20-minute aim, mostly in the mutant check.
 The other open items of release 1.5 stand.
+
+23 Release 1.7, in progress
+===========================
+
+Release 1.7 is not closed. Main carries its changes so far, listed below,
+on the layout of run 65 (commit b9fe479).
+
+- ``ID[7:0]``, the revision, comes from ``kcf_revision``, one tie cell a
+  bit, which metal alone can change. ID still reads 0x4B434601.
+- 86 spare groups of 14 LVT cells (1,204 cells) lie on a 26 um grid and
+  along every narrow strip, with every site within 28.90 um of a whole
+  group (``make check-spares``, ``make check-spares-faults``).
+- The SRAM clock schedule takes the SRAMs with the most inputs short of
+  hold first.
+- ``make eco ECO=NAME`` makes a metal-only change with every other net
+  held, shown on two rehearsals that are not released
+  (``eco/revision_2``, ``eco/irq_pulse``), and ``make eco-refusal`` shows
+  it refusing a change that the spares within reach cannot make.
+- The sign-off settings shared by the release and its ECOs stand in
+  ``signoff/kcf_block.toml``.
+
+The SRAM inputs carry 1,385 hold buffers against the limit of 1,208, and
+no whole sign-off run was made on the layout or on the rehearsals
+(``runs/60_release_1_7.rst``).

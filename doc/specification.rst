@@ -769,3 +769,75 @@ Top level           kcf                3,232       481.5
 SRAM macros         fakeram               10    22,359.0
 Total                                 75,979    33,754.9
 ==================  ==============  ========  ==========
+
+17 Spare cells and metal-only changes
+=====================================
+
+17.1 Spare groups
+-----------------
+
+The block carries spare cells so that a logic fix after tape-out needs new
+metal and vias only. They stand in groups of one fixed kit, in LVT, the Vt
+of most of the logic, which ``flow/kcf_spares.csv`` lists with the tie of
+each input.
+
+==============  =====  ============
+Cell            Count  Inputs tied
+==============  =====  ============
+INVx2           2      low
+NAND2x1         2      high
+NOR2x1          2      low
+AOI22x1         1      low
+OAI22x1         1      high
+XOR2x1          1      low
+BUFx4f          1      low
+DFFHQNx1        2      low
+TIEHIx1         1      (ties)
+TIELOx1         1      (ties)
+==============  =====  ============
+
+Each gate input is tied, so every output is steady, and every output is
+left open. The flops are the plain DFFHQNx1, not the scan flop. Their data
+and clock pins are tied low, so they take no clock power, load no tree,
+start no timed path and sit on no scan chain. The groups are inserted after
+the scan swap and after global placement, legalized with the placement, and
+held in place from the clock tree on. The gates and ties may not be
+touched by any later stage. The flops may, because the tree builder stops
+on a flop that may not be touched, and the spare check holds every stage to
+them instead.
+
+Groups lie on a grid of 26 um over the standard-cell rows, and a grid point
+inside a memory or its halo moves to the nearest place that holds a group,
+within half a pitch. A column of groups runs along every strip of rows
+narrower than the pitch (the channel in the middle of the template wall,
+the east band, the gap between the corner-turn and accumulator memories),
+and a row of groups along every strip lower than the pitch (the strip
+above the wall and the gaps between stacked memories). Every
+standard-cell site must lie within 30 um (Manhattan) of the centre of a
+whole group, which ``make check-spares`` checks on the routed layout.
+
+17.2 Revision
+-------------
+
+``ID[7:0]`` is the revision, 0x01 in this release. It comes from
+``kcf_revision``, whose implementation is one tie cell for each bit, kept
+through synthesis so that the read multiplexer reads their nets. Each tie
+cell is placed beside a spare tie of the other value, so a respin changes a
+bit by moving one wire or via. A change of the revision is the first step
+of every metal respin.
+
+17.3 Metal-only changes
+-----------------------
+
+``make eco ECO=NAME`` applies ``eco/NAME/`` to a copy of the routed layout
+that make builds from the committed files. The folder holds the change
+list (``changes.txt``), in which each spare is named by its kind and taken
+from the free spares nearest to the cells that it joins, and the RTL and
+bench changes as patches (``*.patch``), which make applies to copies of
+``rtl/`` and ``tb/``. The stage uses only placed cells and adds, removes,
+moves and resizes none. A spare farther than 30 um from the cells it joins
+is refused. Every net outside the change list keeps its wiring, and only
+the changed nets are routed. The stage then extracts the layout, writes
+its netlist, GDS, parasitics and timing views, and runs its sign-off
+configuration (``signoff/kcf_eco_NAME.toml``), which includes the same
+limits and holds the layout to the release's own by its frozen table.

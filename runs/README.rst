@@ -79,6 +79,15 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 57     cd4f667   GDS, slack only     +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
 58     280f62f   GDS, sign-off       +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
 59     6b7619a   release sign-off    +9.2       0          +7.0      2         0    12,868        `52_release_1_6.rst`_
+60     ad4a2f9   GDS, slack only     +11.2      0          +6.8      n/k       0    n/k           `60_release_1_7.rst`_
+61     b9fe479   GDS, flow only      n/k        n/k        n/k       n/k       0    n/k           `60_release_1_7.rst`_
+62     b9fe479   clock tree          n/k        n/k        n/k       n/r       n/r  n/k           `60_release_1_7.rst`_
+63     trial     clock tree          n/k        n/k        n/k       n/r       n/r  n/k           `60_release_1_7.rst`_
+64     trial     GDS, flow only      n/k        n/k        n/k       n/k       0    n/k           `60_release_1_7.rst`_
+65     b9fe479   GDS, slack only     +3.6       0          +6.0      29        0    13,009        `60_release_1_7.rst`_
+66     604b6af   ECO route trial     n/r        n/r        n/r       n/r       0    n/k           `60_release_1_7.rst`_
+67     432d69a   ECO, frozen, slack  +3.6       0          +6.0      n/r       0    13,009        `60_release_1_7.rst`_
+68     432d69a   ECO, frozen, slack  +3.6       0          +6.0      n/r       0    13,009        `60_release_1_7.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -110,7 +119,11 @@ which gives the flow's own slack on its extracted wires. Run 41 is the
 closing run of release 1.4 from a clean checkout of commit 8d7aa38, whose
 layout equals that of run 37, and run 42 the release run on its layout at
 commit b3f587b. Run 43 tried a tighter clock tree repair for the views and
-gives the flow's own slack on its extracted wires.
+gives the flow's own slack on its extracted wires. Runs 63 and 64 were
+trials of the SRAM schedule in the working tree, taken out again, and run
+66 rerouted six nets of release 1.6's layout with every other net held.
+Runs 67 and 68 are the rehearsal ECOs on the layout of run 65, with the
+cell area of that layout, and the ECO stage does not change it.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -135,3 +148,4 @@ counts the router's markers.
 .. _33_release_1_4.rst: 33_release_1_4.rst
 .. _44_release_1_5.rst: 44_release_1_5.rst
 .. _52_release_1_6.rst: 52_release_1_6.rst
+.. _60_release_1_7.rst: 60_release_1_7.rst

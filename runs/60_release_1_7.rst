@@ -1,0 +1,193 @@
+.. ===========================================================================
+.. 60_release_1_7.rst : spare groups, revision cells and the ECO stage
+.. ===========================================================================
+
+======================================================
+Runs 60 to 68: spare groups and metal-only ECOs
+======================================================
+
+Release 1.7 adds spare cell groups, a revision byte that metal alone can
+change, and an ECO stage that changes metal and vias only. The runs below
+built the first layouts with spares, mended the SRAM clock schedule that
+the new netlist upset, tried the held ECO route on release 1.6's layout,
+and ran the stage on two rehearsals that are not released. Run 65 at commit
+b9fe479 gives the layout of this record. It is not signed off: no whole
+sign-off run was made on it.
+
+1 Spare groups and revision (run 60)
+=====================================
+
+The revision byte now comes from ``kcf_revision``, eight tie cells that
+synthesis keeps, and the netlist has 72,534 cells where release 1.6 had
+73,447 (SLVT 7.2% against 9.3%). The locked bench passed on the new RTL,
+16 of 16 items, with the same frame and latency cycles (36,218 and
+12,356), and sign-off coverage passed with 99.35% of lines and 98.50% of
+branches. Coverage holds no item on ``kcf_revision``, so no exclusion was
+needed (finding 46).
+
+The groups are inserted after global placement and legalized with the
+placement. The first layout showed two faults of the insertion, both found
+by its own checks. The clock pins of the spare flops were left open, since
+their pins are of the clock kind, and the flow check then counted 172
+unclocked flops. After the fix the check passes them only where the clock
+pin sits on its group's low tie. The tie nets had been marked untouchable
+before the cells were connected, which the database refused.
+
+The insertion wrote the line below, and ``make check-spares`` passed on
+the routed layout.
+
+.. code-block:: text
+
+   kcf spares: 86 groups (23 on strips), 1204 cells, pitch 26.0 um
+   kcf spares: 2817736 sites, farthest at (262.52, 1.22) um, 28.90 um from a whole group (limit 30 um)
+   kcf spares: PASS, 0 faults
+
+``make check-spares-faults`` damages copies of the placed and routed DEFs
+and runs the check on each. Every copy failed with the fault that it was
+given.
+
+.. code-block:: text
+
+   missing refused, kcf spares: fault: spare_043_nand0 is missing
+   moved refused, kcf spares: fault: spare_043_inv0 moved from (246834, 92610, 'S') to (246888, 92610, 'S')
+   resized refused, kcf spares: fault: spare_043_nor0 was resized from NOR2x1_ASAP7_75t_L to NOR2x2_ASAP7_75t_L
+   function refused, kcf spares: fault: spare_043 is connected to the function net _000001_ (...)
+   far refused, kcf spares: fault: site at (365.55, 1.22) um lies 72.37 um from the nearest whole group, over 30 um
+
+Sign-off's slack and electrical groups passed on run 60 at +11.2 ps of
+setup at SS and +6.8 ps of hold at FF. The removal stage left 3,283 hold
+buffers, 1,703 of them on SRAM inputs, over the limit of 1,208.
+
+2 SRAM clock schedule (runs 60 to 65)
+=====================================
+
+The schedule judges the SRAMs one at a time, and each choice narrows the
+room that the skew bound (the latest register's late arrival less the
+earliest SRAM pin, at most 70 ps) leaves the later ones. In alphabetical
+order the corner-turn memories came last and found no room: 119 and 138 of
+their inputs stayed short of hold. The candidate table that the tree stage
+now logs (run 62) showed the bound cut in every case, as in this row of
+the accumulator.
+
+.. code-block:: text
+
+   0 levels above the writers' leaf   ICGx3    8 short, hold  7.3, pin 216.0 / 126.5, spread 71.8 skew
+   0 levels above the writers' leaf   ICGx2   73 short, hold -0.7, pin 234.1 / 134.1, spread 52.9
+
+Three changes were tried, each on its own cause. The table gives the
+inputs short of hold after the schedule and the hold buffers at the end.
+
+=====  ===============================================  ======  ===========  ======
+Run    Schedule                                         Short   SRAM inputs  All
+=====  ===============================================  ======  ===========  ======
+60     alphabetical order                               463     1,703        3,283
+61     most inputs short first                          419     1,385        3,017
+63     and an ICGx2p67DC step between ICGx3 and ICGx2   n/r     n/r          n/r
+64     and the writers' leaf through one BUFx2          487     1,503        3,190
+65     as run 61, with the candidate table logged       419     1,385        3,017
+=====  ===============================================  ======  ===========  ======
+
+The intermediate gate size gave the accumulator 10 inputs short at a spread
+of 70.1 ps, still over the bound, and run 63 was stopped after the tree.
+The delay buffer let the accumulator and the feature memories meet hold,
+but the gates hung higher in the tree loaded it, the latest registers came
+later, and the corner-turn memories and two template banks lost more than
+the others gained. Both were taken out. The order of run 61 is kept, and
+the SRAM-input count stays over its limit: 1,385 against 1,208. The cause
+is the skew bound. The tree of the new netlist puts the latest registers
+280.0 ps late at SS (291.9 ps in release 1.6), so the bound leaves the
+memories less room to be clocked ahead of their writers.
+
+Sign-off's slack group on run 65 passed at +3.6 ps of setup at SS and
++6.0 ps of hold at FF in both modes. The worst setup path runs from
+``rst_n`` to the enable of ``u_control.u_gate.u_icg``, the unit clock gate
+of the control unit, whose clock pin lies early in the tree. The flow's
+own reading of it, with the reset budget, is -33.5 ps.
+
+3 Held ECO route (run 66)
+=========================
+
+The route of the changed nets was tried on release 1.6's routed layout,
+with six nets of different kinds cleared and one clock sink moved between
+two leaves. The layout tool's own incremental route moved nets that it was
+not given: one from the database and two from the DEF. In the smallest case
+it cut an M5 wire of a neighbour and bridged it on M7 (Gibbons-KCF tracker:
+design tools, section 8). The held route, in which every other net is
+special wiring of a scratch DEF, moved none, and the comparison of every
+net with the release then listed exactly the six. When one changed net was
+left out of the router's list, the comparison failed and the layout tool's
+check for opens found it, while DRC and the netlist did not.
+
+=====================================  ==========  ==========================
+Route                                  Nets moved  Violations
+=====================================  ==========  ==========================
+incremental, release database          1           0
+incremental, release DEF               2           0
+incremental in OpenROAD, release DEF   n/r         stopped at 29 min, DRT-1231
+held route                             0           0
+=====================================  ==========  ==========================
+
+4 Rehearsals (runs 67 and 68)
+=============================
+
+Both rehearsals ran ``make eco-layout`` on the layout of run 65. Neither is
+released.
+
+``revision_2`` sets the revision to 0x02 (run 67). The stage took the spare
+TIELO beside bit 0 and the spare TIEHI beside bit 1, 0.6 and 2.0 um from
+the revision cells, and moved the one load of each revision net to the
+spare tie's net. The reference took the cones of ``u_csr.rdata_q`` from a
+synthesis of the patched RTL, 341 cells for 243, and kept 72,259 of the
+72,534 release cells.
+
+.. code-block:: text
+
+   kcf eco: _116183_/B1: _030536_ -> spare_079_lo
+   kcf eco: _116190_/B1: _030537_ -> spare_080_hi
+   kcf eco: 2 spares, 2 pins moved, 4 nets to route
+   kcf eco compare: PASS no net outside the 4 listed differs, and none lost its wires
+
+``irq_pulse`` makes ``irq`` a pulse of one ``s_axil_aclk`` cycle as the
+level rises, a change written as a late fix for an SoC whose interrupt
+controller latches edges (run 68). One group, ``spare_079``, gave the flop,
+the NAND2 and the inverter, 16.2, 13.8 and 12.8 um from the cells they
+join. The flop takes its clock from ``clknet_leaf_7_s_axil_aclk``, the
+nearest leaf of that clock.
+
+.. code-block:: text
+
+   kcf eco: spare_079_dff0/D: spare_079_lo -> net1126
+   kcf eco: spare_079_dff0/CLK: spare_079_lo -> clknet_leaf_7_s_axil_aclk
+   kcf eco: spare_079_nand0/A: spare_079_hi -> net1126
+   kcf eco: spare_079_nand0/B: spare_079_hi -> eco_irq_pulse_seen_QN
+   kcf eco: spare_079_inv1/A: spare_079_lo -> eco_irq_pulse_both_Y
+   kcf eco: output1126/A: net1126 -> eco_irq_pulse_pulse_Y
+   kcf eco: 3 spares, 6 pins moved, 7 nets to route
+
+The figures of both are given below. The layers are those of the changed
+nets' new wiring, as the splice reports them.
+
+====================================  ===========================  ===========================
+Figure                                ``revision_2``               ``irq_pulse``
+====================================  ===========================  ===========================
+nets in the change list               4                            7 (3 new)
+nets rerouted, sign-off's figure      4                            7
+cells added, removed, moved, resized  0, 0, 0, 0                   0, 0, 0, 0
+frozen check                          PASS, 7 of 7                 PASS, 7 of 7
+frozen check on one cell resized      fails, as the fault asks     not run
+layers of the new wiring              M2 to M7, V1 to V6           M2 to M7, V1 to V6
+router violations, opens              0, 0                         0, 0
+route of the changed nets             8.4 s                        6.6 s
+reference proved against the RTL      equivalent                   equivalent
+whole stage                           3 min 27 s                   about 4 min
+====================================  ===========================  ===========================
+
+5 Not checked
+=============
+
+No whole sign-off run was made on run 65 or on either rehearsal, so neither
+has a verdict. The rehearsals' bench patches, their equivalence and
+register checks at sign-off, their timing and their power were not run
+when this record was written, and the hold of the new flop at FF is not
+known. ``make signoff`` was not run, so the own checks other than the spare
+checks, the hold classes and the power sources were not run on run 65.
