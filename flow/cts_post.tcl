@@ -353,26 +353,31 @@ set latest_fast [lindex [dict get $register_sinks fast] 0 1]
 puts [format "kcf tree: latest register %.1f ps at SS, %.1f ps at FF" $latest_slow $latest_fast]
 
 # A gate hung on a net loads it, and the registers below the net arrive
-# later. The skew check's own figure, the latest late arrival at SS less the
-# earliest SRAM pin's, is therefore taken again for every choice, over the
-# SRAMs placed so far. Without that, the block's skew came out at 106.4 ps
-# (run 56).
+# later. The skew check's own figure, the latest late arrival at SS of any
+# register or SRAM placed so far less the earliest of all, is therefore
+# taken again for every choice. Without that, the block's skew came out at
+# 106.4 ps (run 56). Counting registers alone on the late side left a
+# template bank at its leaf feed, 56 ps after the latest register, and the
+# skew at 114.0 ps (run 65).
 set register_clock_pins [lmap entry [dict get $register_sinks slow] { lindex $entry 0 }]
-proc kcf_latest_late {pins} {
-    set latest -Inf
+set ::kcf_sram_done {}
+proc kcf_spread {pins current} {
+    set earliest Inf
+    set latest   -Inf
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival > $latest} { set latest $arrival }
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest   [expr {max($latest, $arrival)}]
     }
-    return $latest
-}
-
-proc kcf_earliest_sram {} {
-    set earliest Inf
     foreach entry $::kcf_sram_gates {
-        set earliest [expr {min($earliest, [get_property [get_pins [lindex $entry 1]/clk] arrival_max_rise])}]
+        set sram    [lindex $entry 1]
+        set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        if {$sram in $::kcf_sram_done || $sram eq $current} {
+            set latest [expr {max($latest, $arrival)}]
+        }
     }
-    return $earliest
+    expr {$latest - $earliest}
 }
 
 # The SRAMs with the most inputs short of hold at their leaf feeds choose
@@ -419,7 +424,7 @@ foreach entry $::kcf_sram_gates {
             $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
             estimate_parasitics -placement
             lassign [kcf_sram_timing $name $gate_name $hold_margin_ps] short hold setup arrival_slow arrival_fast slew
-            set spread [expr {[kcf_latest_late $register_clock_pins] - [kcf_earliest_sram]}]
+            set spread [kcf_spread $register_clock_pins $name]
             set stop ""
             if {$setup < $setup_reserve_ps} {
                 set stop setup
@@ -432,7 +437,7 @@ foreach entry $::kcf_sram_gates {
             set key [list $short [expr {-min($hold, $hold_margin_ps)}] [expr {-$setup}]]
             puts [format "kcf tree:   %-40s %-6s %3d short, hold %6.1f, setup %6.1f, pin %5.1f / %5.1f, spread %5.1f %s" \
                 [lindex $feed 0] $size $short $hold $setup $arrival_slow $arrival_fast $spread $stop]
-            lappend candidates [list $key $stop $net $size $level $short $hold $setup $arrival_slow $arrival_fast]
+            lappend candidates [list $key $stop $net $size $level $short $hold $setup $arrival_slow $arrival_fast $spread]
         }
     }
     set best {}
@@ -440,10 +445,21 @@ foreach entry $::kcf_sram_gates {
         if {[lindex $candidate 1] ne ""} continue
         if {$best eq "" || [kcf_better [lindex $candidate 0] [lindex $best 0]]} { set best $candidate }
     }
+    # Where no feed keeps the bound, the one of least spread is taken, and
+    # the routed skew check judges it against the specification's 80 ps.
     if {$best eq ""} {
-        error "kcf tree: no feed of $name keeps the setup reserve and the skew bound"
+        foreach candidate $candidates {
+            if {[lindex $candidate 1] ne "skew"} continue
+            if {$best eq "" || [lindex $candidate end] < [lindex $best end]} { set best $candidate }
+        }
+        if {$best eq ""} {
+            error "kcf tree: no feed of $name keeps the setup reserve"
+        }
+        puts [format "kcf tree: %s: no feed keeps the skew bound, the least spread %.1f ps is taken" \
+            $name [lindex $best end]]
     }
-    lassign $best key stop net size level short hold setup arrival_slow arrival_fast
+    lassign $best key stop net size level short hold setup arrival_slow arrival_fast spread
+    lappend ::kcf_sram_done $name
     $input disconnect
     $input connect $net
     $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
@@ -468,8 +484,8 @@ foreach entry $::kcf_sram_gates {
         [expr {$hold - [lindex $base 1]}] [expr {$setup - [lindex $base 2]}] $arrival_slow $arrival_fast $bound]
 }
 
-puts [format "kcf tree: latest register less earliest SRAM pin, late at SS, %.1f ps after the schedule" \
-    [expr {[kcf_latest_late $register_clock_pins] - [kcf_earliest_sram]}]]
+puts [format "kcf tree: latest sink less earliest, late at SS, %.1f ps after the schedule" \
+    [kcf_spread $register_clock_pins ""]]
 
 detailed_placement
 estimate_parasitics -placement

@@ -233,6 +233,17 @@ proc clock_source {iterm} {
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # Spare flops stay plain and off the chains, with data and clock on
+    # their group's low tie.
+    if {[string match DFF* $master] && [regexp {^(spare_\d+)_dff\d$} [$inst getName] -> group]} {
+        foreach pin {D CLK} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getName] ne "${group}_lo"} {
+                fault "spare flop [$inst getName] has $pin off its group's low tie"
+            }
+        }
+        continue
+    }
     if {[string match DFF* $master]} { fault "flop [$inst getName] has no scan" }
     if {[string match SDF* $master]} { dict set flops [$inst getName] 0 }
 }
