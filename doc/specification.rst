@@ -596,8 +596,9 @@ limit the offset:
   the earliest of all. Where no feed keeps the bound, the feed of least
   spread is taken, and the routed skew check holds the result to the
   specification's 80 ps.
-- The SRAMs with the most inputs short of hold at their leaf feeds choose
-  first, because each choice narrows the room of the later ones.
+
+The SRAMs with the most inputs short of hold at their leaf feeds choose
+first, because each choice narrows the room of the later ones.
 
 The SRAM clock pins keep the transition of release 1.4 (at most 160 ps at
 SS), so the smallest gate is not used. Before the SRAMs are scheduled, the
