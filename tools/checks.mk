@@ -51,5 +51,5 @@ HOLD_CLASSES_RUN = timeout $(CHECK_TIMEOUT) $(LAYOUT_EXE) -threads 2 -no_init -e
 IDLE_SIM = $(NETLIST_SIM) --build-threads $(TOOL_THREADS) --top kcf_idle_tb \
     --two-state=random:$(IDLE_SEED) --two-state-module kcf \
     --activity $(IDLE_ACTIVITY) --activity-scope kcf_idle_tb.dut --activity-from $(IDLE_FROM_PS) \
-    $(CHECK_DIR)/liberty_cells.v $(SRAM_MODELS) $(IDLE_NETLIST) tb/power/kcf_idle_tb.sv \
+    $(CHECK_DIR)/liberty_cells.v $(SRAM_MODELS) $(IDLE_NETLIST) $(IDLE_BENCH) \
     +mode=$(IDLE_MODE) +window_ps=$(IDLE_FROM_PS)
