@@ -15,7 +15,7 @@ ECO_LIBERTY = $(CELL_LIBERTY) $(MACRO_LIBS)
 
 .PHONY: eco eco-layout eco-views eco-signoff eco-refusal
 
-eco: eco-layout eco-views eco-signoff
+eco: eco-layout eco-views eco-idle eco-signoff
 
 ifneq ($(filter-out eco-refusal,$(filter eco eco-%,$(MAKECMDGOALS))),)
 ifeq ($(ECO),)
@@ -170,6 +170,19 @@ $(ECO_DIR)/views/kcf_%.lib: $(ECO_DIR)/final/kcf.spef $(HANDOFF_DIR)/kcf_views.s
 	    KCF_SPEF=$(ECO_DIR)/final/kcf.spef KCF_VIEW_SDC=$(HANDOFF_DIR)/kcf_views.sdc KCF_LEF=$(if $(filter SS,$*),1,0) \
 	    $(LAYOUT_RUN) flow/views.tcl > $(ECO_DIR)/views/views_$*.log 2>&1 || (tail -20 $(ECO_DIR)/views/views_$*.log; exit 1)
 	test -s $@
+
+# ----------------------------------------------------------------------------
+# Idle bench
+# ----------------------------------------------------------------------------
+
+# The idle bench reads ID, so its patched copy runs on the ECO's netlist,
+# as make idle-power runs it on the release's. Sign-off runs the top-level
+# bench on RTL and netlist.
+.PHONY: eco-idle
+
+eco-idle: $(ECO_DIR)/final/kcf.gds
+	$(MAKE) --no-print-directory $(ECO_DIR)/idle/idle.saif IDLE_DIR=$(ECO_DIR)/idle \
+	    IDLE_NETLIST=$(ECO_DIR)/final/kcf.v IDLE_BENCH=$(ECO_DIR)/src/tb/power/kcf_idle_tb.sv
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -18,6 +18,7 @@ IDLE_SDC           ?= constraints/kcf_func.sdc
 IDLE_MAX_MW        ?= 5.0
 IDLE_ANNOTATED_PCT ?= 99
 IDLE_SCOPE         ?= kcf_idle_tb/dut
+IDLE_BENCH         ?= tb/power/kcf_idle_tb.sv
 IDLE_SEED          ?= 1
 
 # Each window is the 10,000 clk cycles after its start cycle. The bench
@@ -43,7 +44,7 @@ $(IDLE_DIR)/%.saif: IDLE_MODE     = $*
 $(IDLE_DIR)/%.saif: IDLE_ACTIVITY = $@
 $(IDLE_DIR)/%.saif: IDLE_FROM_PS  = $(shell expr $(IDLE_WINDOW_START) \* $(IDLE_PERIOD_PS) + $(IDLE_PERIOD_PS) / 4)
 
-$(IDLE_DIR)/%.saif: $(IDLE_NETLIST) tb/power/kcf_idle_tb.sv $(CHECK_DIR)/liberty_cells.v $(SRAM_MODELS)
+$(IDLE_DIR)/%.saif: $(IDLE_NETLIST) $(IDLE_BENCH) $(CHECK_DIR)/liberty_cells.v $(SRAM_MODELS)
 	mkdir -p $(IDLE_DIR)
 	rm -f $@
 	$(IDLE_SIM) > $(IDLE_DIR)/$*_sim.log 2>&1 || (tail -20 $(IDLE_DIR)/$*_sim.log; rm -f $@; exit 1)
