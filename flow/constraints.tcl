@@ -14,5 +14,6 @@ set_propagated_clock [all_clocks]
 # reset was the block's worst path. Repair and the later stages therefore
 # work to a budget this much tighter on rst_n than the specification's
 # 421 ps, so that the routed block keeps that margin.
-set reset_margin_ps 40
+# The repair on routed wires takes the specification's budget (run 73).
+set reset_margin_ps [expr {[info exists ::kcf_reset_margin_ps] ? $::kcf_reset_margin_ps : 40}]
 set_input_delay {*}$core_clock -max [expr {421 + $reset_margin_ps}] [get_ports rst_n]
