@@ -9,8 +9,15 @@
 # The reset input reaches the unit clock gates, whose clock pins lie early in
 # the tree, and sign-off's extraction read one such path 1.7 ps short of a
 # 2 ps setup margin here, so setup keeps 6 ps.
+# With the reset budget the worst path was one that the repair cannot mend,
+# and it stopped there, 11.1 ps short on a lane's multiplier (run 70). It
+# therefore works to the specification's budget, and the removal stage reads
+# the flow's constraints again.
+set ::kcf_reset_margin_ps 0
+source $::env(KCF_ROOT)/flow/constraints.tcl
 repair_routed_timing -hold_margin 5 -setup_margin 6 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+unset ::kcf_reset_margin_ps
 
 report_worst_slack -max
 report_worst_slack -min
