@@ -709,7 +709,7 @@ drop analysis was run with these views beyond the small top of section 8.4.
 10 Spare cells and ECOs
 =======================
 
-This section describes the layout of release 1.7 as run 65 built it. That
+This section describes the layout of release 1.7 as run 73 built it. That
 layout is not signed off yet, and sections 1 to 9 still give the figures
 of release 1.6.
 
@@ -717,8 +717,8 @@ of release 1.6.
 -----------------
 
 The layout carries 86 spare groups of 14 cells each, 1,204 cells in all:
-1.5% of the 81,316 standard cells without taps and fill, and 148.0 um2 of
-their 13,009 um2. The kit and the rules of their placement are given in
+1.5% of the 81,315 standard cells without taps and fill, and 148.0 um2 of
+their 12,990 um2. The kit and the rules of their placement are given in
 Gibbons-KCF tracker: specification, section 17.1. The groups lie in the
 regions below, as ``make routed-picture`` lists them from the record that the
 insertion writes.

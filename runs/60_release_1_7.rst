@@ -3,16 +3,18 @@
 .. ===========================================================================
 
 ======================================================
-Runs 60 to 68: spare groups and metal-only ECOs
+Runs 60 to 75: spare groups and metal-only ECOs
 ======================================================
 
 Release 1.7 adds spare cell groups, a revision byte that metal alone can
 change, and an ECO stage that changes metal and vias only. The runs below
 built the first layouts with spares, mended the SRAM clock schedule that
 the new netlist upset, tried the held ECO route on release 1.6's layout,
-and ran the stage on two rehearsals that are not released. Run 65 at commit
-b9fe479 gives the layout of this record. It is not signed off: no whole
-sign-off run was made on it.
+ran the stage on two rehearsals that are not released, and mended the
+routed repair. Run 73 at commit 3db778b gives the release layout of this
+record, and run 74 the one whole sign-off, that of the ``revision_2``
+rehearsal on the layout of run 70. The release layout is not signed off:
+no whole sign-off run was made on it.
 
 1 Spare groups and revision (run 60)
 =====================================
@@ -182,12 +184,69 @@ reference proved against the RTL      equivalent                   equivalent
 whole stage                           3 min 27 s                   about 4 min
 ====================================  ===========================  ===========================
 
-5 Not checked
+5 Skew of the schedule (runs 69 and 70)
+=======================================
+
+Run 69 rebuilt the layout of run 65 with the insertion's record of its
+groups, and gave the same DEF byte for byte. The own skew check, run on it
+for the first time, failed.
+
+.. code-block:: text
+
+   kcf skew SS: latest 347.0 ps at u_template_bank[3].u_sram.g_2048x39.u_macro/clk
+   kcf skew SS: skew 114.0 ps is over 80 ps
+
+The schedule had counted registers alone on the late side of its skew
+figure, so a template bank for which every earlier feed broke the bound
+was left at its leaf feed, 56 ps after the latest register. The schedule
+now takes the figure as the skew check does, with the SRAMs placed so far
+on both sides, and where no feed keeps the bound it takes the one of least
+spread. In run 70 the bank went two levels above its leaf feed at a spread
+of 72.5 ps, and the routed skew came out at 74.0 ps at SS and 52.0 ps at FF.
+The SRAM inputs kept 1,246 hold buffers (2,903 in all), 38 over the limit.
+Runs 60 to 69 all carry that skew fault, so the rehearsals of runs 67 and
+68 stood on a layout that fails the own skew check.
+
+6 Routed repair (runs 70 to 73)
+===============================
+
+Sign-off's slack group failed on run 70, on a lane.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.011131 ns (at least 0), g_lane[1].u_lane.tw_q[50]$_DFF_P_/QN to
+        g_lane[1].u_lane.g_stage[1].g_multiply.g_general.u_cmul.low_rs_q[25]$_DFF_P_/D; 8 of 34427 endpoints miss
+
+The flow read the same endpoint at -11.1 ps on sign-off's parasitics
+(``make timing-correlation``), so the repair on routed wires saw it. That
+repair works to the flow's reset budget, 40 ps tighter than the
+specification's, on which the reset path to ``u_control.u_gate.u_icg``
+read -37.2 ps. It resized seven cells on that path, found no further step
+worth its cost and stopped, and the lane was never reached. A higher price
+on period (run 71) and rounds for any gain (run 72) changed nothing. Run 73
+repairs on routed wires to the specification's budget, and the removal
+stage and the later reports read the flow's constraints again.
+
+====================================  ==============  ==============
+Figure                                Run 70          Run 73
+====================================  ==============  ==============
+setup SS, hold FF (sign-off)          -11.1, +6.0 ps  +6.4, +6.8 ps
+routed repair, start and end          -37.2, -35.9    -17.3, -6.0
+skew SS, FF (own check)               74.0, 52.0 ps   73.5, 52.0 ps
+hold buffers, SRAM inputs and all     1,246, 2,903    1,246, 3,031
+farthest site from a whole group      28.90 um        28.90 um
+====================================  ==============  ==============
+
+The flow's own figures in the middle row hold the reset budget of the
+repair. The stall check passed on run 73 (setup 143.5 ps, hold 92.5 ps,
+transition 145.8 ps at SS).
+
+7 Not checked
 =============
 
-No whole sign-off run was made on run 65 or on either rehearsal, so neither
-has a verdict. The rehearsals' bench patches, their equivalence and
-register checks at sign-off, their timing and their power were not run
-when this record was written, and the hold of the new flop at FF is not
-known. ``make signoff`` was not run, so the own checks other than the spare
-checks, the hold classes and the power sources were not run on run 65.
+No whole sign-off run was made on the release layout (run 73), so it has
+no verdict, and ``make signoff`` was not run: the own checks other than the
+spare checks, skew, stall, hold classes and power sources were not run on
+it, nor the timing correlation. The views in ``views/`` are still those of
+release 1.6. The rehearsals were built on the layouts of runs 65 and 70,
+not on that of run 73.

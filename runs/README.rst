@@ -88,6 +88,13 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 66     604b6af   ECO route trial     n/r        n/r        n/r       n/r       0    n/k           `60_release_1_7.rst`_
 67     432d69a   ECO, frozen, slack  +3.6       0          +6.0      n/r       0    13,009        `60_release_1_7.rst`_
 68     432d69a   ECO, frozen, slack  +3.6       0          +6.0      n/r       0    13,009        `60_release_1_7.rst`_
+69     7975433   GDS, own skew       +3.6       0          +6.0      29        0    13,009        `60_release_1_7.rst`_
+70     d031a17   GDS, slack only     -11.1      -62.0      +6.0      n/k       0    n/k           `60_release_1_7.rst`_
+71     trial     GDS, flow only      n/k        n/k        n/k       n/k       0    n/k           `60_release_1_7.rst`_
+72     trial     GDS, flow only      n/k        n/k        n/k       n/k       0    n/k           `60_release_1_7.rst`_
+73     3db778b   GDS, slack only     +6.4       0          +6.8      n/k       0    12,990        `60_release_1_7.rst`_
+74     efe8904   ECO, sign-off       -11.1      -62.0      +6.0      n/r       0    n/k           `60_release_1_7.rst`_
+75     3db778b   ECO, frozen, slack  +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -123,7 +130,10 @@ gives the flow's own slack on its extracted wires. Runs 63 and 64 were
 trials of the SRAM schedule in the working tree, taken out again, and run
 66 rerouted six nets of release 1.6's layout with every other net held.
 Runs 67 and 68 are the rehearsal ECOs on the layout of run 65, with the
-cell area of that layout, and the ECO stage does not change it.
+cell area of that layout, and the ECO stage does not change it. Runs 71 and
+72 were trials of the routed repair, taken out again. Run 74 is the whole
+sign-off of the ``revision_2`` rehearsal on the layout of run 70, and run
+75 both rehearsals on the layout of run 73.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
