@@ -12,8 +12,9 @@ built the first layouts with spares, mended the SRAM clock schedule that
 the new netlist upset, tried the held ECO route on release 1.6's layout,
 ran the stage on two rehearsals that are not released, and mended the
 routed repair. Run 73 at commit 3db778b gives the release layout of this
-record, and run 74 the one whole sign-off, that of the ``revision_2``
-rehearsal on the layout of run 70. The release layout is not signed off:
+record. Run 74 is the whole sign-off of the ``revision_2`` rehearsal on
+the layout of run 70, and run 76 that of ``irq_pulse`` on the release
+layout. The release layout is not signed off:
 no whole sign-off run was made on it.
 
 1 Spare groups and revision (run 60)
@@ -241,12 +242,73 @@ The flow's own figures in the middle row hold the reset budget of the
 repair. The stall check passed on run 73 (setup 143.5 ps, hold 92.5 ps,
 transition 145.8 ps at SS).
 
-7 Not checked
+7 Rehearsals on the later layouts (runs 74 to 76)
+=================================================
+
+Both rehearsals were built again on the layouts of runs 70 and 73 with the
+bench patches (``tb.patch``). The stage took the same spares and moved the
+same pins, and the comparison with the release passed each time. The
+patched idle bench passed on both ECO netlists (``make eco-idle``), the
+``revision_2`` copy reading ID 0x4B434602. The same bench patches pass on
+their patched RTL, and fail on the release RTL: the ``revision_2`` bench at
+the ID read, the ``irq_pulse`` bench where ``irq`` stays high for more than
+one ``s_axil_aclk`` cycle.
+
+Run 74 is the whole sign-off of ``revision_2`` on the layout of run 70, at
+commit efe8904, in 68.6 minutes on six threads. It ended as follows.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 545 s
+   PASS  frozen       7 of 7 items passed, 770 s
+   PASS  bench        16 of 16 items passed, 1889 s
+   PASS  gatesim      24 of 24 items passed, 3204 s
+   FAIL  mutants      1 of 2 items passed, 3797 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 304 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL kcf_eco_revision_2 (not signed off): 28 passed; failed: mutants, slack, record
+
+Three items failed, none of them in the change. The slack is the lane path
+of run 70 (section 6), which the release layout of run 73 mends. The
+mutant check drew the same 30 mutants from the patched RTL as the release
+draw and left the same survivors, 25 of 30 caught, and a ``tool:`` row for
+the rehearsals now stands beside the release's. The record check found no
+row for the configuration, which only a run with ``--record`` writes. The
+equivalence check proved the ECO netlist against the reference with nothing
+left unproved (finding 44), and the frozen fault, one BUFx2 made a BUFx3,
+failed the frozen check as it must.
+
+Run 75 ran the frozen, goals, slack and electrical groups of both
+rehearsals on the layout of run 73. Frozen, slack and electrical passed,
+at +6.4 ps of setup at SS and +6.8 ps of hold at FF in both, as on the
+release layout; the goals that need a whole run were not measured. The
+paths through the change are given below.
+
+=============================================  ==============  ==============
+Path, SS setup and FF hold                     Release         ECO
+=============================================  ==============  ==============
+``irq`` output setup, from ``u_csr.irq_q``     +763.4 ps       +685.1 ps
+``irq`` output hold, FF                        +53.5 ps        +59.7 ps
+new flop's D, setup SS and hold FF             n/r             +1,506.9 ps,
+                                                               +31.2 ps
+``u_csr.rdata_q[0]``, ``[1]`` setup, SS        +61.6, +63.4    +61.6, +63.4
+=============================================  ==============  ==============
+
+Both columns come from run 75 and the release's slack group on run 73. The
+revision ties drive their nets as constants, so no timed path runs from
+them, and the read data registers' worst setup comes from ``rst_n`` in both.
+
+RUN76_TEXT
+
+8 Not checked
 =============
 
 No whole sign-off run was made on the release layout (run 73), so it has
 no verdict, and ``make signoff`` was not run: the own checks other than the
 spare checks, skew, stall, hold classes and power sources were not run on
 it, nor the timing correlation. The views in ``views/`` are still those of
-release 1.6. The rehearsals were built on the layouts of runs 65 and 70,
-not on that of run 73.
+release 1.6. The whole sign-off of ``revision_2`` ran on the layout of run
+70, not on the release layout. The ECO stage's timing views were not
+written (``make eco-views``), and the power of the ECO netlists was not
+read apart from sign-off's own.

@@ -222,3 +222,28 @@ check-skew               63.4 ps at SS, 51.2 ps at FF                   run 56's
 The correlation compares the flow's reading with the reports of the sign-off
 run that ``make signoff`` has just made, so it measures the flow's timer,
 not the sign-off command.
+
+Release 1.7 adds two checks and the ECO stage's own comparison, and its
+skew check found a fault of the schedule. The results on the release
+layout (run 73) and the bad inputs on which each was seen to fail are given
+below.
+
+=======================  =============================================  ==================================================
+Check                    Result on the release layout                   Bad input and result
+=======================  =============================================  ==================================================
+check-spares             86 groups whole, farthest site 28.90 um from   check-spares-faults: a spare deleted, one moved a
+                         a whole group, against 30 um                   site, one resized, one output on a function net,
+                                                                        and the east band's groups left out, each failed
+                                                                        with its own fault (72.37 um for the last)
+eco-refusal              the stage refused twelve XOR gates near        a change list within reach (both rehearsals)
+                         ``u_csr.irq_q``: the third was 41.0 um away    passed the step that refuses
+ECO comparison           no net outside the change list differs, in     one changed net left out of the router's list
+                         both rehearsals                                (run 66): the comparison failed, and the opens
+                                                                        check found the net
+check-skew               73.5 ps at SS, 52.0 ps at FF                   runs 60 to 69, a template bank at its leaf
+                                                                        feed: 114.0 ps at SS, "1 faults"
+hold-classes             1,246 on SRAM inputs against 1,208, a miss     the layout itself fails it (signoff/pending)
+=======================  =============================================  ==================================================
+
+The frozen check of each rehearsal's sign-off is the command's, and its
+fault (one cell resized) failed it as the configuration asks.
