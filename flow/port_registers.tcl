@@ -33,6 +33,18 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # "gates" to the clock gates whose enables capture from them. A path that
 # runs from an input to an output, or an output tied off, ends at no
 # register. Any other end is an error, so that a new kind is not missed.
+# A gate with an input on a tie cell holds some paths at a constant, and
+# they end at its other inputs: the ID read multiplexer reads the revision
+# cells so.
+proc port_tied_gate {instance} {
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_property $driver instance] ref_name]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc port_registers {ports} {
     set register_of {}
     foreach clock [all_clocks] {
@@ -59,6 +71,8 @@ proc port_registers {ports} {
                 dict lappend found gates [get_pins -of_objects $instance -filter "name == CLK"]
             } elseif {[get_property $end direction] eq "output" && [get_property $end is_register_clock] == 0
                       && [llength [get_pins -of_objects $instance -filter "direction == input"]] == 0} {
+                continue
+            } elseif {[port_tied_gate $instance]} {
                 continue
             } else {
                 error "port registers: [get_full_name $end] behind [get_full_name $port] is neither a register, a clock gate nor a tie"
