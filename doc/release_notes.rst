@@ -572,7 +572,7 @@ The other open items of release 1.5 stand.
 ===========================
 
 Release 1.7 is not closed. Main carries its changes so far, listed below,
-on the layout of run 65 (commit b9fe479).
+on the layout of run 73 (commit 3db778b).
 
 - ``ID[7:0]``, the revision, comes from ``kcf_revision``, one tie cell a
   bit, which metal alone can change. ID still reads 0x4B434601.
@@ -580,7 +580,11 @@ on the layout of run 65 (commit b9fe479).
   along every narrow strip, with every site within 28.90 um of a whole
   group (``make check-spares``, ``make check-spares-faults``).
 - The SRAM clock schedule takes the SRAMs with the most inputs short of
-  hold first.
+  hold first, and measures the skew with the SRAM pins on both sides, as
+  the skew check does.
+- The repair on routed wires works to the specification's reset budget.
+- The port register trace of the views passes gates that a tie cell holds
+  constant.
 - ``make eco ECO=NAME`` makes a metal-only change with every other net
   held, shown on two rehearsals that are not released
   (``eco/revision_2``, ``eco/irq_pulse``), and ``make eco-refusal`` shows
@@ -588,6 +592,8 @@ on the layout of run 65 (commit b9fe479).
 - The sign-off settings shared by the release and its ECOs stand in
   ``signoff/kcf_block.toml``.
 
-The SRAM inputs carry 1,385 hold buffers against the limit of 1,208, and
-no whole sign-off run was made on the layout or on the rehearsals
-(``runs/60_release_1_7.rst``).
+The SRAM inputs carry 1,246 hold buffers against the limit of 1,208. No
+whole sign-off run was made on the release layout. The ``irq_pulse``
+rehearsal's sign-off on it ended in ``SIGNOFF OPEN`` with the mutant bar
+open, and that of ``revision_2`` on the earlier layout of run 70 in
+``SIGNOFF FAIL`` (``runs/60_release_1_7.rst``).

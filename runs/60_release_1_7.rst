@@ -299,7 +299,26 @@ Both columns come from run 75 and the release's slack group on run 73. The
 revision ties drive their nets as constants, so no timed path runs from
 them, and the read data registers' worst setup comes from ``rst_n`` in both.
 
-RUN76_TEXT
+Run 76 is the whole sign-off of ``irq_pulse`` on the release layout of run
+73, at commit 3db778b with the views' fix of commit fc2c176, in 44.4
+minutes on eight threads, with ``--record`` so that its figures stand in
+``runs/signoff.csv``. It ended as follows.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 399 s
+   PASS  bench        16 of 16 items passed, 478 s
+   PASS  frozen       7 of 7 items passed, 615 s
+   PASS  slack        33 of 33 items passed, 1350 s
+   PASS  gatesim      24 of 24 items passed, 2271 s
+   PASS  drc          3 of 3 items passed, 2608 s
+   OPEN  mutants      1 of 2 items passed, 2649 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF OPEN kcf_eco_irq_pulse (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutant bar is open on its ``tool:`` row, with the release's survivors.
+The goals held the rehearsal's power too: 22.2 mW of logic power on the
+workload, against 40.9 mW, and 69.5 mW in all.
 
 8 Not checked
 =============
@@ -308,7 +327,11 @@ No whole sign-off run was made on the release layout (run 73), so it has
 no verdict, and ``make signoff`` was not run: the own checks other than the
 spare checks, skew, stall, hold classes and power sources were not run on
 it, nor the timing correlation. The views in ``views/`` are still those of
-release 1.6. The whole sign-off of ``revision_2`` ran on the layout of run
-70, not on the release layout. The ECO stage's timing views were not
-written (``make eco-views``), and the power of the ECO netlists was not
-read apart from sign-off's own.
+release 1.6: ``make views`` and ``make compare-views`` were run on run 73
+(18 of 18 rows within tolerance) but the views were not committed. Writing
+them first failed, because the port register trace met the ID read
+multiplexer, whose paths from ``s_axil_araddr`` a revision tie cell holds
+constant, and the trace now passes such gates. The whole sign-off of
+``revision_2`` ran on the layout of run 70, not on the release layout. The
+ECO stage's timing views were written for ``irq_pulse`` alone, and the
+power of the ECO netlists was not read apart from sign-off's own.

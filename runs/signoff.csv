@@ -14,3 +14,18 @@ kcf,setup_slack_ns,0.009166
 kcf,synth_cells,73437
 kcf,timed_endpoints,66618
 kcf,wire_length_um,578453
+kcf_eco_irq_pulse,bench_frame_cycles,36218
+kcf_eco_irq_pulse,bench_peak_latency_cycles,12356
+kcf_eco_irq_pulse,cell_area_um2,12989.6
+kcf_eco_irq_pulse,core_area_um2,66036.5
+kcf_eco_irq_pulse,die_area_um2,67219.8
+kcf_eco_irq_pulse,excepted_endpoints,0
+kcf_eco_irq_pulse,exceptions,2
+kcf_eco_irq_pulse,hold_slack_ns,0.006834
+kcf_eco_irq_pulse,logic_power_mw,22.2109
+kcf_eco_irq_pulse,period_ns,0.842
+kcf_eco_irq_pulse,power_mw,69.5201
+kcf_eco_irq_pulse,setup_slack_ns,0.006449
+kcf_eco_irq_pulse,synth_cells,72526
+kcf_eco_irq_pulse,timed_endpoints,66620
+kcf_eco_irq_pulse,wire_length_um,571587
