@@ -2,9 +2,9 @@
 .. 60_release_1_7.rst : spare groups, revision cells and the ECO stage
 .. ===========================================================================
 
-======================================================
-Runs 60 to 75: spare groups and metal-only ECOs
-======================================================
+=================================================
+Runs 60 to 77: spare groups and metal-only ECOs
+=================================================
 
 Release 1.7 adds spare cell groups, a revision byte that metal alone can
 change, and an ECO stage that changes metal and vias only. The runs below
@@ -12,9 +12,9 @@ built the first layouts with spares, mended the SRAM clock schedule that
 the new netlist upset, tried the held ECO route on release 1.6's layout,
 ran the stage on two rehearsals that are not released, and mended the
 routed repair. Run 73 at commit 3db778b gives the release layout of this
-record. Run 74 is the whole sign-off of the ``revision_2`` rehearsal on
-the layout of run 70, and run 76 that of ``irq_pulse`` on the release
-layout. The release layout is not signed off:
+record. Runs 74 and 77 are the whole sign-offs of the ``revision_2``
+rehearsal on the layouts of runs 70 and 73, and run 76 that of
+``irq_pulse`` on the release layout. The release layout is not signed off:
 no whole sign-off run was made on it.
 
 1 Spare groups and revision (run 60)
@@ -242,7 +242,7 @@ The flow's own figures in the middle row hold the reset budget of the
 repair. The stall check passed on run 73 (setup 143.5 ps, hold 92.5 ps,
 transition 145.8 ps at SS).
 
-7 Rehearsals on the later layouts (runs 74 to 76)
+7 Rehearsals on the later layouts (runs 74 to 77)
 =================================================
 
 Both rehearsals were built again on the layouts of runs 70 and 73 with the
@@ -320,6 +320,25 @@ The mutant bar is open on its ``tool:`` row, with the release's survivors.
 The goals held the rehearsal's power too: 22.2 mW of logic power on the
 workload, against 40.9 mW, and 69.5 mW in all.
 
+Run 77 is the whole sign-off of ``revision_2`` on the release layout, at
+commit d683b13, in 45.2 minutes on eight threads, also with ``--record``.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 304 s
+   PASS  frozen       7 of 7 items passed, 490 s
+   PASS  bench        16 of 16 items passed, 683 s
+   PASS  slack        33 of 33 items passed, 1437 s
+   PASS  gatesim      24 of 24 items passed, 1989 s
+   PASS  drc          3 of 3 items passed, 2429 s
+   OPEN  mutants      1 of 2 items passed, 2448 s
+   PASS  faults       1 of 1 items passed, 252 s
+   SIGNOFF OPEN kcf_eco_revision_2 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, record
+
+Of the three items that failed in run 74, the slack passed on the release
+layout, the mutant bar is open on the rehearsals' ``tool:`` row, and the
+record was written.
+
 8 Not checked
 =============
 
@@ -331,7 +350,6 @@ release 1.6: ``make views`` and ``make compare-views`` were run on run 73
 (18 of 18 rows within tolerance) but the views were not committed. Writing
 them first failed, because the port register trace met the ID read
 multiplexer, whose paths from ``s_axil_araddr`` a revision tie cell holds
-constant, and the trace now passes such gates. The whole sign-off of
-``revision_2`` ran on the layout of run 70, not on the release layout. The
+constant, and the trace now passes such gates. The
 ECO stage's timing views were written for ``irq_pulse`` alone, and the
 power of the ECO netlists was not read apart from sign-off's own.

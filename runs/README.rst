@@ -96,6 +96,7 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 74     efe8904   ECO, sign-off       -11.1      -62.0      +6.0      n/r       0    n/k           `60_release_1_7.rst`_
 75     3db778b   ECO, frozen, slack  +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
 76     3db778b   ECO, sign-off       +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
+77     d683b13   ECO, sign-off       +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -134,8 +135,8 @@ Runs 67 and 68 are the rehearsal ECOs on the layout of run 65, with the
 cell area of that layout, and the ECO stage does not change it. Runs 71 and
 72 were trials of the routed repair, taken out again. Run 74 is the whole
 sign-off of the ``revision_2`` rehearsal on the layout of run 70, run 75
-both rehearsals on the layout of run 73, and run 76 the whole sign-off of
-``irq_pulse`` on it.
+both rehearsals on the layout of run 73, and runs 76 and 77 the whole
+sign-offs of ``irq_pulse`` and ``revision_2`` on it.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
