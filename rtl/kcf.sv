@@ -105,8 +105,12 @@ module kcf (
   // Unit events
   logic               spectral_done;
   logic               kernel_done;
-  logic               peak_done;
+  logic               record_entered;
   logic [63:0]        peak_record;
+  logic               out_valid;
+  logic [63:0]        out_data;
+  logic               out_last;
+  logic               out_user;
   logic [2:0]         ecc_corrected_inc;
   logic [2:0]         ecc_uncorrectable_inc;
   logic               framing_error;
@@ -284,7 +288,8 @@ module kcf (
     .par_kw             (par_kw),
     .spectral_done      (spectral_done),
     .kernel_done        (kernel_done),
-    .peak_done          (peak_done),
+    .out_valid          (out_valid),
+    .out_last           (out_last),
     .ecc_corrected_inc  (ecc_corrected_inc),
     .peak_start_refused (peak_start_refused),
     .rec_valid          (rec_valid),
@@ -547,11 +552,6 @@ module kcf (
   // East: peak unit and output buffer
   // ==========================================================================
 
-  logic        out_valid;
-  logic [63:0] out_data;
-  logic        out_last;
-  logic        out_user;
-
   kcf_peak u_peak (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -578,23 +578,23 @@ module kcf (
     .out_data           (out_data),
     .out_last           (out_last),
     .out_user           (out_user),
-    .peak_done          (peak_done),
     .peak_record        (peak_record)
   );
 
   kcf_output u_output (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .out_valid     (out_valid),
-    .out_data      (out_data),
-    .out_last      (out_last),
-    .out_user      (out_user),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .stall         (stall)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .out_last       (out_last),
+    .out_user       (out_user),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .stall          (stall),
+    .record_entered (record_entered)
   );
 
   // ==========================================================================
@@ -637,7 +637,7 @@ module kcf (
     .ecc_corrected_inc     (ecc_corrected_inc),
     .ecc_uncorrectable_inc (ecc_uncorrectable_inc),
     .refused_event         (refused_event),
-    .frame_done_event      (peak_done),
+    .frame_done_event      (record_entered),
     .peak_record           (peak_record),
     .framing_event         (framing_error),
     .template_valid        (template_valid),

@@ -75,7 +75,8 @@ module kcf_control
   // Unit events
   input  logic                spectral_done,
   input  logic                kernel_done,
-  input  logic                peak_done,
+  input  logic                out_valid,
+  input  logic                out_last,
   input  logic [2:0]          ecc_corrected_inc,
 
   // Peak record fields
@@ -755,8 +756,12 @@ module kcf_control
   assign take_copy         = detect_decision || (train_decision && !has_copy);
   assign refuse            = detect_decision && !template_valid;
   assign train_initialises = !template_valid || (has_copy ? copy_init : init_pending);
-  assign finish_event      = finish_on_kernel ? kernel_done : peak_done;
   assign run_start         = decide && !refuse;
+
+  // A frame without an update ends at the edge that pushes its record. The
+  // sequencer clock runs only while the stall is low, and the output buffer
+  // then takes every beat offered, whatever tready does next.
+  assign finish_event = finish_on_kernel ? kernel_done : out_valid && out_last;
 
   // Feature memory ownership
   always_ff @(posedge free_clock) begin
@@ -832,6 +837,9 @@ module kcf_control
   end
 
   // Frame copy of the parameters
+  // A second detection window before the training window copies the
+  // parameters again, but an INIT request that an earlier one took is kept
+  // until a training window uses it.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       has_copy   <= 1'b0;
@@ -841,7 +849,7 @@ module kcf_control
       par_kw     <= KW_RESET;
     end else if (take_copy) begin
       has_copy   <= 1'b1;
-      copy_init  <= init_pending;
+      copy_init  <= init_pending || (has_copy && copy_init);
       par_eta    <= reg_eta;
       par_lambda <= reg_lambda;
       par_kw     <= reg_kw;

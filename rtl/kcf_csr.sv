@@ -285,13 +285,15 @@ module kcf_csr
   assign event_arrival = rst_n ? (event_toggle ^ event_seen) : 4'b0;
   assign status_clear  = (write_fire && (aw_addr_q == ADDR_STATUS) && w_strb_q[0]) ? w_data_q[5:2] : 4'b0;
 
+  // The interrupt follows the status as a read returns it, arrivals in
+  // flight included.
   always_ff @(posedge s_axil_aclk) begin
     if (!s_axil_aresetn) begin
       register_tick <= 1'b0;
       irq_q         <= 1'b0;
     end else begin
       register_tick <= !register_tick;
-      irq_q         <= irq_en_q && (status_q != 4'b0);
+      irq_q         <= irq_en_q && (status_read != 4'b0);
     end
   end
 
@@ -304,12 +306,13 @@ module kcf_csr
   end
 
   // A clear comes only with a write, so the status bits load on a write or
-  // an arrival.
+  // an arrival. A read at the edge of an arrival already returns it, so a
+  // clear at that edge clears it too.
   always_ff @(posedge s_axil_aclk) begin
     if (!s_axil_aresetn) begin
       status_q <= 4'b0;
     end else if (write_fire || (event_arrival != 4'b0)) begin
-      status_q <= (status_q & ~status_clear) | event_arrival;
+      status_q <= (status_q | event_arrival) & ~status_clear;
     end
   end
 

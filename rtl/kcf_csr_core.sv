@@ -15,7 +15,8 @@ module kcf_csr_core (
   input  logic [3:0]  event_seen,
   input  logic        register_tick,
 
-  // Core events, counted only in cycles with stall low
+  // Core events, counted only in cycles with stall low, but the record
+  // entry, which comes from the unfrozen output buffer
   input  logic        init_taken,
   input  logic        inject_taken,
   input  logic [2:0]  ecc_corrected_inc,
@@ -106,7 +107,7 @@ module kcf_csr_core (
   assign event_raw[EVENT_REFUSED]       = refused_event;
   assign event_raw[EVENT_UNCORRECTABLE] = (ecc_uncorrectable_inc != 3'd0);
   assign event_raw[EVENT_FRAMING]       = framing_event;
-  assign event_in[EVENT_DONE]          = frame_done_event && !stall;
+  assign event_in[EVENT_DONE]          = frame_done_event;
   assign event_in[EVENT_REFUSED]       = refused_event && !stall;
   assign event_in[EVENT_UNCORRECTABLE] = (ecc_uncorrectable_inc != 3'd0) && !stall;
   assign event_in[EVENT_FRAMING]       = framing_event && !stall;

@@ -20,7 +20,10 @@ module kcf_output (
   output logic        m_axis_tuser,
 
   // Stall tree root
-  output logic        stall
+  output logic        stall,
+
+  // Peak record taken into the buffer, a cycle late
+  output logic        record_entered
 );
 
   localparam int BEAT_WIDTH = 66;
@@ -31,6 +34,7 @@ module kcf_output (
   logic [1:0]            count;
   logic [1:0]            count_next;
   logic                  stall_q;
+  logic                  record_q;
   logic                  push;
   logic                  pop;
   logic                  head_load;
@@ -66,6 +70,18 @@ module kcf_output (
     end
   end
 
+  // Record entry
+  // The peak unit is frozen from the edge that pushes its record whenever
+  // tready is low then, so the register events take the entry from here,
+  // where the stall freezes nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_q <= 1'b0;
+    end else begin
+      record_q <= push && out_last;
+    end
+  end
+
   // Entries
   // Only the head load enable depends on tready, because tready arrives late
   // in the cycle. The spare entry is written on every push to an occupied
@@ -92,10 +108,11 @@ module kcf_output (
   end
 
   // Outputs
-  assign m_axis_tvalid = (count != 2'd0);
-  assign m_axis_tdata  = head_q[63:0];
-  assign m_axis_tlast  = head_q[64];
-  assign m_axis_tuser  = head_q[65];
-  assign stall         = stall_q;
+  assign m_axis_tvalid  = (count != 2'd0);
+  assign m_axis_tdata   = head_q[63:0];
+  assign m_axis_tlast   = head_q[64];
+  assign m_axis_tuser   = head_q[65];
+  assign stall          = stall_q;
+  assign record_entered = record_q;
 
 endmodule

@@ -39,8 +39,7 @@ module kcf_peak
   output logic                out_last,
   output logic                out_user,
 
-  // Record to the sequencer and registers
-  output logic                peak_done,
+  // Record to the registers
   output logic [63:0]         peak_record
 );
 
@@ -393,13 +392,11 @@ module kcf_peak
       out_last    <= 1'b0;
       out_user    <= 1'b0;
       record_next <= 1'b0;
-      peak_done   <= 1'b0;
     end else begin
       out_valid   <= 1'b0;
       out_last    <= 1'b0;
       out_user    <= 1'b0;
       record_next <= 1'b0;
-      peak_done   <= out_valid && out_last;
       if (peak_start_refused) begin
         out_valid <= 1'b1;
         out_last  <= 1'b1;
