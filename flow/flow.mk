@@ -66,7 +66,7 @@ INPUTS_place  = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl 
 INPUTS_cts    = flow/cts_pre.tcl flow/gate_clone.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/constraints.tcl tools/tools.mk \
                 $(TREE_REPAIR) $(ESTIMATE_SETTINGS)
 INPUTS_grt    = flow/route_pre.tcl $(ESTIMATE_SETTINGS)
-INPUTS_route  = $(ROUTE_ECO) flow/hold_trim.tcl flow/extract.tcl flow/constraints.tcl constraints/kcf_shift.sdc
+INPUTS_route  = $(ROUTE_ECO) flow/hold_trim.tcl flow/reset_gates.tcl flow/extract.tcl flow/constraints.tcl constraints/kcf_shift.sdc
 INPUTS_finish = flow/final_pre.tcl
 
 $(STAMP_DIR)/%.sum: FORCE
