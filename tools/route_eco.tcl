@@ -24,3 +24,6 @@ report_worst_slack -min
 
 # Hold buffers that the routed design no longer needs
 source $::env(KCF_ROOT)/flow/hold_trim.tcl
+
+# Clock gates that the reset reaches late
+source $::env(KCF_ROOT)/flow/reset_gates.tcl
