@@ -61,8 +61,8 @@ rate.
 A beat with ``tuser[0]`` set always starts a new window. If it interrupts a
 window, the partial window is dropped and ``STATUS.FRAMING`` is set. A
 ``tlast`` on any beat other than beat 129 of a stripe also sets
-``STATUS.FRAMING``; the block counts beats and does not realign on
-``tlast``.
+``STATUS.FRAMING``, and so does a beat 129 without ``tlast``. The block
+counts beats and does not realign on ``tlast``.
 
 3 Response stream (east)
 ========================
@@ -86,10 +86,12 @@ Bits       Field       Meaning
 32         VALID       1 for a computed response, 0 for a refused window
 33         INIT_FRAME  the previous training window initialised the template
 47:40      ECC         template words corrected during this frame (saturating)
-63:48      FRAME       detection windows answered since the core reset, modulo 2^16
+63:48      FRAME       detection windows answered since the core reset, this
+                       one included, modulo 2^16
 =========  ==========  ======================================================
 
-All other bits are 0.
+All other bits are 0. A refused window's record has every field but
+``FRAME`` at 0.
 
 ``m_axis_tready`` is registered at the port. The stall register is set when
 tready is low and the two-beat output skid buffer holds a beat after the
@@ -105,43 +107,48 @@ words; an address is decoded from ``awaddr[11:2]`` and ``araddr[11:2]``.
 Unmapped addresses read 0 and ignore writes. Bytes whose ``wstrb`` bit is 0
 keep their value.
 
-=======  ==================  ========  ==========  ===================================================================
-Address  Name                Access    Reset       Fields
-=======  ==================  ========  ==========  ===================================================================
-0x000    ID                  RO        0x4B434601  [31:8] product 0x4B4346, [7:0] revision, metal-programmable (0x01)
-0x004    CTRL                RW        0           [0] INIT, [1] IRQ_EN
-0x008    STATUS              RO, W1C   0           [0] TEMPLATE_VALID, [1] BUSY, [2] DONE, [3] REFUSED,
-                                                   [4] UNCORRECTABLE, [5] FRAMING
-0x010    LEARN_RATE          RW        0x051F      [15:0] learning factor ETA, value / 65536
-0x014    LAMBDA              RW        0x0010      [15:0] regularization
-0x018    KERNEL_WIDTH        RW        0x0800      [15:0] kernel width KW
-0x020    PEAK_LO             RO        0           bits 31:0 of the last peak record
-0x024    PEAK_HI             RO        0           bits 63:32 of the last peak record
-0x028    FRAME_COUNT         RO        0           detection windows answered since the core reset
-0x030    ECC_CORRECTED       RO, WC    0           corrected template words, saturating at 2^32 - 1
-0x034    ECC_UNCORRECTABLE   RO, WC    0           uncorrectable template words, saturating
-0x038    REFUSED_COUNT       RO, WC    0           refused detection windows, saturating
-0x03C    ECC_INJECT          RW        0           [0] ARM, [1] DOUBLE, [13:8] POS (0 to 38)
-=======  ==================  ========  ==========  ===================================================================
+=======  ==================  ========  ========================  ===================================================================
+Address  Name                Access    Reset                     Fields
+=======  ==================  ========  ========================  ===================================================================
+0x000    ID                  RO        0x4B434601                [31:8] product 0x4B4346, [7:0] revision, metal-programmable (0x01)
+0x004    CTRL                RW        0                         [0] INIT, [1] IRQ_EN
+0x008    STATUS              RO, W1C   0, but TEMPLATE_VALID     [0] TEMPLATE_VALID, [1] BUSY, [2] DONE, [3] REFUSED,
+                                       and BUSY follow the core  [4] UNCORRECTABLE, [5] FRAMING
+0x010    LEARN_RATE          RW        0x051F                    [15:0] learning factor ETA, value / 65536
+0x014    LAMBDA              RW        0x0010                    [15:0] regularization
+0x018    KERNEL_WIDTH        RW        0x0800                    [15:0] kernel width KW
+0x020    PEAK_LO             RO        0                         bits 31:0 of the last peak record
+0x024    PEAK_HI             RO        0                         bits 63:32 of the last peak record
+0x028    FRAME_COUNT         RO        0                         detection windows answered since the core reset
+0x030    ECC_CORRECTED       RO, WC    0                         corrected template words, saturating at 2^32 - 1
+0x034    ECC_UNCORRECTABLE   RO, WC    0                         uncorrectable template words, saturating
+0x038    REFUSED_COUNT       RO, WC    0                         refused detection windows, saturating
+0x03C    ECC_INJECT          RW        0                         [0] ARM, [1] DOUBLE, [13:8] POS (0 to 38)
+=======  ==================  ========  ========================  ===================================================================
 
 RO bits ignore writes. W1C bits clear where a 1 is written. WC registers
 clear on any write with at least one byte strobe set. The reset values of LEARN_RATE, LAMBDA and KERNEL_WIDTH
 are the constants ``ETA_RESET``, ``LAMBDA_RESET`` and ``KW_RESET`` of the
 design package.
 
-- ``CTRL.INIT`` written 1 requests that the next training window initialise
-  the template. It reads 1 until the core takes the request at that
-  window's decision point, and then reads 0. Writing 0 does not withdraw a
+- ``CTRL.INIT`` written 1 requests that a training window initialise the
+  template. It reads 1 until the core takes it at the next decision point
+  (Gibbons-KCF tracker: specification, section 10.3), and then reads 0. The training
+  window of the frame that takes it initialises the template, or the next
+  training window where that frame has none. Writing 0 does not withdraw a
   request.
 - ``STATUS.TEMPLATE_VALID`` is 1 once a training window has initialised the
-  template, until the next core reset. ``STATUS.BUSY`` is 1 while a window
-  is entering or a frame is being computed or sent.
+  template, until the next core reset. ``STATUS.BUSY`` is 1 from the first
+  beat of a window until its frame has been computed, that is until its
+  record has entered the output buffer (whatever tready does) or its update
+  kernel has ended. It is 0 between a detection window's record and its
+  training window.
 - ``STATUS.DONE`` is set when a peak record enters the output buffer,
   ``REFUSED`` when a detection window was refused, ``UNCORRECTABLE`` when a
   template word had a double error and ``FRAMING`` on a framing error.
-- ``ECC_INJECT.ARM`` written 1 flips bit ``POS`` of the first template word
-  written afterwards, and bit ``(POS + 1) mod 39`` too if ``DOUBLE`` is 1.
-  That word is bank 0, channel 0, tile (0, 0) of the next training window.
+- ``ECC_INJECT.ARM`` written 1 flips bit ``POS``, and bit
+  ``(POS + 1) mod 39`` too if ``DOUBLE`` is 1, at the next write of bank 0,
+  channel 0, tile (0, 0), the first word that a training window writes.
   ``ARM`` reads 1 until it has been used.
 
 ``irq`` is ``IRQ_EN`` and (``DONE`` or ``REFUSED`` or ``UNCORRECTABLE`` or
@@ -178,12 +185,18 @@ means that valid and ready are both high in the cycle that ends at ``E``.
 - ``s_axil_aresetn`` masks all five ready and valid outputs directly, so they
   are low in every cycle in which it is low.
 
-Events of the core reach the registers at the first ``s_axil_aclk`` edge
-after the ``clk`` cycle in which they occur, and ``irq`` follows the status
-bits one ``s_axil_aclk`` cycle later. The counters add an event's increment
-at the ``clk`` edge after it. ``STATUS.DONE`` and ``FRAME_COUNT`` count a
-peak record when it enters the output skid buffer, which can be up to two
-beats before it leaves the port while the receiver holds tready low.
+A core event sets its status bit at the first ``s_axil_aclk`` edge after
+the ``clk`` cycle in which it occurs. For a peak record, that is the first
+``s_axil_aclk`` edge at or after the ``clk`` edge that writes the record
+into the output skid buffer, whatever tready does. A read returns the bit
+from the next ``s_axil_aclk`` edge, and ``irq`` is high from that edge too.
+A W1C performed at the setting edge or earlier leaves the bit set. ``irq``
+follows ``CTRL.IRQ_EN`` and the status bits one ``s_axil_aclk`` cycle after
+they change. The counters add an event's increment at the ``clk`` edge
+after it, and ``FRAME_COUNT`` adds a record at the ``clk`` edge after the
+one that writes it into the buffer. That is the first edge at which the
+port can take the record, or an earlier edge if beat 255 is still waiting
+in the buffer when the record enters.
 
 5.2 Requests that meet
 ----------------------
@@ -219,8 +232,9 @@ rst_n alone            4 clk cycles            clears the core, both skid buffer
                                                last peak record clear; the AXI4-Lite registers keep their values
 s_axil_aresetn alone   2 s_axil_aclk cycles    the AXI4-Lite registers take their reset values and no channel
                        (4 clk cycles)          is ready or valid while it is asserted; a frame in progress
-                                               finishes with the core's copy of the parameters;
-                                               the counters are kept
+                                               finishes with the core's copy of the parameters. PEAK_LO and
+                                               PEAK_HI read 0 until the next record. FRAME_COUNT, the
+                                               counters, TEMPLATE_VALID and BUSY are kept.
 both                   the longer of the two   both effects, in any order or overlap
 =====================  ======================  =================================================================
 

@@ -208,11 +208,13 @@ stage, output number ``i`` of a block is frequency (or position)
 ------------------------------
 
 A 32 x 32 array ``A[i][j]`` is transformed along ``i`` for every ``j``
-(pass 1), then along ``j`` for every ``i`` (pass 2). In a pass the lanes
-work in step on line pairs: in line pair ``q`` lane 0 takes line ``q`` and
-lane 1 line ``q + 16``, 32 samples each. Because output numbers ``2m`` and
-``2m + 1`` are indices ``r = bitrev5(2m)`` and ``r + 16``, one whole memory
-tile (section 7.1) is complete every two cycles.
+(pass 1), then along ``j`` for every ``i`` (pass 2). ``A[i][j]`` is the
+value of cell ``(x, y) = (i, j)``, so pass 1 runs along each cell row. In a
+pass the lanes work in step on line pairs: in line pair ``q`` lane 0 takes
+line ``q`` and lane 1 line ``q + 16``, 32 samples each. Because output
+numbers ``2m`` and ``2m + 1`` are indices ``r = bitrev5(2m)`` and
+``r + 16``, one whole memory tile (section 7.1) is complete every two
+cycles.
 
 7 Memory organisation
 =====================
@@ -350,24 +352,39 @@ decoded; an initialising frame reads none.
 10.1 Frames
 -----------
 
-A frame is a detection window, its response, and a training window. An
-initialising frame is a training window alone. ``s_axis_tuser[0]`` marks
-the first beat of a window and ``s_axis_tuser[1]`` a training window.
+A frame is a detection window, its response, and a training window. A
+detection window may follow another detection window, and it begins a new
+frame. The earlier frame then has no training window. A training window
+that no detection window precedes is a frame of its own. Its decision point
+is its completion, at which its parameters are copied, and it updates the
+template unless section 10.2 makes it initialise. An initialising frame is
+one whose training window initialises the template. ``s_axis_tuser[0]``
+marks the first beat of a window and ``s_axis_tuser[1]`` a training
+window.
 
 10.2 Validity and refused windows
 ---------------------------------
 
 The template is invalid after a core reset. A training window initialises
 the template and the dual coefficients when the template is invalid or when
-``CTRL.INIT`` was written 1 since the last training window; otherwise it
-updates them.
+an ``INIT`` request has been taken (section 10.3) and no training window
+has used it yet. Otherwise it updates them.
 
-A detection window is always taken in full. Its decision point is the
-later of two events: the window is complete, and any earlier update kernel
-has ended. If the template is invalid at the decision point the window is
-refused. No transform runs, the response is a single beat with both
-``m_axis_tuser`` and ``m_axis_tlast`` set and the record's ``VALID`` bit
-clear, ``STATUS.REFUSED`` is set and ``REFUSED_COUNT`` counts. A fetcher
+The decision point of a detection window is the later of two events: the
+window is complete, and any earlier update kernel has ended. A window is
+complete 27 ``clk`` cycles after the feature unit takes its last beat from
+the input skid buffer, which is 30 cycles after the handshake of that beat
+when ``s_axis_tready`` is low in the next cycle and 28 or 29 cycles after
+it otherwise, not counting cycles in which the stall (section 12.1)
+freezes the datapath. A register write performed at an ``s_axil_aclk``
+edge before the ``clk`` edge of the decision point counts for the frame,
+and one performed at that edge or later does not.
+
+A detection window is always taken in full. If the template is invalid at
+the decision point the window is refused. No transform runs, the response
+is a single beat with both ``m_axis_tuser`` and ``m_axis_tlast`` set and
+the record's ``VALID`` bit clear, ``STATUS.REFUSED`` is set and
+``REFUSED_COUNT`` counts. A fetcher
 that waits for the peak record therefore always gets one, and the training
 window that it sends next initialises the template.
 
@@ -375,12 +392,11 @@ window that it sends next initialises the template.
 ---------------
 
 The core copies ``LEARN_RATE``, ``LAMBDA``, ``KERNEL_WIDTH`` and the
-``INIT`` request once a frame, at the decision point of its detection
-window (or, for an initialising frame, when its training window is
-complete). The copy holds until that frame's update kernel has ended, also
-through a reset of the AXI4-Lite side alone. Register writes during a frame
-therefore take effect from the next frame, and all 1,024 dual coefficients
-of a frame use one setting.
+``INIT`` request once a frame, at the decision point of its first window
+(section 10.1). The copy holds until that frame's update kernel has ended,
+also through a reset of the AXI4-Lite side alone. Register writes during a
+frame therefore take effect from the next frame, and all 1,024 dual
+coefficients of a frame use one setting.
 
 11 Schedule
 ===========
