@@ -65,7 +65,7 @@ SPARE_PLACED ?= build/flow/kcf_placed.def
 SPARE_REACH   = 30
 SPARE_FAULTS  = missing moved resized function far
 
-check-spares:
+check-spares: $(SPARE_PLACED)
 	$(PYTHON) scripts/check_spares.py $(SPARE_PLACED) $(CHECK_DEF) --kit flow/kcf_spares.csv --radius $(SPARE_REACH)
 
 # Each damaged copy must fail the check, with its own fault named.
@@ -86,7 +86,7 @@ spare_fault_run = if $(PYTHON) scripts/check_spares.py $(SPARE_FAULT_DIR)/$(1)_p
         echo "check-spares-faults: $(1) failed for another reason"; status=1; \
     fi;
 
-check-spares-faults:
+check-spares-faults: $(SPARE_PLACED)
 	rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
 	$(PYTHON) scripts/spare_faults.py $(SPARE_PLACED) $(CHECK_DEF) $(SPARE_FAULT_DIR)
 	@status=0; \
