@@ -130,7 +130,7 @@ signoff: layout final-equiv views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/kcf -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory gating-report hold-classes sram-schedule || status=1; \
+	$(MAKE) --no-print-directory -k gating-report hold-classes sram-schedule || status=1; \
 	$(MAKE) --no-print-directory timing-correlation || status=1; \
 	exit $$status
 
