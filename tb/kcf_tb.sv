@@ -478,7 +478,9 @@ module kcf_tb;
     READY_RANDOM,
     READY_PERIODIC,
     READY_AFTER_VALID_BEAT,
-    READY_AFTER_VALID_PACKET
+    READY_AFTER_VALID_PACKET,
+    READY_HOLD_RECORD,
+    READY_FALL_BEFORE_RECORD
   } ready_mode_t;
 
   ready_mode_t ready_mode      = READY_ALWAYS;
@@ -486,6 +488,9 @@ module kcf_tb;
   int          ready_periods   [$];
   int          ready_phase     = 0;
   int          hold_at_beat    = -1;
+  bit          record_release  = 1'b0;
+  int          fall_delay      = 0;
+  int          fall_count      = 0;
 
   int          expect_queue    [$];
   int          expect_frame    [$];
@@ -497,6 +502,9 @@ module kcf_tb;
 
   logic        held_valid      = 1'b0;
   logic [65:0] held_beat       = '0;
+  longint      last_data_edge  = -1;
+  longint      beat_edge       [RESPONSE_BEATS];
+  int          responses_started = 0;
 
   function automatic logic [63:0] expected_beat(input int response, input int frame, input int beat);
     logic [63:0] value;
@@ -552,7 +560,14 @@ module kcf_tb;
             if (m_axis_tlast !== (active_beat == response_length[active_response] - 1)) begin
               fail($sformatf("response %0d beat %0d: tlast %0b", responses_done, active_beat, m_axis_tlast));
             end
+            beat_edge[active_beat] = cycle + 1;
+            if (active_beat == 0) begin
+              responses_started++;
+            end
             active_beat++;
+            if (active_beat == response_length[active_response] - 1) begin
+              last_data_edge = cycle + 1;
+            end
             if (active_beat == response_length[active_response]) begin
               last_record       = m_axis_tdata;
               record_cycle.push_back(cycle + 1);
@@ -590,6 +605,19 @@ module kcf_tb;
             ready_next = 1'b0;
           end else if (m_axis_tvalid) begin
             ready_next = 1'b1;
+          end
+        end
+        READY_HOLD_RECORD: begin
+          ready_next = record_release || (m_axis_tvalid && !m_axis_tready && !m_axis_tlast);
+        end
+        READY_FALL_BEFORE_RECORD: begin
+          // High until fall_delay cycles after the last data beat was taken
+          if (active_response >= 0 && active_beat == response_length[active_response] - 1) begin
+            ready_next = record_release || fall_count < fall_delay;
+            fall_count++;
+          end else begin
+            ready_next = 1'b1;
+            fall_count = 0;
           end
         end
         default: begin
@@ -645,6 +673,7 @@ module kcf_tb;
 
   longint w_taken_cycle  = -1;
   longint b_seen_cycle   = -1;
+  longint ar_taken_cycle = -1;
   logic   irq_at_b       = 1'b0;
 
   // Order 0 presents AW and W together, 1 sends AW first and 2 sends W first,
@@ -753,6 +782,7 @@ module kcf_tb;
         return;
       end
       if (s_axil_arready) begin
+        ar_taken_cycle = cycle + 1;
         break;
       end
       waited++;
@@ -915,7 +945,9 @@ module kcf_tb;
 
   // A training window that follows a detection window waits for its peak
   // record; every other window is queued at once.
-  task automatic queue_window(input int window, input bit after_record = 1'b1);
+  // A window sent again, or out of the case's order, gets the frame number
+  // counted since the core reset in its record (renumber).
+  task automatic queue_window(input int window, input bit after_record = 1'b1, input bit renumber = 1'b0);
     fetch_item_t item;
     item.window          = window;
     item.after_responses = 0;
@@ -927,7 +959,7 @@ module kcf_tb;
     if (window_response[window] >= 0) begin
       frames_since_reset++;
       expect_queue.push_back(window_response[window]);
-      expect_frame.push_back(-1);
+      expect_frame.push_back(renumber ? frames_since_reset : -1);
       expected_total++;
     end
   endtask
@@ -1061,6 +1093,739 @@ module kcf_tb;
   endtask
 
   // ==========================================================================
+  // Register event timing
+  // ==========================================================================
+
+  // Edges carry the bench's cycle count, so s_axil_aclk rises on the odd
+  // ones. irq_after[e] holds irq after edge e, ready_before[e] holds
+  // m_axis_tready in the cycle that ends at edge e, and an offer edge is the
+  // first edge at which the port can take a peak record.
+  typedef struct {
+    longint      handshake;
+    logic [11:0] address;
+    logic [31:0] data;
+  } read_entry_t;
+
+  bit          edge_logging   = 1'b0;
+  bit          irq_after      [longint];
+  bit          ready_before   [longint];
+  longint      offer_edges    [$];
+  longint      leave_edges    [$];
+  read_entry_t read_log       [$];
+  bit          reading        = 1'b0;
+  logic [11:0] read_addresses [$];
+  string       skip_tests     = "";
+  bit          verbose        = 1'b0;
+
+  initial begin : edge_log
+    bit offered;
+    offered = 1'b0;
+    forever begin
+      core_sample();
+      if (edge_logging) begin
+        irq_after[cycle]        = irq;
+        ready_before[cycle + 1] = m_axis_tready;
+      end
+      if (!rst_n) begin
+        offered = 1'b0;
+      end else if (m_axis_tvalid && m_axis_tlast) begin
+        if (!offered) begin
+          offer_edges.push_back(cycle + 1);
+        end
+        offered = !m_axis_tready;
+        if (m_axis_tready) begin
+          leave_edges.push_back(cycle + 1);
+        end
+      end
+    end
+  end
+
+  // Tests named in +skip (comma separated) are left out
+  function automatic bit enabled(input string name);
+    string item;
+    item = "";
+    for (int index = 0; index <= skip_tests.len(); index++) begin
+      if (index == skip_tests.len() || skip_tests.getc(index) == ",") begin
+        if (item == name) begin
+          return 1'b0;
+        end
+        item = "";
+      end else begin
+        item = {item, skip_tests.substr(index, index)};
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string choose(input bit condition, input string when_set, input string when_clear);
+    return condition ? when_set : when_clear;
+  endfunction
+
+  function automatic longint aclk_at_or_after(input longint at);
+    return (at % 2 == 1) ? at : at + 1;
+  endfunction
+
+  function automatic longint modulo4(input longint value);
+    return ((value % 4) + 4) % 4;
+  endfunction
+
+  // Reads at every second s_axil_aclk edge through read_addresses, while
+  // reading is set
+  task automatic read_stream();
+    logic [31:0] data;
+    logic [11:0] address;
+    int          next;
+    next = 0;
+    while (reading) begin
+      address = read_addresses[next % read_addresses.size()];
+      axil_read(address, data);
+      read_log.push_back('{ar_taken_cycle, address, data});
+      next++;
+    end
+  endtask
+
+  task automatic wait_edge(input longint at);
+    while (cycle < at) begin
+      core_drive();
+    end
+  endtask
+
+  // Returns at the drive point after s_axil_aclk edge at, which a read
+  // stream started then puts its first address handshake two edges later
+  task automatic wait_aclk(input longint at);
+    axil_drive();
+    while (cycle < at) begin
+      axil_drive();
+    end
+    if (cycle != at) begin
+      fail($sformatf("s_axil_aclk edge %0d already passed at %0d", at, cycle));
+    end
+  endtask
+
+  // Trial trace with +verbose
+  task automatic dump_trial(input longint first, input longint last);
+    if (!verbose) begin
+      return;
+    end
+    foreach (read_log[index]) begin
+      if (read_log[index].handshake >= first && read_log[index].handshake <= last) begin
+        $display("  read 0x%03h at edge %0d: 0x%08h, irq after it %b", read_log[index].address, read_log[index].handshake,
+                 read_log[index].data, irq_after.exists(read_log[index].handshake) ? irq_after[read_log[index].handshake] : 1'bx);
+      end
+    end
+    for (longint at = first; at <= last; at++) begin
+      if (irq_after.exists(at) && irq_after.exists(at - 1) && irq_after[at] != irq_after[at - 1]) begin
+        $display("  irq %b after edge %0d", irq_after[at], at);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Events that set STATUS bits
+  // --------------------------------------------------------------------------
+
+  localparam int KIND_FRAMING       = 0;
+  localparam int KIND_REFUSED       = 1;
+  localparam int KIND_UNCORRECTABLE = 2;
+
+  int first_read_clears [3] = '{0, 0, 0};
+  int next_read_keeps   [3] = '{0, 0, 0};
+
+  function automatic logic [31:0] kind_mask(input int kind);
+    case (kind)
+      KIND_FRAMING:       return STATUS_FRAMING;
+      KIND_REFUSED:       return STATUS_REFUSED;
+      default:            return STATUS_UNCORRECTABLE;
+    endcase
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_FRAMING:       return "FRAMING";
+      KIND_REFUSED:       return "REFUSED";
+      default:            return "UNCORRECTABLE";
+    endcase
+  endfunction
+
+  // FRAMING comes from a misplaced tlast, REFUSED from a detection window
+  // while the template is invalid, and UNCORRECTABLE from detection window 5
+  // of the secded case after the double error.
+  task automatic launch_event(input int kind);
+    case (kind)
+      KIND_FRAMING:       queue_framing_error(1);
+      KIND_REFUSED:       queue_refused(0);
+      default:            queue_window(5, 1'b0, 1'b1);
+    endcase
+  endtask
+
+  function automatic bit event_source_idle(input int kind);
+    if (kind == KIND_FRAMING) begin
+      return fetch_queue.size() == 0 && !fetch_busy;
+    end
+    return responses_done >= expected_total;
+  endfunction
+
+  // One event with STATUS read at every second s_axil_aclk edge. A trial
+  // that is not aimed starts its reads in the given phase and clears the bit
+  // 8 cycles after the first read that returns it, and first_set gives that
+  // read's edge from the launch. An aimed trial performs the W1C shift
+  // s_axil_aclk edges after the setting edge, which lies offset cycles after
+  // the launch, and reads at the edge of the W1C and every fourth edge
+  // around it.
+  task automatic status_trial(input int kind, input bit aimed, input int phase, input longint offset, input int shift,
+                              output longint first_set);
+    logic [31:0] mask;
+    longint      base;
+    longint      launch;
+    longint      write_edge;
+    longint      clear_edge;
+    longint      set_edge;
+    longint      offer;
+    longint      due;
+    longint      at;
+    int          launch_delay;
+    int          write_delay;
+    int          read_delay;
+    int          offers;
+    int          first;
+    int          at_write;
+    int          waited;
+    bit          kept;
+    string       name;
+
+    mask = kind_mask(kind);
+    clear_status();
+    expect_status_events(32'h0, {"before a ", kind_name(kind), " trial"});
+    read_log.delete();
+    irq_after.delete();
+    offers       = offer_edges.size();
+    clear_edge   = -1;
+    write_edge   = -1;
+    launch_delay = 0;
+    write_delay  = 0;
+    read_delay   = 2 * phase;
+    if (aimed) begin
+      if (offset + 2 * shift < 4) begin
+        launch_delay = int'(4 - offset - 2 * shift);
+      end
+      write_delay = int'(launch_delay + offset + 2 * shift - 4);
+      read_delay  = (offset > 40) ? int'(launch_delay + offset - 40) : 0;
+      while (modulo4(write_delay + 4 - read_delay - 2) != 0) begin
+        read_delay += 2;
+      end
+    end
+    edge_logging = 1'b1;
+    axil_drive();
+    base      = cycle;
+    launch    = base + launch_delay;
+    if (aimed) begin
+      write_edge = base + write_delay + 4;
+    end
+
+    fork
+      begin
+        axil_edges(launch_delay / 2);
+        launch_event(kind);
+      end
+      begin
+        axil_edges(read_delay / 2);
+        read_addresses = '{ADDR_STATUS};
+        reading        = 1'b1;
+        read_stream();
+      end
+      begin
+        if (aimed) begin
+          axil_edges(write_delay / 2);
+          axil_write(ADDR_STATUS, mask);
+          clear_edge = b_seen_cycle - 1;
+        end else begin
+          waited = 0;
+          while (read_log.size() == 0 || (read_log[read_log.size() - 1].data & mask) == 0) begin
+            core_drive();
+            waited++;
+            if (waited > 60000) begin
+              fail($sformatf("no read returned %s within 60000 cycles", kind_name(kind)));
+            end
+          end
+          core_edges(8);
+          axil_write(ADDR_STATUS, mask);
+          clear_edge = b_seen_cycle - 1;
+        end
+        waited = 0;
+        while (!event_source_idle(kind) || cycle < clear_edge + 24) begin
+          core_drive();
+          waited++;
+          if (waited > 60000) begin
+            fail($sformatf("%s trial did not end within 60000 cycles", kind_name(kind)));
+          end
+        end
+        reading = 1'b0;
+      end
+    join
+    edge_logging = 1'b0;
+
+    // Setting edge as the reads see it
+    first = -1;
+    foreach (read_log[index]) begin
+      if ((read_log[index].data & mask) != 0) begin
+        first = index;
+        break;
+      end
+    end
+    if (first <= 0) begin
+      fail($sformatf("%s trial: %s", kind_name(kind), choose(first < 0, "no read returned the bit", "bit set at the first read")));
+    end
+    set_edge  = read_log[first].handshake;
+    first_set = set_edge - launch;
+    name = $sformatf("%s trial launched at edge %0d, first read with the bit at %0d", kind_name(kind), launch, set_edge);
+    if (aimed) begin
+      name = $sformatf("%s, W1C at %0d", name, clear_edge);
+    end
+    $display("status events: %s", name);
+    dump_trial(set_edge - 16, set_edge + 16);
+
+    // DONE of the record, taken with tready high
+    if (kind != KIND_FRAMING) begin
+      offer = offer_edges[offers];
+      due   = aclk_at_or_after(offer - 1);
+      foreach (read_log[index]) begin
+        at = read_log[index].handshake;
+        check_count++;
+        if (read_log[index].data[2] !== (at >= due + 2)) begin
+          fail($sformatf("STATUS.DONE %b at a read at edge %0d, record offered at %0d and due at %0d (%s)",
+                         read_log[index].data[2], at, offer, due, name));
+        end
+      end
+    end
+
+    // W1C against the event
+    if (aimed && enabled("w1c_edge")) begin
+      check_count++;
+      if (clear_edge != write_edge) begin
+        fail($sformatf("W1C of %s performed at edge %0d, aimed at %0d", kind_name(kind), clear_edge, write_edge));
+      end
+      at_write = -1;
+      foreach (read_log[index]) begin
+        if (read_log[index].handshake == clear_edge) begin
+          at_write = index;
+        end
+      end
+      if (at_write < 0) begin
+        fail($sformatf("no read at the edge of the W1C (%s)", name));
+      end
+
+      // A read at the W1C's edge returns the bit as it stood before the
+      // write, so a bit it returns set was set before it and is cleared.
+      kept = (read_log[at_write].data & mask) == 0;
+      foreach (read_log[index]) begin
+        if (read_log[index].handshake >= clear_edge + 2) begin
+          check_count++;
+          if (((read_log[index].data & mask) != 0) !== kept) begin
+            fail($sformatf("%s %s at edge %0d after a W1C performed at %0d, at which a read returned 0x%02h (%s)",
+                           kind_name(kind), choose(kept, "clear", "still set"), read_log[index].handshake, clear_edge,
+                           read_log[at_write].data[7:0], name));
+          end
+        end
+      end
+      if (!kept && kind != KIND_REFUSED) begin
+        check_count++;
+        if (irq_after[clear_edge] !== 1'b1 || irq_after[clear_edge + 2] !== 1'b0) begin
+          fail($sformatf("irq %b after the W1C edge %0d and %b one s_axil_aclk cycle later, expected 1 and 0 (%s)",
+                         irq_after[clear_edge], clear_edge, irq_after[clear_edge + 2], name));
+        end
+      end
+      if (!kept && set_edge == clear_edge) begin
+        first_read_clears[kind]++;
+      end
+      if (kept && set_edge == clear_edge + 4) begin
+        next_read_keeps[kind]++;
+      end
+    end
+
+    // irq against the reads
+    if (enabled("irq_edge")) begin
+      check_count++;
+      if (irq_after[set_edge] !== 1'b1) begin
+        fail($sformatf("irq %b after edge %0d, at which a read first returned %s set (%s)", irq_after[set_edge],
+                       set_edge, kind_name(kind), name));
+      end
+      foreach (read_log[index]) begin
+        at = read_log[index].handshake;
+        check_count++;
+        if (irq_after[at] !== ((read_log[index].data & STATUS_EVENTS) != 0)) begin
+          fail($sformatf("irq %b after edge %0d, at which STATUS read 0x%02h (%s)", irq_after[at], at,
+                         read_log[index].data[7:0], name));
+        end
+      end
+    end
+  endtask
+
+  // Two trials with reads in either phase find the setting edge, and four
+  // aimed trials perform the W1C one s_axil_aclk edge before it, at it, and
+  // one and two edges after it. The setting edge of UNCORRECTABLE moves by
+  // one s_axil_aclk edge between some trials, so the outcome of each W1C is
+  // judged from the read at its own edge.
+  task automatic status_event_trials(input int kind);
+    longint first_set [2];
+    longint offset;
+    longint unused;
+    if (!enabled(kind_name(kind))) begin
+      return;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      status_trial(kind, 1'b0, phase, 0, 0, first_set[phase]);
+    end
+    offset = ((first_set[0] < first_set[1]) ? first_set[0] : first_set[1]) - 2;
+    if (!enabled("w1c_edge")) begin
+      return;
+    end
+    for (int shift = -1; shift <= 2; shift++) begin
+      status_trial(kind, 1'b1, 0, offset, shift, unused);
+    end
+    $display("status events: %s W1C trials, %0d cleared at the first read that returned the bit, %0d kept with the bit first read one read later",
+             kind_name(kind), first_read_clears[kind], next_read_keeps[kind]);
+    check_count++;
+    if (first_read_clears[kind] == 0 || next_read_keeps[kind] == 0) begin
+      fail($sformatf("%s W1C trials did not reach both a W1C at the first read that returns the bit and one just before it",
+                     kind_name(kind)));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Peak record entry
+  // --------------------------------------------------------------------------
+
+  // The hold receiver raises tready only for data beats and holds it low
+  // while the record is offered. The fall receiver keeps tready high until
+  // fall_delay cycles after the last data beat. Both raise it again on
+  // record_release.
+  localparam int ENTRY_HOLD    = 0;
+  localparam int ENTRY_FALL    = 1;
+  localparam int ENTRY_REFUSED = 2;
+
+  longint entry_lead      [3] = '{-1, -1, -1};
+  longint entry_data_lead [3] = '{-1, -1, -1};
+  int     entry_offset        = 0;
+  int     entry_reached       [string];
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      ADDR_STATUS:      return "STATUS";
+      ADDR_FRAME_COUNT: return "FRAME_COUNT";
+      ADDR_PEAK_LO:     return "PEAK_LO";
+      ADDR_PEAK_HI:     return "PEAK_HI";
+      default:          return $sformatf("0x%03h", address);
+    endcase
+  endfunction
+
+  // One detection window, or a refused one, whose record waits 40 to 260
+  // cycles at the port. The focus register is read at every second
+  // s_axil_aclk edge until 24 cycles after the offer, then STATUS,
+  // FRAME_COUNT and both peak registers in turn until 24 cycles after the
+  // record has left. The first trial of each receiver reads from the start,
+  // and the later ones from shortly before the offer, in the phase that puts
+  // a read at the due edge plus focus_offset. The offer follows the first
+  // response beat, or the start of a refused window, by a fixed number of
+  // cycles, while the time to the first beat varies by a few cycles from
+  // trial to trial. With clear_done, DONE is cleared while the record waits.
+  task automatic record_entry_trial(input int receiver, input int start_shift, input logic [11:0] focus,
+                                    input int focus_offset, input bit clear_done, input int window);
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] expected;
+    logic [63:0] old_record;
+    logic [63:0] new_record;
+    longint      start;
+    longint      predicted;
+    longint      offer;
+    longint      entry;
+    longint      due;
+    longint      leave;
+    longint      clear_edge;
+    longint      at;
+    longint      first_edge;
+    longint      window_first;
+    int          hold;
+    int          offers;
+    int          leaves;
+    int          waited;
+    int          started;
+    bit          refused;
+    bit          low_at_entry;
+    bit          visible;
+    bit          cleared;
+    string       name;
+
+    refused = (receiver == ENTRY_REFUSED);
+    clear_status();
+    expect_status_events(32'h0, "before a record entry trial");
+    axil_read(ADDR_FRAME_COUNT, count_before);
+    axil_read(ADDR_PEAK_LO, data);
+    old_record[31:0] = data;
+    axil_read(ADDR_PEAK_HI, data);
+    old_record[63:32] = data;
+
+    ready_mode     = (receiver == ENTRY_FALL) ? READY_FALL_BEFORE_RECORD : READY_HOLD_RECORD;
+    record_release = 1'b0;
+    read_log.delete();
+    irq_after.delete();
+    ready_before.delete();
+    offers       = offer_edges.size();
+    leaves       = leave_edges.size();
+    clear_edge   = -1;
+    edge_logging = 1'b1;
+
+    axil_drive();
+    core_edges(start_shift);
+    start = cycle;
+    if (refused) begin
+      queue_refused(window);
+    end else begin
+      queue_window(window, 1'b0, 1'b1);
+    end
+    new_record = expected_beat(expect_queue[expect_queue.size() - 1], expect_frame[expect_frame.size() - 1],
+                               response_length[expect_queue[expect_queue.size() - 1]] - 1);
+    predicted = -1;
+    started   = responses_started;
+
+    fork
+      begin
+        if (entry_lead[receiver] >= 0) begin
+          if (!refused) begin
+            while (responses_started == started) begin
+              core_drive();
+            end
+          end
+          predicted = (refused ? start : beat_edge[0]) + entry_lead[receiver];
+          wait_aclk(aclk_at_or_after(predicted - 1) + focus_offset - 66);
+        end else begin
+          axil_drive();
+        end
+        read_addresses = '{focus};
+        reading        = 1'b1;
+        read_stream();
+      end
+      begin
+        waited = 0;
+        while (offer_edges.size() == offers) begin
+          core_drive();
+          waited++;
+          if (waited > 60000) begin
+            fail("no peak record offered within 60000 cycles of a record entry trial");
+          end
+        end
+        offer = offer_edges[offers];
+        wait_edge(offer + 24);
+        read_addresses = '{ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_PEAK_HI, ADDR_PEAK_LO};
+        hold = $urandom_range(40, 260);
+        if (clear_done) begin
+          axil_write(ADDR_STATUS, STATUS_DONE);
+          clear_edge = b_seen_cycle - 1;
+        end
+        wait_edge(offer + hold);
+        record_release = 1'b1;
+        while (leave_edges.size() == leaves) begin
+          core_drive();
+        end
+        leave = leave_edges[leaves];
+        wait_edge(leave + 24);
+        reading = 1'b0;
+      end
+    join
+    edge_logging   = 1'b0;
+    record_release = 1'b0;
+    ready_mode     = READY_ALWAYS;
+    wait_record(expected_total, 1000);
+
+    entry        = offer - 1;
+    due          = aclk_at_or_after(entry);
+    low_at_entry = !ready_before[entry];
+    first_edge   = read_log[0].handshake;
+    window_first = sent_first_cycle[sent_first_cycle.size() - 1];
+    entry_lead[receiver]      = offer - (refused ? start : beat_edge[0]);
+    entry_data_lead[receiver] = entry - last_data_edge;
+    name = $sformatf("record offered at edge %0d, tready %b as it entered, due at %0d, left at %0d", offer,
+                     !low_at_entry, due, leave);
+    $display("record entry: %s, %s read first at %0d", name, register_name(focus), first_edge);
+    dump_trial(entry - 8, due + 8);
+
+    // Case reached
+    check_count++;
+    if (leave - offer < 40) begin
+      fail($sformatf("record left %0d cycles after its offer, the trial needs it to wait (%s)", leave - offer, name));
+    end
+    if (receiver != ENTRY_FALL && !low_at_entry) begin
+      fail($sformatf("tready high as the record entered, with a receiver that holds it low (%s)", name));
+    end
+    if (clear_done && (clear_edge <= due || clear_edge >= leave)) begin
+      fail($sformatf("W1C of DONE at edge %0d, not while the record waits (%s)", clear_edge, name));
+    end
+    foreach (read_log[index]) begin
+      at = read_log[index].handshake;
+      if (at == due || at == due + 2) begin
+        entry_offset = int'(at - due);
+        entry_reached[$sformatf("%s read %0d after the due edge, tready %s at entry", register_name(read_log[index].address),
+                                at - due, choose(low_at_entry, "low", "high"))] = 1;
+      end
+    end
+    entry_reached[$sformatf("%s record, tready %s at entry, entry %s an s_axil_aclk edge", choose(refused, "refused", "valid"),
+                            choose(low_at_entry, "low", "high"), choose(entry == due, "on", "off"))] = 1;
+
+    // Reads
+    foreach (read_log[index]) begin
+      at      = read_log[index].handshake;
+      data    = read_log[index].data;
+      visible = (at >= due + 2);
+      cleared = clear_edge >= 0 && at >= clear_edge + 2;
+      check_count++;
+      case (read_log[index].address)
+        ADDR_STATUS: begin
+          if (data[2] !== (visible && !cleared)) begin
+            fail($sformatf("STATUS.DONE %b at a read at edge %0d (%s)", data[2], at, name));
+          end
+          if (data[0] !== !refused || data[5:4] !== 2'b00 || (!refused && data[3] !== 1'b0)) begin
+            fail($sformatf("STATUS 0x%02h at a read at edge %0d (%s)", data[7:0], at, name));
+          end
+          if (refused && visible && data[3] !== 1'b1) begin
+            fail($sformatf("STATUS.REFUSED clear at a read at edge %0d (%s)", at, name));
+          end
+          if (visible && data[1] !== 1'b0) begin
+            fail($sformatf("STATUS.BUSY set at a read at edge %0d after the record entered (%s)", at, name));
+          end
+          if (at >= window_first + 8 && at <= entry && data[1] !== 1'b1) begin
+            fail($sformatf("STATUS.BUSY clear at a read at edge %0d before the record entered (%s)", at, name));
+          end
+          if (irq_after[at] !== ((data & STATUS_EVENTS) != 0)) begin
+            fail($sformatf("irq %b after edge %0d, at which STATUS read 0x%02h (%s)", irq_after[at], at, data[7:0],
+                           name));
+          end
+        end
+        ADDR_FRAME_COUNT: begin
+          expected = count_before + 32'(at > offer);
+          if (data !== expected) begin
+            fail($sformatf("FRAME_COUNT %0d at a read at edge %0d, expected %0d (%s)", data, at, expected, name));
+          end
+        end
+        ADDR_PEAK_LO: begin
+          expected = visible ? new_record[31:0] : old_record[31:0];
+          if (data !== expected) begin
+            fail($sformatf("PEAK_LO 0x%08h at a read at edge %0d, expected 0x%08h (%s)", data, at, expected, name));
+          end
+        end
+        default: begin
+          expected = visible ? new_record[63:32] : old_record[63:32];
+          if (data !== expected) begin
+            fail($sformatf("PEAK_HI 0x%08h at a read at edge %0d, expected 0x%08h (%s)", data, at, expected, name));
+          end
+        end
+      endcase
+    end
+
+    // irq from the due edge on, whatever tready does
+    for (at = first_edge; at <= leave + 16; at++) begin
+      check_count++;
+      if (!refused || at >= due + 2) begin
+        if (irq_after[at] !== (at >= due + 2 && !(clear_edge >= 0 && at >= clear_edge + 2))) begin
+          fail($sformatf("irq %b after edge %0d (%s%s)", irq_after[at], at, name,
+                         choose(clear_edge >= 0, $sformatf(", DONE cleared at %0d", clear_edge), "")));
+        end
+      end
+    end
+  endtask
+
+  function automatic bit entry_case_reached(input string name);
+    return entry_reached.exists(name);
+  endfunction
+
+  function automatic string entry_read_case(input logic [11:0] address, input int offset);
+    return $sformatf("%s read %0d after the due edge, tready low at entry", register_name(address), offset);
+  endfunction
+
+  // Detection window 3 again while the template holds its first update,
+  // then refused windows after a core reset. The hold receiver runs until
+  // STATUS, FRAME_COUNT and PEAK_HI have each been read at the due edge and
+  // at the next s_axil_aclk edge, and the entry has met both clk phases.
+  task automatic record_entry_trials();
+    logic [11:0] registers [3];
+    logic [11:0] focus;
+    int          offset;
+    int          trials;
+    bit          done;
+    registers = '{ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_PEAK_HI};
+    axil_write(ADDR_CTRL, CTRL_IRQ_EN);
+
+    trials = 0;
+    done   = 1'b0;
+    while (!done) begin
+      focus  = ADDR_STATUS;
+      offset = 0;
+      done   = 1'b1;
+      for (int index = 2; index >= 0; index--) begin
+        for (int side = 2; side >= 0; side -= 2) begin
+          if (!entry_case_reached(entry_read_case(registers[index], side))) begin
+            focus  = registers[index];
+            offset = side;
+            done   = 1'b0;
+          end
+        end
+      end
+      if (!entry_case_reached("valid record, tready low at entry, entry on an s_axil_aclk edge") ||
+          !entry_case_reached("valid record, tready low at entry, entry off an s_axil_aclk edge")) begin
+        done = 1'b0;
+      end
+      if (!done) begin
+        if (trials == 10) begin
+          check_entry_reached();
+        end
+        record_entry_trial(ENTRY_HOLD, trials % 2, focus, offset, trials % 2 == 0, 3);
+        trials++;
+      end
+    end
+
+    // tready falls once the last data beat has gone, then one cycle after
+    // the entry that the first trial measured
+    fall_delay = 0;
+    record_entry_trial(ENTRY_FALL, 0, ADDR_STATUS, 0, 1'b0, 3);
+    fall_delay = int'(entry_data_lead[ENTRY_FALL]);
+    record_entry_trial(ENTRY_FALL, 1, ADDR_STATUS, 0, 1'b1, 3);
+
+    core_reset();
+    core_edges(8);
+    record_entry_trial(ENTRY_REFUSED, 0, ADDR_STATUS, 0, 1'b0, 3);
+    record_entry_trial(ENTRY_REFUSED, 1, ADDR_STATUS, 2 - entry_offset, 1'b0, 3);
+    check_entry_reached();
+  endtask
+
+  task automatic check_entry_reached();
+    string needed [$];
+    needed = '{"valid record, tready low at entry, entry on an s_axil_aclk edge",
+               "valid record, tready low at entry, entry off an s_axil_aclk edge",
+               "refused record, tready low at entry, entry on an s_axil_aclk edge",
+               "refused record, tready low at entry, entry off an s_axil_aclk edge"};
+    foreach (needed[index]) begin
+      check_count++;
+      if (!entry_case_reached(needed[index])) begin
+        fail({"record entry trials did not reach: ", needed[index]});
+      end
+    end
+    for (int side = 0; side <= 2; side += 2) begin
+      needed = '{entry_read_case(ADDR_STATUS, side), entry_read_case(ADDR_FRAME_COUNT, side),
+                 entry_read_case(ADDR_PEAK_HI, side)};
+      foreach (needed[index]) begin
+        check_count++;
+        if (!entry_case_reached(needed[index])) begin
+          fail({"record entry trials did not reach: ", needed[index]});
+        end
+      end
+    end
+    check_count++;
+    if (!entry_case_reached("valid record, tready high at entry, entry on an s_axil_aclk edge") &&
+        !entry_case_reached("valid record, tready high at entry, entry off an s_axil_aclk edge")) begin
+      fail("record entry trials did not reach a record that entered with tready high and then waited");
+    end
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1133,8 +1898,13 @@ module kcf_tb;
   endtask
 
   task automatic run_wait_valid();
+    load_case("refused");
+    refused_record = response_beat[window_response[0]][0];
     load_case("workload");
-    watchdog_cycles = 160000;
+    refused_response = response_count;
+    response_beat[refused_response][0] = refused_record;
+    response_length[refused_response]  = 1;
+    watchdog_cycles = 400000;
     ready_mode = READY_AFTER_VALID_BEAT;
     start_up();
     program_case_registers();
@@ -1143,6 +1913,9 @@ module kcf_tb;
     ready_mode = READY_AFTER_VALID_PACKET;
     queue_window(3);
     wait_streams(80000);
+    if (enabled("record_entry")) begin
+      record_entry_trials();
+    end
   endtask
 
   // The partial response ahead of each cut is checked too, so the positions
@@ -1506,7 +2279,7 @@ module kcf_tb;
   task automatic run_refused();
     logic [31:0] data;
     load_case("refused");
-    watchdog_cycles = 120000;
+    watchdog_cycles = 240000;
     start_up();
     program_case_registers();
     axil_write(ADDR_CTRL, CTRL_IRQ_EN);
@@ -1542,12 +2315,36 @@ module kcf_tb;
     axil_write(ADDR_REFUSED_COUNT, 32'h0);
     expect_register(ADDR_REFUSED_COUNT, 32'h0);
     expect_register(ADDR_STATUS, STATUS_TEMPLATE_VALID);
+    if (enabled("init_request")) begin
+      init_request_test();
+    end
+  endtask
+
+  // The template now holds windows 0 and 2 of the workload case, which the
+  // refused case shares. An INIT request is taken by the first of two
+  // detection windows, and the training window that follows must initialise,
+  // so that detection window 1 answers as after window 0 alone.
+  task automatic init_request_test();
+    load_case("workload");
+    axil_write(ADDR_CTRL, CTRL_INIT | CTRL_IRQ_EN);
+    expect_register(ADDR_CTRL, CTRL_INIT | CTRL_IRQ_EN);
+    queue_window(3, 1'b1, 1'b1);
+    wait_record(expected_total, 40000);
+    expect_register(ADDR_CTRL, CTRL_IRQ_EN);
+    queue_window(3, 1'b1, 1'b1);
+    wait_record(expected_total, 40000);
+    expect_register(ADDR_CTRL, CTRL_IRQ_EN);
+    queue_window(0, 1'b1, 1'b1);
+    queue_window(1, 1'b1, 1'b1);
+    wait_streams(60000);
+    expect_register(ADDR_CTRL, CTRL_IRQ_EN);
+    expect_register(ADDR_STATUS, STATUS_TEMPLATE_VALID, STATUS_TEMPLATE_VALID);
   endtask
 
   task automatic run_secded();
     logic [31:0] data;
     load_case("secded");
-    watchdog_cycles = 200000;
+    watchdog_cycles = 500000;
     start_up();
     program_case_registers();
     axil_write(ADDR_CTRL, CTRL_IRQ_EN);
@@ -1578,6 +2375,18 @@ module kcf_tb;
     expect_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
     axil_write(ADDR_STATUS, STATUS_UNCORRECTABLE | STATUS_DONE);
     expect_irq(1'b0, "after W1C of UNCORRECTABLE");
+
+    // Windows 0 to 4 again after a core reset, so that detection window 5
+    // meets the double error in every trial
+    if (enabled("irq_edge") || enabled("w1c_edge")) begin
+      core_reset();
+      core_edges(8);
+      axil_write(ADDR_CTRL, CTRL_IRQ_EN);
+      run_case(0, 4);
+      wait_streams(100000);
+      wait_not_busy();
+      status_event_trials(KIND_UNCORRECTABLE);
+    end
   endtask
 
   // Timed actions run in their listed order. An action that finds its
@@ -1654,20 +2463,25 @@ module kcf_tb;
   endtask
 
   // The write is presented so that the edge that performs it lies shift
-  // s_axil_aclk edges after the edge that sets FRAMING.
+  // s_axil_aclk edges after the edge that sets FRAMING. The burst is held
+  // back where the write must start first.
   task automatic framing_clear_trial(input longint offset, input int shift, output bit kept);
     longint      start;
     longint      lead;
     logic [31:0] data;
     lead = offset - 7 + 2 * shift;
-    if (lead < 0) begin
-      fail($sformatf("FRAMING reaches STATUS too soon for a W1C %0d edges from it", shift));
-    end
     axil_drive();
-    start = cycle;
-    queue_framing_error(1);
-    axil_edges(lead / 2);
-    axil_write(ADDR_STATUS, STATUS_FRAMING);
+    start = (lead < 0) ? cycle - lead : cycle;
+    fork
+      begin
+        axil_edges((lead < 0) ? int'(-lead / 2) : 0);
+        queue_framing_error(1);
+      end
+      begin
+        axil_edges((lead > 0) ? int'(lead / 2) : 0);
+        axil_write(ADDR_STATUS, STATUS_FRAMING);
+      end
+    join
     check_count++;
     if (b_seen_cycle != start + offset - 2 + 2 * shift) begin
       fail($sformatf("W1C of FRAMING performed %0d cycles off its aim", b_seen_cycle - (start + offset - 2 + 2 * shift)));
@@ -1685,7 +2499,7 @@ module kcf_tb;
     logic [31:0] old_value;
     longint      irq_offset;
     bit          kept;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 160000;
     start_up();
 
     // Reset values
@@ -1889,6 +2703,14 @@ module kcf_tb;
     expect_register(ADDR_ECC_CORRECTED, 32'h0);
     expect_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
     expect_register(ADDR_FRAME_COUNT, {16'h0, last_record[63:48]});
+
+    // Status bits against irq and W1C
+    if (enabled("irq_edge") || enabled("w1c_edge")) begin
+      refused_record   = response_beat[window_response[0]][0];
+      refused_response = window_response[0];
+      status_event_trials(KIND_REFUSED);
+      status_event_trials(KIND_FRAMING);
+    end
   endtask
 
   // ==========================================================================
@@ -1904,6 +2726,8 @@ module kcf_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($value$plusargs("skip=%s", skip_tests));
+    verbose = $test$plusargs("verbose");
     case (test)
       "workload":          run_workload();
       "stalls":            run_stalls(seed);
