@@ -17,7 +17,7 @@ all: ci
 # Continuous integration: every step runs, the summary line counts them
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION = test-model test-memory test-memory-mutants test-sram test-sram-mutants test-peak test-peak-mutants test-csr test-csr-mutants \
+CI_FUNCTION = test-model test-memory test-memory-mutants test-sram test-sram-mutants test-peak test-peak-mutants test-csr test-csr-mutants test-output \
               check-vectors formal \
               bench-mutants
 CI_LAYOUT   = place equiv early survivor-proofs

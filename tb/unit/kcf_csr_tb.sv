@@ -357,7 +357,9 @@ module kcf_csr_tb;
     // Core side at every clk edge
     // ------------------------------------------------------------------------
 
-    events[EVENT_DONE]          = frame_done_event && !stall;
+    // The record entry comes from the output buffer, which the stall does
+    // not freeze, so it counts in every cycle.
+    events[EVENT_DONE]          = frame_done_event;
     events[EVENT_REFUSED]       = refused_event && !stall;
     events[EVENT_UNCORRECTABLE] = (ecc_uncorrectable_inc != 0) && !stall;
     events[EVENT_FRAMING]       = framing_event && !stall;
@@ -507,11 +509,13 @@ module kcf_csr_tb;
         end
 
         // Status, peak record and interrupt
-        updated.status = (previous.status & ~status_clear) | arrived;
+        // A W1C and irq act on the bits as a read at this edge returns them,
+        // arrivals included.
+        updated.status = (previous.status | arrived) & ~status_clear;
         if (arrived[EVENT_DONE]) begin
           updated.peak = previous.delivery_record;
         end
-        updated.irq = previous.irq_enable && (previous.status != 0);
+        updated.irq = previous.irq_enable && ((previous.status | arrived) != 0);
 
         // A core reset drops open requests and the last peak record.
         if (!core_running) begin

@@ -46,6 +46,7 @@ module kcf_output_tb;
   logic        m_axis_tlast;
   logic        m_axis_tuser;
   logic        stall;
+  logic        record_entered;
 
   kcf_output u_output (
     .clk           (clk),
@@ -58,8 +59,9 @@ module kcf_output_tb;
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .stall         (stall)
+    .m_axis_tuser   (m_axis_tuser),
+    .stall          (stall),
+    .record_entered (record_entered)
   );
 
   initial begin
@@ -159,8 +161,12 @@ module kcf_output_tb;
 
   // The model keeps the occupancy and the stall from the handshakes seen at
   // each edge, using the rule stall = !tready && (occupancy after the edge).
+  // record_entered is high in the cycle after an edge that takes a beat
+  // with out_last, whatever the stall does.
   int          model_count;
   bit          model_stall;
+  bit          model_record;
+  int          records_entered;
   bit          in_reset;
   bit          powered;
   bit          held_valid;
@@ -200,6 +206,12 @@ module kcf_output_tb;
     end else if (powered && (m_axis_tvalid !== 1'b0 || stall !== 1'b0)) begin
       fail($sformatf("tvalid %b stall %b during reset", m_axis_tvalid, stall));
     end
+    if (powered && record_entered !== model_record) begin
+      fail($sformatf("record_entered %b, expected %b", record_entered, model_record));
+    end
+    if (powered && record_entered === 1'b1) begin
+      records_entered++;
+    end
     if (stall) begin
       stalled_cycles++;
     end
@@ -227,9 +239,10 @@ module kcf_output_tb;
 
     // Model update
     if (!rst_n) begin
-      model_count = 0;
-      model_stall = 0;
-      in_reset    = 1;
+      model_count  = 0;
+      model_stall  = 0;
+      model_record = 0;
+      in_reset     = 1;
       powered     = 1;
       held_valid  = 0;
       expected_queue.delete();
@@ -238,8 +251,9 @@ module kcf_output_tb;
       if (model_count > 2) begin
         fail("skid buffer would hold three beats");
       end
-      model_stall = !m_axis_tready && (model_count != 0);
-      in_reset    = 0;
+      model_stall  = !m_axis_tready && (model_count != 0);
+      model_record = push && out_last;
+      in_reset     = 0;
       held_valid  = m_axis_tvalid && !m_axis_tready;
       held_beat   = beat;
     end
@@ -291,11 +305,14 @@ module kcf_output_tb;
     if (received < CYCLES / 10) begin
       fail($sformatf("only %0d beats received", received));
     end
+    if (records_entered < received / 20) begin
+      fail($sformatf("only %0d records entered in %0d beats", records_entered, received));
+    end
     if (mismatches != 0) begin
       $error("kcf_output_tb: FAIL, %0d mismatches in %0d beats", mismatches, received);
     end else begin
-      $display("kcf_output_tb: PASS, %0d beats, %0d stalled cycles, %0d idle cycles with tready low",
-               received, stalled_cycles, idle_cycles);
+      $display("kcf_output_tb: PASS, %0d beats, %0d records entered, %0d stalled cycles, %0d idle cycles with tready low",
+               received, records_entered, stalled_cycles, idle_cycles);
     end
     $finish;
   end

@@ -67,7 +67,6 @@ module kcf_peak_tb;
   logic [63:0]         out_data;
   logic                out_last;
   logic                out_user;
-  logic                peak_done;
   logic [63:0]         peak_record;
 
   kcf_peak u_peak (
@@ -96,7 +95,6 @@ module kcf_peak_tb;
     .out_data           (out_data),
     .out_last           (out_last),
     .out_user           (out_user),
-    .peak_done          (peak_done),
     .peak_record        (peak_record)
   );
 
@@ -328,7 +326,9 @@ module kcf_peak_tb;
   int          record_cycle;
   int          longest_gap;
   int          longest_response;
-  bit          record_taken;
+  bit          record_due;
+  bit          record_known;
+  logic [63:0] record_before;
   bit          checking;
 
   task automatic fail(string what);
@@ -343,17 +343,24 @@ module kcf_peak_tb;
     logic [65:0] expected;
     if (!rst_n) begin
       last_beat_cycle = -1;
-    end else if (!stall) begin
-      if (peak_done) begin
+      record_due      = 0;
+      record_known    = 0;
+    end else begin
+      // The registers take the record one edge after its beat, stalled or
+      // not, and it holds until the next one.
+      if (record_due) begin
         done_count++;
-        if (!record_taken) begin
-          fail("peak_done without a record beat");
-        end
         if (peak_record !== expected_record) begin
-          fail($sformatf("peak_record %h, expected %h", peak_record, expected_record));
+          fail($sformatf("peak_record %h one edge after the record beat, expected %h", peak_record, expected_record));
         end
-        record_taken = 0;
+        record_due = 0;
+      end else if (record_known && peak_record !== record_before) begin
+        fail($sformatf("peak_record changed from %h to %h without a record beat", record_before, peak_record));
       end
+      record_known  = 1;
+      record_before = peak_record;
+    end
+    if (rst_n && !stall) begin
       if (out_valid) begin
         beat = {out_user, out_last, out_data};
         if (!checking || expected_queue.size() == 0) begin
@@ -372,7 +379,7 @@ module kcf_peak_tb;
         end
         last_beat_cycle = unstalled;
         if (out_last) begin
-          record_taken = 1;
+          record_due      = 1;
           last_beat_cycle = -1;
           if (!out_user && unstalled - last_sample_cycle > longest_response) begin
             longest_response = unstalled - last_sample_cycle;
@@ -497,10 +504,10 @@ module kcf_peak_tb;
         core_reset(4);
         slot_queue.delete();
         expected_queue.delete();
-        record_taken = 0;
+        record_due = 0;
         frames_cut++;
         @(posedge clk);
-        if (out_valid !== 1'b0 || peak_done !== 1'b0 || pk_ce !== 1'b0) begin
+        if (out_valid !== 1'b0 || pk_ce !== 1'b0) begin
           fail("outputs active after reset");
         end
         continue;

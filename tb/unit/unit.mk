@@ -5,7 +5,7 @@
 UNIT_JOBS  ?= 4
 UNIT_BUILD  = verilator --binary --timing -Wno-fatal --build-jobs $(UNIT_JOBS)
 
-.PHONY: test-peak test-peak-mutants test-csr test-csr-mutants test-memory-mutants test-sram \
+.PHONY: test-peak test-peak-mutants test-csr test-csr-mutants test-output test-memory-mutants test-sram \
         test-sram-mutants
 
 # ----------------------------------------------------------------------------
@@ -41,6 +41,20 @@ test-csr:
 	$(CSR_BUILD) -Mdir $(CSR_DIR)/obj $(CSR_RTL) tb/unit/kcf_csr_tb.sv > $(CSR_DIR)/build.log 2>&1 || (tail -20 $(CSR_DIR)/build.log; exit 1)
 	$(CSR_DIR)/obj/Vkcf_csr_tb | tee $(CSR_DIR)/run.log
 	grep -q "^kcf_csr_tb: PASS" $(CSR_DIR)/run.log
+
+# ----------------------------------------------------------------------------
+# Output buffer bench
+# ----------------------------------------------------------------------------
+
+OUTPUT_DIR   := build/output
+OUTPUT_BUILD  = $(UNIT_BUILD) --top-module kcf_output_tb
+
+test-output:
+	rm -rf $(OUTPUT_DIR)
+	mkdir -p $(OUTPUT_DIR)
+	$(OUTPUT_BUILD) -Mdir $(OUTPUT_DIR)/obj rtl/kcf_output.sv tb/unit/kcf_output_tb.sv > $(OUTPUT_DIR)/build.log 2>&1 || (tail -20 $(OUTPUT_DIR)/build.log; exit 1)
+	$(OUTPUT_DIR)/obj/Vkcf_output_tb | tee $(OUTPUT_DIR)/run.log
+	grep -q "^kcf_output_tb: PASS" $(OUTPUT_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # Mutants
