@@ -9,6 +9,7 @@ import re
 import sys
 
 GATE_CELL = re.compile(r"^ICG")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 FLOP_CELL = re.compile(r"^(SDF|DFF)")
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 UNIT = re.compile(r"^(g_lane\[\d+\]\.u_lane|u_[a-z_]+)")
@@ -121,13 +122,21 @@ def main():
     activity = read_activity(args.activity)
     power = read_power(args.power)
 
+    # The spare flops have their clock on a tie cell, and no clock reaches them.
+    tied = {net for master, pins in cells.values() if TIE_CELL.match(master)
+            for pin_name, net in pins.items() if pin_name in ("H", "L")}
+
     rows = collections.defaultdict(lambda: collections.Counter())
     missing = 0
+    tied_flops = 0
     for name, (master, pins) in cells.items():
         if not FLOP_CELL.match(master):
             continue
         unit = unit_of(name)
         gates, root = gates_above(cells, drivers, name)
+        if root in tied:
+            tied_flops += 1
+            continue
         toggles = activity.get(name + ".CLK")
         if toggles is None or name not in power or root not in activity:
             missing += 1
@@ -174,7 +183,8 @@ def main():
     gate_count = sum(1 for master, pins in cells.values() if GATE_CELL.match(master))
 
     # Each flop is measured against the clock port at the root of its tree.
-    print(f"{args.title}: {sum(r['flops'] for r in rows.values())} flops, {gate_count} clock gates")
+    print(f"{args.title}: {sum(r['flops'] for r in rows.values())} flops, {gate_count} clock gates, "
+          f"{tied_flops} flops with a tied clock left out")
     # Unit gates are the RTL's gate wrappers and their clones in the layout,
     # bank gates those of synthesis.
     print(f"{'unit':24s} {'flops':>6s} {'unit gate':>10s} {'bank gate':>10s} {'ungated':>8s} "
