@@ -97,6 +97,9 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 75     3db778b   ECO, frozen, slack  +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
 76     3db778b   ECO, sign-off       +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
 77     d683b13   ECO, sign-off       +6.4       0          +6.8      n/r       0    12,990        `60_release_1_7.rst`_
+78     54a6116   GDS, slack only     -1.1       -3.1       +6.6      n/k       0    n/k           `78_register_events.rst`_
+79     54a6116   GDS, slack, own     +6.8       0          +5.8      n/k       0    13,388        `78_register_events.rst`_
+80     54a6116   GDS, sign-off       +6.8       0          +5.8      n/k       0    13,388        `78_register_events.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -136,7 +139,10 @@ cell area of that layout, and the ECO stage does not change it. Runs 71 and
 72 were trials of the routed repair, taken out again. Run 74 is the whole
 sign-off of the ``revision_2`` rehearsal on the layout of run 70, run 75
 both rehearsals on the layout of run 73, and runs 76 and 77 the whole
-sign-offs of ``irq_pulse`` and ``revision_2`` on it.
+sign-offs of ``irq_pulse`` and ``revision_2`` on it. Runs 78 to 80 lay out
+the RTL of commit 54a6116: run 78 with the scripts of commit 7eef1d6, run
+79 with those of commit 206d72d, and run 80 is the closing run from a clean
+clone of commit f970644, whose layout equals that of run 79.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -162,3 +168,4 @@ counts the router's markers.
 .. _44_release_1_5.rst: 44_release_1_5.rst
 .. _52_release_1_6.rst: 52_release_1_6.rst
 .. _60_release_1_7.rst: 60_release_1_7.rst
+.. _78_register_events.rst: 78_register_events.rst

@@ -247,3 +247,27 @@ hold-classes             1,246 on SRAM inputs against 1,208, a miss     the layo
 
 The frozen check of each rehearsal's sign-off is the command's, and its
 fault (one cell resized) failed it as the configuration asks.
+
+The own checks of the closing run of the mended RTL (run 80,
+``78_register_events.rst``) gave the results below.
+
+=======================  ==================================================  ======
+Check                    Result on the layout of run 80                      Status
+=======================  ==================================================  ======
+check-outline            366.66 x 183.33 um, starting utilization 53.50%     pass
+check-pins               369 signal pins and 68 supply rectangles of the     pass
+                         contract
+check-power-sources      the configuration's sources are the M9 pin ends     pass
+check-clock-spacing      48.4, 66.0, 64.0 nm on M5 to M7                     pass
+check-slvt               10.3% (8,900 of 86,523 cells)                       pass
+check-spares             86 groups whole, farthest site 29.03 um             pass
+check-scan-shift         17 chains, 34,869 bits compared, 0 mismatches       pass
+check-netlist-x          77 samples of 10 control outputs, 0 unknown         pass
+check-stall-SS/FF        setup 135.0 / 451.0 ps, hold 126.3 / 66.1 ps,       pass
+                         transition 161.2 / 81.8 ps
+check-skew-SS/FF         72.9 / 44.6 ps                                      pass
+idle-power               3.47 mW (logic 2.19, SRAM macros 1.29)              pass
+hold-classes             3,227 on SRAM inputs against 1,208, 4,870 in all    miss
+timing-correlation       at most +0.93 ps setup and +1.18 ps hold above      pass
+                         sign-off
+=======================  ==================================================  ======
