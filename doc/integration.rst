@@ -709,16 +709,16 @@ drop analysis was run with these views beyond the small top of section 8.4.
 10 Spare cells and ECOs
 =======================
 
-This section describes the layout of release 1.7 as run 73 built it. That
-layout is not signed off yet, and sections 1 to 9 still give the figures
-of release 1.6.
+This section describes the layout of release 1.7 as run 80 built it, at
+commit f970644. That layout is not signed off, and sections 1 to 9 still
+give the figures of release 1.6.
 
 10.1 Spare groups
 -----------------
 
 The layout carries 86 spare groups of 14 cells each, 1,204 cells in all:
-1.5% of the 81,315 standard cells without taps and fill, and 148.0 um2 of
-their 12,990 um2. The kit and the rules of their placement are given in
+1.4% of the 86,523 standard cells without taps and fill, and 148.0 um2 of
+their 13,388 um2. The kit and the rules of their placement are given in
 Gibbons-KCF tracker: specification, section 17.1. The groups lie in the
 regions below, as ``make routed-picture`` lists them from the record that the
 insertion writes.
@@ -742,7 +742,7 @@ routed picture of ``doc/kcf_layout.png`` rings each group.
 .. image:: kcf_spares.png
    :width: 100%
 
-Every standard-cell site lies within 28.90 um (Manhattan) of the centre of
+Every standard-cell site lies within 29.03 um (Manhattan) of the centre of
 a whole group, against 30 um. The farthest is at (262.52, 1.22) um, at the
 foot of the first template bank. The spare flops are on no scan chain and
 have no clock. Their Liberty leakage, averaged over the input states, is
@@ -755,8 +755,9 @@ out the tied states.
 ``ID[7:0]`` comes from eight tie cells,
 ``u_csr.u_revision.g_bit[N].g_tie.u_tie``, each placed beside a spare tie
 of the other value in one of the eight groups nearest to it. A respin sets
-a bit by moving the load of its net to the spare tie beside it. The ECO
-``revision_2`` does so for bits 0 and 1.
+a bit by moving the load of its net to the spare tie beside it. The
+rehearsal ``revision_2`` did so for bits 0 and 1 on the layout of run 73,
+at commit 7eef1d6, whose RTL and bench its patches change.
 
 10.3 Running an ECO
 -------------------
@@ -791,3 +792,8 @@ final database, DEF, netlist, parasitics and GDS into
 and runs ``signoff/kcf_eco_NAME.toml``. Its reference netlist is the
 release's synthesis with the cones of the endpoints taken from a synthesis
 of the patched RTL, proved against that RTL before use.
+
+The folders ``eco/revision_2`` and ``eco/irq_pulse`` hold the two
+rehearsals of the stage. Their patches change the RTL and bench of commit
+7eef1d6, and they were built and signed off on the layout of run 73 at that
+commit. Neither ``make signoff`` nor CI builds them.

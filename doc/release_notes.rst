@@ -572,27 +572,41 @@ The other open items of release 1.5 stand.
 ===========================
 
 Release 1.7 is not closed. Main carries its changes so far, listed below,
-on the layout of run 73 (commit 3db778b).
+on the layout of run 80 (commit f970644).
 
 - ``ID[7:0]``, the revision, comes from ``kcf_revision``, one tie cell a
   bit, which metal alone can change. ID still reads 0x4B434601.
 - 86 spare groups of 14 LVT cells (1,204 cells) lie on a 26 um grid and
-  along every narrow strip, with every site within 28.90 um of a whole
+  along every narrow strip, with every site within 29.03 um of a whole
   group (``make check-spares``, ``make check-spares-faults``).
+- A peak record counts as it enters the output buffer, whatever tready
+  does: DONE, ``FRAME_COUNT``, ``PEAK_LO`` and ``PEAK_HI`` take it then, and
+  BUSY falls then. irq is high from the edge of the first read that returns
+  a status bit, and a W1C at that edge clears the bit. An INIT request that
+  a detection window took is kept until a training window uses it, also
+  across a second detection window (Gibbons-KCF tracker: interface,
+  sections 4 and 5.1).
 - The SRAM clock schedule takes the SRAMs with the most inputs short of
   hold first, and measures the skew with the SRAM pins on both sides, as
   the skew check does.
-- The repair on routed wires works to the specification's reset budget.
+- The repair on routed wires works to the specification's reset budget,
+  and the unit clock gates that the reset still reaches under a 6 ps
+  margin are taken in SLVT (eight gates).
 - The port register trace of the views passes gates that a tie cell holds
   constant.
 - ``make eco ECO=NAME`` makes a metal-only change with every other net
-  held, shown on two rehearsals that are not released
-  (``eco/revision_2``, ``eco/irq_pulse``), and ``make eco-refusal`` shows
-  it refusing a change that the spares within reach cannot make.
+  held, and ``make eco-refusal`` shows it refusing a change that the spares
+  within reach cannot make. The two rehearsals (``eco/revision_2``,
+  ``eco/irq_pulse``) patch the RTL and bench of commit 7eef1d6 and were
+  built and signed off on the layout of run 73 at that commit, where both
+  ended in ``SIGNOFF OPEN`` with the mutant bar alone open
+  (``runs/60_release_1_7.rst``). They are not built on later layouts.
 - The sign-off settings shared by the release and its ECOs stand in
   ``signoff/kcf_block.toml``.
 
-The SRAM inputs carry 1,246 hold buffers against the limit of 1,208. No
-whole sign-off run was made on the release layout. Both rehearsals'
-sign-offs on it ended in ``SIGNOFF OPEN`` with the mutant bar alone open
-(``runs/60_release_1_7.rst``).
+The closing run of this state (run 80, ``runs/78_register_events.rst``),
+``make signoff`` with ``--record`` from a clean clone of commit f970644,
+ended in ``SIGNOFF OPEN`` with 28 checks passed and the mutant bar alone
+open, at +6.8 ps of setup at SS and +5.8 ps of hold at FF. The SRAM inputs
+carry 3,227 hold buffers against the limit of 1,208, and the release run
+was not made. Release 1.7 is therefore not closed.
