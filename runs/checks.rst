@@ -267,6 +267,9 @@ check-stall-SS/FF        setup 135.0 / 451.0 ps, hold 126.3 / 66.1 ps,       pas
                          transition 161.2 / 81.8 ps
 check-skew-SS/FF         72.9 / 44.6 ps                                      pass
 idle-power               3.47 mW (logic 2.19, SRAM macros 1.29)              pass
+eco-refusal              twelve XOR gates near ``u_csr.irq_q`` refused: the   pass
+                         third was 38.7 um away (run after run 80 on its
+                         layout)
 hold-classes             3,227 on SRAM inputs against 1,208, 4,870 in all    miss
 timing-correlation       at most +0.93 ps setup and +1.18 ps hold above      pass
                          sign-off
