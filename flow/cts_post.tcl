@@ -42,11 +42,14 @@ proc kcf_driver_location {net} {
 set leaves [kcf_free_leaves [[$block findBTerm clk] getNet]]
 if {![llength $leaves]} { error "kcf tree: clk has no free leaves" }
 
-# Each SRAM gate drives a clock pin that loads as much as fifty flops, so it
-# is fed from the net that feeds the nearest leaf buffer. The SRAM then sits
-# at the depth of the registers. The gate is sized for that load, because a
-# small leaf buffer there once put the SRAM 30 ps behind the rest, and it is
-# placed just outside the pin edge of its SRAM.
+# Each SRAM gate drives a clock pin that loads as much as fifty flops. Its
+# first feed is the net that feeds the nearest leaf buffer, which puts the
+# SRAM at the depth of the registers, and it is placed just outside the pin
+# edge of its SRAM. The gate is sized for that load, because a small leaf
+# buffer there once put the SRAM 30 ps behind the rest.
+# The gates stay off the tree until the schedule below takes each in turn.
+# A gate hung on a net makes the registers below it later, so the late
+# sinks and the skew bound are measured on the registers alone.
 # The smallest gate drove an SRAM clock pin at 233 ps at SS, over the
 # macro's 227 ps limit (run 46), so it is not used.
 set sram_gate_sizes {ICGx5 ICGx4 ICGx3 ICGx2}
@@ -70,15 +73,20 @@ foreach entry $::kcf_sram_gates {
         }
     }
     set leaf_buffer [[$best getFirstOutput] getInst]
-    set feed [[$leaf_buffer findITerm A] getNet]
-    [$gate findITerm CLK] connect $feed
+    dict set ::kcf_sram_feed $gate_name [[$leaf_buffer findITerm A] getNet]
 
     set macro_box [$inst getBBox]
     set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1.5 : 1.5}]
     $gate swapMaster [$db findMaster [lindex $sram_gate_sizes 0]_ASAP7_75t_L]
     $gate setLocation [expr {$x + round($side * $dbu)}] $y
     $gate setPlacementStatus PLACED
-    puts [format "kcf tree: %s/clk behind %s, fed like %s" $sram_name $gate_name [$leaf_buffer getName]]
+    puts [format "kcf tree: %s/clk behind %s, first fed like %s" $sram_name $gate_name [$leaf_buffer getName]]
+}
+
+proc kcf_hang {gate net} {
+    set input [$gate findITerm CLK]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
 }
 
 # ----------------------------------------------------------------------------
@@ -354,7 +362,7 @@ puts [format "kcf tree: latest register %.1f ps at SS, %.1f ps at FF" $latest_sl
 
 # A gate hung on a net loads it, and the registers below the net arrive
 # later. The skew check's own figure, the latest late arrival at SS of any
-# register or SRAM placed so far less the earliest of all, is therefore
+# register or SRAM hung so far less the earliest of them, is therefore
 # taken again for every choice. Without that, the block's skew came out at
 # 106.4 ps (run 56). Counting registers alone on the late side left a
 # template bank at its leaf feed, 56 ps after the latest register, and the
@@ -370,24 +378,28 @@ proc kcf_spread {pins current} {
         set latest   [expr {max($latest, $arrival)}]
     }
     foreach entry $::kcf_sram_gates {
-        set sram    [lindex $entry 1]
-        set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
+        set sram [lindex $entry 1]
+        if {$sram ni $::kcf_sram_done && $sram ne $current} continue
+        set arrival  [get_property [get_pins $sram/clk] arrival_max_rise]
         set earliest [expr {min($earliest, $arrival)}]
-        if {$sram in $::kcf_sram_done || $sram eq $current} {
-            set latest [expr {max($latest, $arrival)}]
-        }
+        set latest   [expr {max($latest, $arrival)}]
     }
     expr {$latest - $earliest}
 }
 
-# The SRAMs with the most inputs short of hold at their leaf feeds choose
-# first. Each choice narrows the room that the skew bound leaves the later
-# ones. Taken last, the corner-turn memories came out 257 inputs short, with
-# 1,703 buffers on SRAM inputs (run 60); in this order 1,385 (run 61).
+# The SRAMs with the most inputs short of hold at their leaf feeds, each
+# hung there alone, choose first. Each choice narrows the room that the skew
+# bound leaves the later ones. Taken last, the corner-turn memories came out
+# 257 inputs short, with 1,703 buffers on SRAM inputs (run 60); in this order
+# 1,385 (run 61).
 set order {}
 foreach entry $::kcf_sram_gates {
     lassign $entry gate_name name
+    set gate [$block findInst $gate_name]
+    kcf_hang $gate [dict get $::kcf_sram_feed $gate_name]
+    estimate_parasitics -placement
     lappend order [list [lindex [kcf_sram_timing $name $gate_name $hold_margin_ps] 0] $entry]
+    [$gate findITerm CLK] disconnect
 }
 set ::kcf_sram_gates [lmap item [lsort -integer -decreasing -index 0 $order] { lindex $item 1 }]
 
@@ -395,6 +407,8 @@ foreach entry $::kcf_sram_gates {
     lassign $entry gate_name name
     set gate  [$block findInst $gate_name]
     set input [$gate findITerm CLK]
+    kcf_hang $gate [dict get $::kcf_sram_feed $gate_name]
+    estimate_parasitics -placement
     lassign [kcf_sram_timing $name $gate_name $hold_margin_ps] short hold setup arrival_slow arrival_fast
     set base [list $short $hold $setup $arrival_slow $arrival_fast]
     set writers [kcf_writers [get_cells $name]]
@@ -418,8 +432,7 @@ foreach entry $::kcf_sram_gates {
     set candidates {}
     foreach feed $feeds {
         lassign $feed level net
-        $input disconnect
-        $input connect $net
+        kcf_hang $gate $net
         foreach size $sram_gate_sizes {
             $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
             estimate_parasitics -placement
@@ -460,8 +473,7 @@ foreach entry $::kcf_sram_gates {
     }
     lassign $best key stop net size level short hold setup arrival_slow arrival_fast spread
     lappend ::kcf_sram_done $name
-    $input disconnect
-    $input connect $net
+    kcf_hang $gate $net
     $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
 
     # The bound that stopped the offset: met hold, or the bounds of the
