@@ -608,13 +608,16 @@ limit the offset:
   9 ps short of extraction. A gate hung on a clock net loads it, so the
   registers below the net arrive later; from release 1.6 the bound is
   therefore taken again after every choice, as the skew check measures it:
-  the latest late arrival at SS of any register or SRAM placed so far less
-  the earliest of all. Where no feed keeps the bound, the feed of least
+  the latest late arrival at SS of any register or SRAM hung so far less
+  the earliest of them. Where no feed keeps the bound, the feed of least
   spread is taken, and the routed skew check holds the result to the
   specification's 80 ps.
 
-The SRAMs with the most inputs short of hold at their leaf feeds choose
-first, because each choice narrows the room of the later ones.
+The SRAM gates stay off the tree until the schedule takes each in turn, so
+that the late sinks and the skew bound are measured on the registers
+alone, not on registers that a waiting gate has made later. The SRAMs with
+the most inputs short of hold at their leaf feeds, each hung there alone,
+choose first, because each choice narrows the room of the later ones.
 
 The SRAM clock pins keep the transition of release 1.4 (at most 160 ps at
 SS), so the smallest gate is not used. Before the SRAMs are scheduled, the
