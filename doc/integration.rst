@@ -549,7 +549,9 @@ the shift mode are not compared.
 The ports are compared in the groups below. A group's worst path is taken
 from its inputs to registers or from registers to its outputs, and a clock
 gate enable counts as a register. A path from an input straight to an
-output is compared on a row of its own.
+output is compared on a row of its own. The two resets lie on different
+clocks, so each timing reports the worst path of each clock, and the
+view's worst is taken after each clock's insertion is added (next paragraph).
 
 =================  =====================================================================
 Group              Ports
@@ -673,7 +675,9 @@ insertion (17 faults). On the release 1.4 layout it also failed with the SS
 view read in the FF session, and on the release 1.3 views all nine FF rows
 failed, with the view optimistic for hold by 27 ps to 56 ps. It also failed
 with a copy of the FF view without the arcs of ``s_axis_tvalid``, whose port
-then had a flat path and no view path.
+then had a flat path and no view path. With the hold arcs of
+``s_axil_aresetn`` made 30 ps larger in a copy of the FF view of run 85,
+the resets row at FF failed with a residual of -28.5 ps against 7.9 ps.
 
 The check compares only the worst path of each group, at SS for setup and
 at FF for hold, and the presence of a path at each port. It does not

@@ -25,6 +25,8 @@ GROUPS = (
     ("resets", "resets", "input"),
 )
 
+DIRECTIONS = {group: direction for group, _, direction in GROUPS}
+
 # Table lookups between the load points of the view's output tables
 INTERPOLATION_PS = 1.0
 
@@ -166,15 +168,18 @@ def read_log(path, timing, corner, check):
         where = f"{timing} {corner} {group} {kind}"
         if row_check != check:
             fault(f"{where}: {row_check} where {check} was expected")
-        if (group, kind) in session["rows"]:
-            fault(f"{where}: reported twice")
+        clock = launch if DIRECTIONS.get(group) == "input" else capture
+        rows = session["rows"].setdefault((group, kind), {})
+        if clock in rows:
+            fault(f"{where} {clock}: reported twice")
         row = read_path(report, where)
         if row["slack"] is not None and abs(row["slack"] - float(slack)) > 0.01:
             fault(f"{where}: the report gives slack {row['slack']}, the path {slack}")
         row.update({"slack": float(slack), "launch": launch, "capture": capture, "start": start, "end": end})
-        session["rows"][(group, kind)] = row
-    if done and int(done.group(1)) != len(session["rows"]):
-        fault(f"{path}: {done.group(1)} rows announced, {len(session['rows'])} read")
+        rows[clock] = row
+    count = sum(len(rows) for rows in session["rows"].values())
+    if done and int(done.group(1)) != count:
+        fault(f"{path}: {done.group(1)} rows announced, {count} read")
 
     for line in text.splitlines():
         if re.match(r"kcf views: (port|group|unclassified) ", line):
@@ -288,16 +293,27 @@ def compare(folder, sdc_path):
             for kind in ("register", "through"):
                 if (group, kind) not in view["rows"] or (group, kind) not in flat["rows"]:
                     continue
-                seen, flat_row = view["rows"][(group, kind)], flat["rows"][(group, kind)]
-                if seen["slack"] is None or flat_row["crpr"] is None:
+                view_rows, flat_rows = view["rows"][(group, kind)], flat["rows"][(group, kind)]
+                if set(view_rows) != set(flat_rows):
+                    fault(f"{corner} {label} {kind}: the view times clocks {sorted(view_rows)}, "
+                          f"the flat timing {sorted(flat_rows)}")
                     continue
-                clock = seen["launch"] if direction == "input" else seen["capture"]
-                if kind == "through" and seen["launch"] != seen["capture"]:
+                if any(row["slack"] is None or row["crpr"] is None for row in flat_rows.values()):
+                    continue
+                if kind == "through" and any(row["launch"] != row["capture"] for row in view_rows.values()):
                     fault(f"{corner} {label} through: the path runs between two clocks")
                     continue
-                if clock not in midpoints:
-                    fault(f"{corner} {label}: no insertion delay of {clock}")
+                missing = [clock for clock in view_rows if clock not in midpoints]
+                if missing:
+                    fault(f"{corner} {label}: no insertion delay of {', '.join(missing)}")
                     continue
+
+                # The view's worst is taken after each clock's tree shift,
+                # and the flat timing's worst as it stands.
+                shifts = {clock: tree_shift(kind, direction, check, clock, midpoints, derate) for clock in view_rows}
+                clock = min(view_rows, key=lambda name: view_rows[name]["slack"] + shifts[name])
+                seen = view_rows[clock]
+                flat_row = min(flat_rows.values(), key=lambda row: row["slack"])
 
                 # The flat timing takes back the reconvergence pessimism of
                 # register-launched paths, which the view cannot share with
@@ -305,7 +321,7 @@ def compare(folder, sdc_path):
                 # delay launches, which the view drops on a through path.
                 # The report adds the credit at setup and subtracts it at
                 # hold, so only its size is taken.
-                shift = tree_shift(kind, direction, check, clock, midpoints, derate)
+                shift = shifts[clock]
                 slack = seen["slack"] + shift
                 difference = slack - flat_row["slack"]
                 expected = 0.0 - abs(flat_row["crpr"])

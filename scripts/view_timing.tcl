@@ -193,33 +193,40 @@ dict for {group names} $groups {
 
     # From inputs, the worst path to each endpoint. Those that end at an
     # output are through paths, the rest end at a register or a clock gate.
-    set register {}
-    set through  {}
+    # The worst is kept for each launching clock, because the view's slack
+    # is moved by that clock's insertion before the group's worst is taken,
+    # and the two resets lie on different clocks.
+    set register [dict create]
+    set through  [dict create]
     if {$direction eq "input"} {
         foreach path [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
-            set kind [expr {[is_port [get_property $path endpoint]] ? "through" : "register"}]
-            if {[set $kind] eq "" || [get_property $path slack] < [get_property [set $kind] slack]} {
-                set $kind $path
+            set kind  [expr {[is_port [get_property $path endpoint]] ? "through" : "register"}]
+            set clock [get_name [get_property $path startpoint_clock]]
+            if {![dict exists [set $kind] $clock]
+                    || [get_property $path slack] < [get_property [dict get [set $kind] $clock] slack]} {
+                dict set $kind $clock $path
             }
         }
     } else {
-        set register [worst_path $delay [list -from $register_clock -to $ports]]
-        set any      [worst_path $delay [list -to $ports]]
+        set worst [worst_path $delay [list -from $register_clock -to $ports]]
+        set any   [worst_path $delay [list -to $ports]]
         if {$any ne "" && ![is_port [get_property $any startpoint]]
-                && ($register eq "" || [get_property $any slack] < [get_property $register slack] - 0.001)} {
+                && ($worst eq "" || [get_property $any slack] < [get_property $worst slack] - 0.001)} {
             puts "kcf views: unclassified $group $check [path_line $any]"
+        }
+        if {$worst ne ""} {
+            dict set register [get_name [get_property $worst endpoint_clock]] $worst
         }
     }
 
-    if {$register eq ""} {
+    if {![dict size $register]} {
         puts "kcf views: group $group has no register path"
-    } else {
-        report_row $group register $check $delay $register
-        incr rows
     }
-    if {$through ne ""} {
-        report_row $group through $check $delay $through
-        incr rows
+    foreach kind {register through} {
+        dict for {clock path} [set $kind] {
+            report_row $group $kind $check $delay $path
+            incr rows
+        }
     }
 }
 
