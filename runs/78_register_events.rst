@@ -159,4 +159,5 @@ to 291.4 ps, because moving them up a level would have put their sinks 54
 to 85 ps earlier, ahead of the earliest register. Two template banks
 took the least spread that the bound allows (70.2 and 71.9 ps). The
 count stays a miss in ``signoff/pending``, and no attempt was made on this
-layout.
+layout. Runs 81 to 85 (``81_sram_gates.rst``) trace the cause to the clock
+tree stage and mend it there.

@@ -100,6 +100,11 @@ Run    Commit    Stage reached       WNS (ps)   TNS (ps)   Hold      Overflow  D
 78     54a6116   GDS, slack only     -1.1       -3.1       +6.6      n/k       0    n/k           `78_register_events.rst`_
 79     54a6116   GDS, slack, own     +6.8       0          +5.8      n/k       0    13,388        `78_register_events.rst`_
 80     54a6116   GDS, sign-off       +6.8       0          +5.8      n/k       0    13,388        `78_register_events.rst`_
+81     54a6116   clock tree, failed  n/r        n/r        n/r       n/r       n/r  n/r           `81_sram_gates.rst`_
+82     54a6116   clock tree          n/k        n/k        n/k       n/r       n/r  n/k           `81_sram_gates.rst`_
+83     54a6116   GDS, slack only     +14.5      0          +6.7      n/k       0    n/k           `81_sram_gates.rst`_
+84     54a6116   GDS, slack, views   +13.1      0          +6.0      n/k       0    13,153        `81_sram_gates.rst`_
+85     54a6116   GDS, sign-off       +13.1      0          +6.0      n/k       0    13,153        `81_sram_gates.rst`_
 =====  ========  ==================  =========  =========  ========  ========  ===  ============  ==========================
 
 The commit column gives the RTL. Runs 4 to 7 ran the layout scripts that
@@ -142,7 +147,13 @@ both rehearsals on the layout of run 73, and runs 76 and 77 the whole
 sign-offs of ``irq_pulse`` and ``revision_2`` on it. Runs 78 to 80 lay out
 the RTL of commit 54a6116: run 78 with the scripts of commit 7eef1d6, run
 79 with those of commit 206d72d, and run 80 is the closing run from a clean
-clone of commit f970644, whose layout equals that of run 79.
+clone of commit f970644, whose layout equals that of run 79. Runs 81 to 85
+lay out the same RTL with the SRAM gates kept off the tree until the
+schedule takes them: runs 81 and 82 stopped after the clock tree, run 83
+gives sign-off's slack group alone, run 84 (commit 168eb54) the slack
+group, the skew, stall and hold buffer checks and the committed views, and
+run 85 is the closing run from a clean clone
+of commit 4c41d1b, whose layout equals that of run 84.
 From run 5 on, slacks
 are sign-off's, on parasitics extracted for each corner, and the DRC column
 counts the router's markers.
@@ -169,3 +180,4 @@ counts the router's markers.
 .. _52_release_1_6.rst: 52_release_1_6.rst
 .. _60_release_1_7.rst: 60_release_1_7.rst
 .. _78_register_events.rst: 78_register_events.rst
+.. _81_sram_gates.rst: 81_sram_gates.rst

@@ -274,3 +274,34 @@ hold-classes             3,227 on SRAM inputs against 1,208, 4,870 in all    mis
 timing-correlation       at most +0.93 ps setup and +1.18 ps hold above      pass
                          sign-off
 =======================  ==================================================  ======
+
+The own checks of the closing run with the SRAM gates kept off the tree
+until scheduled (run 85, ``81_sram_gates.rst``) gave the results below.
+
+=======================  ==================================================  ======
+Check                    Result on the layout of run 85                      Status
+=======================  ==================================================  ======
+check-outline            366.66 x 183.33 um, starting utilization 53.50%     pass
+check-pins               369 signal pins and 68 supply rectangles of the     pass
+                         contract
+check-power-sources      the configuration's sources are the M9 pin ends     pass
+check-clock-spacing      48.4, 66.0, 64.0 nm on M5 to M7                     pass
+check-slvt               11.2% (9,302 of 83,311 cells)                       pass
+check-spares             86 groups whole, farthest site 29.03 um             pass
+check-scan-shift         17 chains, 34,869 bits compared, 0 mismatches       pass
+check-netlist-x          77 samples of 10 control outputs, 0 unknown         pass
+check-stall-SS/FF        setup 148.8 / 421.5 ps, hold 161.6 / 76.0 ps,       pass
+                         transition 155.4 / 82.0 ps
+check-skew-SS/FF         64.6 / 48.0 ps                                      pass
+idle-power               3.49 mW (logic 2.20, SRAM macros 1.29)              pass
+hold-classes             388 on SRAM inputs against 1,208, 1,813 in all      pass
+sram-schedule            0 faults at SS and FF, offsets +22.1 to +35.0 ps    pass
+timing-correlation       at most +0.78 ps setup and +0.99 ps hold above      pass
+                         sign-off
+compare-views            17 of 18 rows, then 18 of 18 with the resets        fail,
+                         compared by clock (commit a512254), run after       then
+                         run 85 on its files                                 pass
+eco-refusal              twelve XOR gates near ``u_csr.irq_q`` refused: the   pass
+                         third was 38.7 um away (run 84, whose layout
+                         equals that of run 85)
+=======================  ==================================================  ======

@@ -1,19 +1,19 @@
 name,figure,value
 kcf,bench_frame_cycles,36218
 kcf,bench_peak_latency_cycles,12356
-kcf,cell_area_um2,13388
+kcf,cell_area_um2,13152.7
 kcf,core_area_um2,66036.5
 kcf,die_area_um2,67219.8
 kcf,excepted_endpoints,0
 kcf,exceptions,2
-kcf,hold_slack_ns,0.005841
-kcf,logic_power_mw,22.4339
+kcf,hold_slack_ns,0.006014
+kcf,logic_power_mw,22.6517
 kcf,period_ns,0.842
-kcf,power_mw,69.741
-kcf,setup_slack_ns,0.00684
+kcf,power_mw,69.9574
+kcf,setup_slack_ns,0.013101
 kcf,synth_cells,76849
 kcf,timed_endpoints,66596
-kcf,wire_length_um,577197
+kcf,wire_length_um,568372
 kcf_eco_irq_pulse,bench_frame_cycles,36218
 kcf_eco_irq_pulse,bench_peak_latency_cycles,12356
 kcf_eco_irq_pulse,cell_area_um2,12989.6
