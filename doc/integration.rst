@@ -713,16 +713,16 @@ drop analysis was run with these views beyond the small top of section 8.4.
 10 Spare cells and ECOs
 =======================
 
-This section describes the layout of release 1.7 as run 80 built it, at
-commit f970644. That layout is not signed off, and sections 1 to 9 still
+This section describes the layout of release 1.7 as run 85 built it, at
+commit 4c41d1b. That layout is not signed off, and sections 1 to 9 still
 give the figures of release 1.6.
 
 10.1 Spare groups
 -----------------
 
 The layout carries 86 spare groups of 14 cells each, 1,204 cells in all:
-1.4% of the 86,523 standard cells without taps and fill, and 148.0 um2 of
-their 13,388 um2. The kit and the rules of their placement are given in
+1.4% of the 83,311 standard cells without taps and fill, and 148.0 um2 of
+their 13,153 um2. The kit and the rules of their placement are given in
 Gibbons-KCF tracker: specification, section 17.1. The groups lie in the
 regions below, as ``make routed-picture`` lists them from the record that the
 insertion writes.

@@ -572,7 +572,7 @@ The other open items of release 1.5 stand.
 ===========================
 
 Release 1.7 is not closed. Main carries its changes so far, listed below,
-on the layout of run 80 (commit f970644).
+on the layout of run 85 (commit 4c41d1b).
 
 - ``ID[7:0]``, the revision, comes from ``kcf_revision``, one tie cell a
   bit, which metal alone can change. ID still reads 0x4B434601.
@@ -588,10 +588,15 @@ on the layout of run 80 (commit f970644).
   sections 4 and 5.1).
 - The SRAM clock schedule takes the SRAMs with the most inputs short of
   hold first, and measures the skew with the SRAM pins on both sides, as
-  the skew check does.
+  the skew check does. The SRAM gates join the tree only as the schedule
+  takes each of them, so the late sinks and the skew bound are measured
+  on the registers alone, and the SRAM inputs carry 388 hold buffers
+  (1,813 in all).
 - The repair on routed wires works to the specification's reset budget,
-  and the unit clock gates that the reset still reaches under a 6 ps
-  margin are taken in SLVT (eight gates).
+  and a unit clock gate that the reset still reaches under a 6 ps margin
+  is taken in SLVT (none on the layout of run 85).
+- ``make compare-views`` takes the worst path of each clock in the resets
+  group, after that clock's insertion.
 - The port register trace of the views passes gates that a tie cell holds
   constant.
 - ``make eco ECO=NAME`` makes a metal-only change with every other net
@@ -604,9 +609,11 @@ on the layout of run 80 (commit f970644).
 - The sign-off settings shared by the release and its ECOs stand in
   ``signoff/kcf_block.toml``.
 
-The closing run of this state (run 80, ``runs/78_register_events.rst``),
-``make signoff`` with ``--record`` from a clean clone of commit f970644,
+The closing run of this state (run 85, ``runs/81_sram_gates.rst``),
+``make signoff`` with ``--record`` from a clean clone of commit 4c41d1b,
 ended in ``SIGNOFF OPEN`` with 28 checks passed and the mutant bar alone
-open, at +6.8 ps of setup at SS and +5.8 ps of hold at FF. The SRAM inputs
-carry 3,227 hold buffers against the limit of 1,208, and the release run
-was not made. Release 1.7 is therefore not closed.
+open, at +13.1 ps of setup at SS and +6.0 ps of hold at FF. Every own
+check and report passed, with 388 hold buffers on SRAM inputs against the
+limit of 1,208, and the views passed 18 of 18 rows at commit a512254 on
+its files. The release run was not made. Release 1.7 is therefore not
+closed.

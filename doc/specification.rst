@@ -639,7 +639,7 @@ path rarely crosses between leaves, which would need hold buffers. The
 cells are LVT with at most 32% SLVT. Flops and clock gates are LVT, apart
 from the unit clock gates whose enable the reset reaches with less than
 6 ps of setup slack on the routed wires, which are SLVT for their shorter
-enable setup (eight gates on the layout of run 80).
+enable setup (none on the layout of run 85).
 
 The grid has M1 and M2 rails, M5 straps, and M8 and M9 straps, with the
 block's supply pins on M9, and a macro grid joins the macros' supply pins on
