@@ -160,7 +160,7 @@ sign-off, setup and hold
 =====================================  ====================  ====================
 
 The reset's worst path now ends at ``u_csr.rdata_q[19]``, and the unit
-clock gate enables that it reaches keep at least 52.5 ps at SS, so the
+clock gate enables that it reaches keep at least 49.5 ps at SS, so the
 stage that takes such gates in SLVT swapped none. Why the reset's margin
 grew by that much was not traced. The removal of hold buffers took out 1,353 of 3,166 after routing, 123 of them
 on SRAM inputs.
