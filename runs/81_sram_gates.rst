@@ -160,10 +160,11 @@ sign-off, setup and hold
 =====================================  ====================  ====================
 
 The reset's worst path now ends at ``u_csr.rdata_q[19]``, and the unit
-clock gate enables that it reaches keep at least 49.5 ps at SS, so the
-stage that takes such gates in SLVT swapped none. Why the reset's margin
-grew by that much was not traced. The removal of hold buffers took out 1,353 of 3,166 after routing, 123 of them
-on SRAM inputs.
+clock gate enables that it reaches keep at least 49.5 ps at SS
+(``make reset-tree``), so the stage that takes such gates in SLVT swapped
+none. Why the reset's margin grew by that much was not traced. The removal
+of hold buffers took out 1,353 of 3,166 after routing, 123 of them on SRAM
+inputs.
 
 ``make compare-views`` first failed one row of 18 on the files of run 85.
 
