@@ -194,9 +194,10 @@ A W1C performed at the setting edge or earlier leaves the bit set. ``irq``
 follows ``CTRL.IRQ_EN`` and the status bits one ``s_axil_aclk`` cycle after
 they change. The counters add an event's increment at the ``clk`` edge
 after it, and ``FRAME_COUNT`` adds a record at the ``clk`` edge after the
-one that writes it into the buffer. That is the first edge at which the
-port can take the record, or an earlier edge if beat 255 is still waiting
-in the buffer when the record enters.
+one that writes it into the buffer. The record is written into the buffer
+at the edge before the first edge at which the port can take it, or, when
+tready is high in the cycle before beat 255 is first offered and low in
+the first cycle in which it is offered, at the end of that cycle.
 
 5.2 Requests that meet
 ----------------------
